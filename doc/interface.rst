@@ -348,7 +348,8 @@ Bits     Name      Access  Function
 [0]      rate_a    RO      mod_a_rate
 [1]      rate_b    RO      mod_b_rate
 [2]      busy_a    RO      1 while carrier a holds its words for a rate switch, from step 1
-                           to step 4 of the switch
+                           to step 4 of the switch, while RATE_SELECT differs from rate_a,
+                           and from rst_mod_n until the carrier's first word
 [3]      busy_b    RO      As busy_a, for carrier b
 [31:4]   reserved  RO      0
 =======  ========  ======  ===============================================================
@@ -566,10 +567,12 @@ write meanwhile.
 After rst_mod_n each carrier starts on clk_hr with mod_x_rate at 1, because
 its sequencer needs a running carrier clock to load the request. While
 rst_mod_n is low each mux passes clk_hr, so that the carrier logic also takes
-its reset values on clock edges. When
-RATE_SELECT asks for low rate, an ordinary live switch follows as soon as the
-carrier runs. Software that needs the rate in force reads RATE_STATUS and
-waits until the rate bit equals RATE_SELECT and the busy bit is 0.
+its reset values on clock edges. The carrier sends no word until it has
+loaded RATE_SELECT, and its ports keep their reset values until then. When
+RATE_SELECT asks for low rate, an ordinary switch (steps 2 to 4) follows
+first, so the first word after rst_mod_n is sent at the requested rate.
+Software that needs the rate in force reads RATE_STATUS and waits until the
+rate bit equals RATE_SELECT and the busy bit is 0.
 
 Requests that meet
 ==================
@@ -639,10 +642,10 @@ Forwarded bus access           rst_cfg_n   No response is given. The clk_mem hal
 Rate FIFO data                 either      Both sides are flushed as one reset unit (see Resets).
 Rate request                   rst_mem_n   RATE_SELECT returns to 2'b11, so a carrier at low rate switches
                                            to high rate.
-Rate request                   rst_mod_n   The carrier restarts on clk_hr and then switches to the rate
-                                           that RATE_SELECT requests.
-Rate and underrun status       rst_mod_n   RATE_STATUS shows rate 1 and not busy while the carrier is in
-                                           reset.
+Rate request                   rst_mod_n   The carrier restarts on clk_hr and switches to the rate that
+                                           RATE_SELECT requests before its first word.
+Rate and underrun status       rst_mod_n   RATE_STATUS shows rate 1 and busy while the carrier is in
+                                           reset, and busy until its first word.
 Events into IRQ_STATUS         either      Events of the side in reset are lost.
 =============================  ==========  ==============================================================
 

@@ -14,8 +14,7 @@ module glitch_free_mux (
     input  logic rate_request,
     output logic word_advance,
     output logic mod_strobe,
-    output logic mod_rate,
-    output logic switch_busy
+    output logic mod_rate
 );
 
     // ============================================================
@@ -110,6 +109,7 @@ module glitch_free_mux (
     // Rate switch sequencer (carrier clock)
     // ============================================================
     typedef enum logic [2:0] {
+        SWITCH_START,
         SWITCH_IDLE,
         SWITCH_HOLD,
         SWITCH_RATE,
@@ -148,18 +148,29 @@ module glitch_free_mux (
     assign new_clock_on = select_high ? hr_on_in_carrier : lr_on_in_carrier;
 
     // The carrier always starts on clk_hr after reset, because no
-    // carrier edge exists to load the request before a clock runs.
-    // A low-rate request then runs an ordinary switch.
+    // carrier edge exists to load the request before a clock runs. It
+    // sends no word until the request is loaded, and a low-rate request
+    // then runs an ordinary switch first, so the first word goes out at
+    // the requested rate.
     always_ff @(posedge clk_carrier or negedge rst_carrier_n) begin
         if (!rst_carrier_n) begin
-            state        <= SWITCH_IDLE;
+            state        <= SWITCH_START;
             cycle_count  <= '0;
             select_high  <= 1'b1;
             select_low   <= 1'b0;
             mod_rate     <= 1'b1;
-            word_advance <= 1'b1;
+            word_advance <= 1'b0;
         end else begin
             case (state)
+                SWITCH_START: begin
+                    if (request_live & ~request_high) begin
+                        state       <= SWITCH_HOLD;
+                        cycle_count <= 3'd1;
+                    end else if (request_live) begin
+                        state        <= SWITCH_IDLE;
+                        word_advance <= 1'b1;
+                    end
+                end
                 SWITCH_IDLE: begin
                     if (request_live & (request_high != select_high)) begin
                         state        <= SWITCH_HOLD;
@@ -212,6 +223,5 @@ module glitch_free_mux (
         end
     end
 
-    assign switch_busy = ~word_advance;
 
 endmodule

@@ -681,8 +681,7 @@ module ogallala_pbm #(
         .rate_request  (rate_request[0]),
         .word_advance  (word_advance[0]),
         .mod_strobe    (mod_a_strobe),
-        .mod_rate      (mod_a_rate),
-        .switch_busy   ()
+        .mod_rate      (mod_a_rate)
     );
 
     glitch_free_mux u_clock_mux_b (
@@ -697,8 +696,7 @@ module ogallala_pbm #(
         .rate_request  (rate_request[1]),
         .word_advance  (word_advance[1]),
         .mod_strobe    (mod_b_strobe),
-        .mod_rate      (mod_b_rate),
-        .switch_busy   ()
+        .mod_rate      (mod_b_rate)
     );
 
     assign carrier_rate = {mod_b_rate, mod_a_rate};
