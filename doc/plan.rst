@@ -95,9 +95,8 @@ Signals                                     From, to              Function
 ==========================================  ====================  ===================================================
 frame_valid, frame_ready                    reader to builder     Handshake of one frame header at a frame boundary
 frame_idle                                  reader to builder     1 for an idle frame, with no data words
-frame_vcid[5:0]                             reader to builder     VCID of the frame
-frame_count[23:0]                           reader to builder     VC frame count, ignored for idle frames
-frame_words[6:0]                            reader to builder     Data words that follow on the lane, 0 to 127
+header_shift, header_beat[7:0]              reader to builder     One 8-bit beat of a data frame's header (VCID,
+                                                                  VC frame count, word count) per cycle
 lane_valid, lane_data[63:0]                 crossbar to builder   Data words of the frame, in order
 lane_credit                                 builder to reader     One pulse per word of room freed in the builder's
                                                                   input buffer
@@ -186,6 +185,16 @@ reader presents the frame header, then issues one read per data word of the
 block, at most one every second cycle, because the builder writes one 32-bit
 FIFO word per cycle and a 64-bit word fills two of them. Each read needs a
 lane credit. The block is freed when its last read is granted.
+
+The header of a data frame travels to the builder over a narrow bus, because
+the reader and the builder stand on either side of the strip to the notch
+(review item F1). After taking a block the reader sends the VCID, the VC frame
+count and the word count as 37 bits in five 8-bit beats, most significant
+first, with three spare bits leading the first beat. The builder registers
+each beat and shifts it into a shadow register, which it reads when it
+accepts the header. frame_valid rises one cycle after the last beat, so a
+data header takes 7 cycles from the take to the offer. Idle headers send no
+beats, since the builder uses VC 63 and its own idle count for them.
 
 Read pipeline and scheduler
 ===========================

@@ -11,9 +11,8 @@ module frame_builder (
     input  logic        frame_valid,
     output logic        frame_ready,
     input  logic        frame_idle,
-    input  logic [5:0]  frame_vcid,
-    input  logic [23:0] frame_count,
-    input  logic [6:0]  frame_words,
+    input  logic        header_shift,
+    input  logic [7:0]  header_beat,
 
     input  logic        lane_valid,
     input  logic [63:0] lane_data,
@@ -131,6 +130,44 @@ module frame_builder (
     assert property (@(posedge clk) disable iff (!rst_n) !lane_valid_q || (buffer_count != 4'd8) || buffer_pop);
 
     // ============================================================
+    // Header bus landing and shadow
+    // ============================================================
+    logic        header_shift_q;
+    logic [7:0]  header_beat_q;
+    logic [36:0] header_shadow;
+    logic [5:0]  shadow_vcid;
+    logic [23:0] shadow_count;
+    logic [6:0]  shadow_words;
+
+    // Landing registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_shift_q <= 1'b0;
+            header_beat_q  <= '0;
+        end else begin
+            header_shift_q <= header_shift;
+            header_beat_q  <= header_beat;
+        end
+    end
+
+    // Five beats fill 40 bits, and the three spare bits that lead the
+    // first beat fall off the top of the shadow.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_shadow <= '0;
+        end else if (header_shift_q) begin
+            header_shadow <= {header_shadow[28:0], header_beat_q};
+        end
+    end
+
+    assign shadow_vcid  = header_shadow[36:31];
+    assign shadow_count = header_shadow[30:7];
+    assign shadow_words = header_shadow[6:0];
+
+    // No data offer while beats are still landing
+    assert property (@(posedge clk) disable iff (!rst_n) !(frame_valid & ~frame_idle & header_shift_q));
+
+    // ============================================================
     // Frame header
     // ============================================================
     typedef enum logic [2:0] {
@@ -171,8 +208,8 @@ module frame_builder (
                 header_replay <= 1'b0;
                 idle_count    <= idle_count + 24'd1;
             end else begin
-                header_vcid   <= frame_vcid;
-                header_count  <= frame_count;
+                header_vcid   <= shadow_vcid;
+                header_count  <= shadow_count;
                 header_replay <= replay_flag;
             end
         end
@@ -246,8 +283,8 @@ module frame_builder (
             end
             if (header_accept) begin
                 state       <= BUILD_MARKER;
-                data_left   <= frame_idle ? 7'd0 : frame_words;
-                pad_pending <= ~frame_idle & (frame_words != 7'd127);
+                data_left   <= frame_idle ? 7'd0 : shadow_words;
+                pad_pending <= ~frame_idle & (shadow_words != 7'd127);
             end else if (step) begin
                 case (state)
                     BUILD_MARKER: begin

@@ -21,9 +21,8 @@ module frame_reader #(
     output logic                frame_valid,
     input  logic                frame_ready,
     output logic                frame_idle,
-    output logic [5:0]          frame_vcid,
-    output logic [23:0]         frame_count,
-    output logic [6:0]          frame_words,
+    output logic                header_shift,
+    output logic [7:0]          header_beat,
     input  logic                lane_credit,
 
     output logic                read_valid,
@@ -36,26 +35,29 @@ module frame_reader #(
 
     localparam logic [1:0] STREAM_INDEX = 2'(STREAM);
     localparam logic [3:0] LANE_CREDITS = 4'd8;
-    localparam logic [5:0] IDLE_VCID    = 6'd63;
 
     typedef enum logic [2:0] {
         CHOOSE,
         IDLE_OFFER,
         TAKE,
+        HEADER,
         OFFER,
         READ
     } state_t;
 
-    state_t     state;
-    logic [2:0] block;
-    logic [6:0] offset;
-    logic [6:0] words_left;
-    logic [3:0] credit;
-    logic [3:0] credit_next;
-    logic       pending;
-    logic       granted;
-    logic       last_grant;
-    logic       holds_block;
+    state_t      state;
+    logic [2:0]  block;
+    logic [6:0]  offset;
+    logic [6:0]  words_left;
+    logic [6:0]  frame_words;
+    logic [31:0] header_rest;
+    logic [2:0]  beat_count;
+    logic [3:0]  credit;
+    logic [3:0]  credit_next;
+    logic        pending;
+    logic        granted;
+    logic        last_grant;
+    logic        holds_block;
 
     // ============================================================
     // Round-robin channel choice
@@ -102,7 +104,7 @@ module frame_reader #(
     assign granted     = (state == READ) & read_grant;
     assign last_grant  = granted & (words_left == 7'd1);
     assign credit_next = credit + 4'(lane_credit) - 4'(granted);
-    assign holds_block = (state == TAKE) | (state == OFFER) | (state == READ);
+    assign holds_block = (state == TAKE) | (state == HEADER) | (state == OFFER) | (state == READ);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -122,28 +124,31 @@ module frame_reader #(
     // queued. frame_valid falls without a transfer only in that case.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= CHOOSE;
-            last_vc     <= 4'(VC_COUNT - 1);
-            select_vc   <= '0;
-            take_valid  <= 1'b0;
-            frame_valid <= 1'b0;
-            frame_idle  <= 1'b0;
-            frame_vcid  <= '0;
-            frame_count <= '0;
-            frame_words <= '0;
-            block       <= '0;
-            offset      <= '0;
-            words_left  <= '0;
-            pending     <= 1'b0;
-            free_valid  <= 1'b0;
-            free_block  <= '0;
+            state        <= CHOOSE;
+            last_vc      <= 4'(VC_COUNT - 1);
+            select_vc    <= '0;
+            take_valid   <= 1'b0;
+            frame_valid  <= 1'b0;
+            frame_idle   <= 1'b0;
+            frame_words  <= '0;
+            header_shift <= 1'b0;
+            header_beat  <= '0;
+            header_rest  <= '0;
+            beat_count   <= '0;
+            block        <= '0;
+            offset       <= '0;
+            words_left   <= '0;
+            pending      <= 1'b0;
+            free_valid   <= 1'b0;
+            free_block   <= '0;
         end else if (stream_flush) begin
-            state       <= CHOOSE;
-            take_valid  <= 1'b0;
-            frame_valid <= 1'b0;
-            pending     <= 1'b0;
-            free_valid  <= holds_block;
-            free_block  <= (state == TAKE) ? selected_block : block;
+            state        <= CHOOSE;
+            take_valid   <= 1'b0;
+            frame_valid  <= 1'b0;
+            header_shift <= 1'b0;
+            pending      <= 1'b0;
+            free_valid   <= holds_block;
+            free_block   <= (state == TAKE) ? selected_block : block;
         end else begin
             free_valid <= 1'b0;
             // Unused state codes hold, as no edge leads to them
@@ -158,9 +163,6 @@ module frame_reader #(
                     end else begin
                         frame_valid <= 1'b1;
                         frame_idle  <= 1'b1;
-                        frame_vcid  <= IDLE_VCID;
-                        frame_count <= '0;
-                        frame_words <= '0;
                         state       <= IDLE_OFFER;
                     end
                 end
@@ -179,14 +181,30 @@ module frame_reader #(
                 end
 
                 TAKE: begin
-                    take_valid  <= 1'b0;
-                    block       <= selected_block;
-                    frame_valid <= 1'b1;
-                    frame_idle  <= 1'b0;
-                    frame_vcid  <= selected_vcid;
-                    frame_count <= selected_count;
-                    frame_words <= selected_words;
-                    state       <= OFFER;
+                    take_valid   <= 1'b0;
+                    block        <= selected_block;
+                    frame_idle   <= 1'b0;
+                    frame_words  <= selected_words;
+                    header_shift <= 1'b1;
+                    header_beat  <= {3'b000, selected_vcid[5:1]};
+                    header_rest  <= {selected_vcid[0], selected_count, selected_words};
+                    beat_count   <= '0;
+                    state        <= HEADER;
+                end
+
+                // frame_valid waits one cycle after the last beat, because
+                // the builder lands each beat in a register before its shadow.
+                HEADER: begin
+                    header_beat <= header_rest[31:24];
+                    header_rest <= {header_rest[23:0], 8'h00};
+                    beat_count  <= beat_count + 3'd1;
+                    if (beat_count == 3'd4) begin
+                        header_shift <= 1'b0;
+                    end
+                    if (beat_count == 3'd5) begin
+                        frame_valid <= 1'b1;
+                        state       <= OFFER;
+                    end
                 end
 
                 OFFER: begin

@@ -507,9 +507,8 @@ module ogallala_pbm #(
     logic [3:0]       frame_valid;
     logic [3:0]       frame_ready;
     logic [3:0]       frame_idle;
-    logic [3:0][5:0]  frame_vcid;
-    logic [3:0][23:0] frame_count;
-    logic [3:0][6:0]  frame_words;
+    logic [3:0]       header_shift;
+    logic [3:0][7:0]  header_beat;
     logic [3:0]       lane_valid;
     logic [3:0][63:0] lane_data;
     logic [3:0]       lane_credit;
@@ -602,9 +601,8 @@ module ogallala_pbm #(
             .frame_valid    (frame_valid[s]),
             .frame_ready    (frame_ready[s]),
             .frame_idle     (frame_idle[s]),
-            .frame_vcid     (frame_vcid[s]),
-            .frame_count    (frame_count[s]),
-            .frame_words    (frame_words[s]),
+            .header_shift   (header_shift[s]),
+            .header_beat    (header_beat[s]),
             .lane_credit    (lane_credit[s]),
             .read_valid     (read_valid[s]),
             .read_address   (read_address[s]),
@@ -622,9 +620,8 @@ module ogallala_pbm #(
             .frame_valid   (frame_valid[s]),
             .frame_ready   (frame_ready[s]),
             .frame_idle    (frame_idle[s]),
-            .frame_vcid    (frame_vcid[s]),
-            .frame_count   (frame_count[s]),
-            .frame_words   (frame_words[s]),
+            .header_shift  (header_shift[s]),
+            .header_beat   (header_beat[s]),
             .lane_valid    (lane_valid[s]),
             .lane_data     (lane_data[s]),
             .lane_credit   (lane_credit[s]),
