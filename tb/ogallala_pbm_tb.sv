@@ -91,11 +91,17 @@ module ogallala_pbm_tb;
   always @(bench_clk_hr)  clk_hr  <= #(PORT_CLOCK_DELAY) bench_clk_hr;
   always @(bench_clk_lr)  clk_lr  <= #(PORT_CLOCK_DELAY) bench_clk_lr;
 
+  // A stop of clk_mem leaves out whole rising edges, which keeps
+  // clk_cfg in phase with it.
+  bit mem_clock_stopped = 0;
+
   task automatic memory_clocks();
     forever begin
       #(mem_period / 2.0);
-      bench_clk_mem = 1;
-      bench_clk_cfg = !bench_clk_cfg;
+      if (!mem_clock_stopped) begin
+        bench_clk_mem = 1;
+        bench_clk_cfg = !bench_clk_cfg;
+      end
       #(mem_period / 2.0);
       bench_clk_mem = 0;
     end
@@ -244,6 +250,8 @@ module ogallala_pbm_tb;
   real    mem_assert_time    = -1.0e9;
   real    mod_assert_time    = -1.0e9;
   real    mod_release_time   = 0.0;
+  real    stop_start_time    = -1.0e9;
+  real    stop_end_time      = -1.0e9;
   int     flush_serial [STREAMS];
   int     flush_lost   [STREAMS];
   real    fill_allowed_until [STREAMS];
@@ -272,6 +280,8 @@ module ogallala_pbm_tb;
   logic [63:0] pool_word     [POOL_WORDS];
   int          block_start   [BLOCK_SLOTS];
   int          block_length  [BLOCK_SLOTS];
+  real         block_closed_at [BLOCK_SLOTS];
+  int          block_flush   [BLOCK_SLOTS];
   int          blocks_used   = 0;
   int          pool_used     = 0;
 
@@ -498,6 +508,18 @@ module ogallala_pbm_tb;
   int          answer_counts    [5];
   int          stale_beats      = 0;
 
+  // Last beat against the next request. While sync_rounds is above 0,
+  // one request is outstanding at a time, and the next request is taken
+  // sync_offset cycles after the last beat of the answer (before it for
+  // a negative offset).
+  int          sync_rounds      = 0;
+  int          sync_offset      = 0;
+  bit          sync_armed       = 0;
+  bit          sync_ready_done  = 0;
+  bit          sync_beat_done   = 0;
+  int          sync_ready_wait  = 0;
+  int          sync_beat_wait   = 0;
+
   function automatic int slot(int index);
     return index % REQUEST_SLOTS;
   endfunction
@@ -609,6 +631,8 @@ module ogallala_pbm_tb;
     end
     block_start[blocks_used]  = answer_pool_start;
     block_length[blocks_used] = answer_written;
+    block_closed_at[blocks_used] = $realtime;
+    block_flush[blocks_used]  = flush_serial[stream];
     vc_block[epoch_parity][channel(stream, vc)][count_index] = blocks_used;
     vc_delivered[epoch_parity][channel(stream, vc)]++;
     blocks_used++;
@@ -676,6 +700,18 @@ module ogallala_pbm_tb;
     ready_next = power_up_done && ($urandom_range(0, 99) < request_ready_percent);
     if (request_hold == -1 || (request_hold >= 0 && req_data[47:42] == 6'(request_hold)))
       ready_next = 0;
+    if (sync_rounds > 0 && (sync_armed || requests_answered < requests_taken)) begin
+      index = slot(requests_answered);
+      if (!sync_armed && req_valid === 1'b1 && !beat_presented && answer_beat == request_beats[index] - 1
+          && request_due[index] <= ready_cycles) begin
+        sync_armed      = 1;
+        sync_ready_done = 0;
+        sync_beat_done  = 0;
+        sync_ready_wait = sync_offset > 0 ? sync_offset : 0;
+        sync_beat_wait  = sync_offset < 0 ? -sync_offset : 0;
+      end
+      ready_next = sync_armed && !sync_ready_done && sync_ready_wait == 0;
+    end
     if (power_up_done && rst_mem_n && last_req_valid && !last_req_ready) begin
       if (req_valid !== 1'b1)
         fail("req_valid fell before the request was taken");
@@ -688,6 +724,8 @@ module ogallala_pbm_tb;
     if (req_valid === 1'b1 && ready_next)
       take_request();
     req_ready = ready_next;
+    if (sync_armed && ready_next && req_valid === 1'b1)
+      sync_ready_done = 1;
 
     // Answers
     if (!beat_presented) begin
@@ -699,8 +737,14 @@ module ogallala_pbm_tb;
         beat_presented = 1;
       end else if (!stray_active && requests_answered < requests_taken) begin
         index = slot(requests_answered);
-        if (request_due[index] <= ready_cycles
-            && (request_epoch[index] != mem_epoch || $urandom_range(0, 99) < valid_percent)) begin
+        if (sync_rounds > 0 && answer_beat == request_beats[index] - 1) begin
+          if (sync_armed && !sync_beat_done && sync_beat_wait == 0) begin
+            make_beat(index, answer_beat, beat_data, beat_user, beat_last);
+            beat_presented = 1;
+            sync_beat_done = 1;
+          end
+        end else if (request_due[index] <= ready_cycles
+                     && (request_epoch[index] != mem_epoch || $urandom_range(0, 99) < valid_percent)) begin
           make_beat(index, answer_beat, beat_data, beat_user, beat_last);
           beat_presented = 1;
         end
@@ -713,6 +757,19 @@ module ogallala_pbm_tb;
     if (beat_presented && s_axis_tready === 1'b1) begin
       beat_taken(beat_data, beat_user, beat_last);
       beat_presented = 0;
+    end
+
+    // Next sync round once both sides are done
+    if (sync_armed) begin
+      if (sync_ready_wait > 0)
+        sync_ready_wait--;
+      if (sync_beat_wait > 0)
+        sync_beat_wait--;
+      if (sync_ready_done && sync_beat_done) begin
+        sync_armed = 0;
+        sync_rounds--;
+        sync_offset++;
+      end
     end
   end
 
@@ -1062,6 +1119,7 @@ module ogallala_pbm_tb;
   int          vc_vcid        [CHANNELS];
   int          vc_old_vcid    [CHANNELS];
   real         vc_disabled_at [CHANNELS];
+  real         vc_enabled_at  [CHANNELS];
   int          vcid_channel   [STREAMS][64];
 
   function automatic int default_vcid(int stream, int vc);
@@ -1076,6 +1134,7 @@ module ogallala_pbm_tb;
       vc_vcid[index]        = 0;
       vc_old_vcid[index]    = -1;
       vc_disabled_at[index] = -1.0;
+      vc_enabled_at[index]  = 0.0;
     end
   endtask
 
@@ -1108,12 +1167,16 @@ module ogallala_pbm_tb;
       vc_disable_commit[index] = 0;
       vc_after_disable[index]  = 0;
     end
+    if (enable && !vc_enabled[index])
+      vc_enabled_at[index] = 1.0e12;
     vc_enabled[index] = enable;
     write_register(vc_config_address(stream, vc), {18'h0, 6'(vcid), 7'h0, enable});
     if (!enable) begin
       vc_disable_commit[index] = 1;
       vc_disabled_at[index]    = $realtime;
     end else begin
+      if (vc_enabled_at[index] > $realtime)
+        vc_enabled_at[index] = $realtime;
       vc_disabled_at[index] = -1.0;
     end
   endtask
@@ -1249,11 +1312,13 @@ module ogallala_pbm_tb;
   bit  switch_pending   [2];
   bit  switch_requested [2];
   bit  last_strobe      [2];
+  logic [16:0] last_word [STREAMS];
   bit  carrier_running  [2];
   bit  carrier_in_reset [2];
   int  switch_serial    [2];
   int  switches_done    [2];
   real hold_start       [2];
+  real rate_changed_at  [2];
   real word_period      [2];
 
   function automatic logic carrier_rate(int carrier);
@@ -1323,7 +1388,10 @@ module ogallala_pbm_tb;
                        carrier ? "b" : "a", rate, strobe, start[0], start[1], data[0], data[1]));
       carrier_in_reset[carrier] = 1;
       last_strobe[carrier]     = 0;
+      last_word[2 * carrier]     = '0;
+      last_word[2 * carrier + 1] = '0;
       rate_seen[carrier]       = 1;
+      rate_changed_at[carrier] = $realtime;
       sample_on_hr[carrier]    = 1;
       word_period[carrier]     = 10.0;
       switch_pending[carrier]  = 0;
@@ -1339,11 +1407,22 @@ module ogallala_pbm_tb;
       return;
     end
 
+    // Word held while the strobe holds
+    if (strobe == last_strobe[carrier])
+      for (int side = 0; side < 2; side++)
+        if ({start[side], data[side]} !== last_word[2 * carrier + side])
+          fail($sformatf("port %0d changed its word to 0x%04h (start %b) with no strobe toggle, holding 0x%04h",
+                         2 * carrier + side, data[side], start[side], last_word[2 * carrier + side][15:0]));
+
     // Rate change seen
     if (rate != rate_seen[carrier]) begin
       rate_seen[carrier] = rate;
+      rate_changed_at[carrier] = $realtime;
       if (strobe != last_strobe[carrier])
         fail($sformatf("carrier %s sent a new word in the sample where mod_x_rate changed", carrier ? "b" : "a"));
+      if (!carrier_running[carrier] && power_up_done && rate !== rate_select[carrier])
+        fail($sformatf("carrier %s changed mod_x_rate to %b before its first word after rst_mod_n, RATE_SELECT asks %b",
+                       carrier ? "b" : "a", rate, rate_select[carrier]));
       schedule_changeover(carrier, rate);
       return;
     end
@@ -1366,6 +1445,8 @@ module ogallala_pbm_tb;
                        carrier ? "b" : "a", rate, rate_select[carrier]));
       hold_start[carrier]      = -1.0;
       carrier_running[carrier] = 1;
+      last_word[2 * carrier]     = {start[0], data[0]};
+      last_word[2 * carrier + 1] = {start[1], data[1]};
       take_word(2 * carrier, data[0], start[0]);
       take_word(2 * carrier + 1, data[1], start[1]);
     end else if (carrier_running[carrier]) begin
@@ -1393,17 +1474,22 @@ module ogallala_pbm_tb;
   // A glitch on a carrier clock shows as two strobe toggles closer than
   // the high-rate period.
   real strobe_toggle_time [2];
+  real first_word_time    [2];
 
   always @(mod_a_strobe) begin : strobe_spacing_a
     if (rst_mod_n && strobe_toggle_time[0] > 0.0 && $realtime - strobe_toggle_time[0] < 9.9)
       fail($sformatf("mod_a_strobe toggled %0.3f ns after its last toggle", $realtime - strobe_toggle_time[0]));
     strobe_toggle_time[0] = rst_mod_n ? $realtime : -1.0;
+    if (rst_mod_n && first_word_time[0] < 0.0)
+      first_word_time[0] = $realtime;
   end
 
   always @(mod_b_strobe) begin : strobe_spacing_b
     if (rst_mod_n && strobe_toggle_time[1] > 0.0 && $realtime - strobe_toggle_time[1] < 9.9)
       fail($sformatf("mod_b_strobe toggled %0.3f ns after its last toggle", $realtime - strobe_toggle_time[1]));
     strobe_toggle_time[1] = rst_mod_n ? $realtime : -1.0;
+    if (rst_mod_n && first_word_time[1] < 0.0)
+      first_word_time[1] = $realtime;
   end
 
   // ---------------------------------------------------------------
@@ -1505,8 +1591,8 @@ module ogallala_pbm_tb;
     return (index % 2 == 0) ? word[15:8] : word[7:0];
   endfunction
 
-  // Counts: a flush may lose up to two frames of the stream, so the
-  // first whole frame after one may skip counts.
+  // A flush may lose up to three frames of its stream, so the first
+  // whole frame of a VC after one may skip counts.
   task automatic check_count(input int port, input string name, input int expected, input int seen,
                              input int flushes_since, output bit ok);
     int gap;
@@ -1544,6 +1630,7 @@ module ogallala_pbm_tb;
     stream     = port;
     frame_time = 514.0 * word_period[port / 2];
     near_flush = (cadu_start_time[port] <= mem_assert_time + 300.0 && $realtime >= mem_assert_time)
+                 || (cadu_start_time[port] <= stop_end_time && $realtime >= stop_start_time)
                  || (cadu_start_time[port] <= mod_assert_time + 300.0 && $realtime >= mod_assert_time);
     epoch = cadu_epoch[port];
 
@@ -1595,6 +1682,7 @@ module ogallala_pbm_tb;
                   flush_serial[stream] - idle_flush_seen[parity(epoch)][stream], ok);
       idle_next[parity(epoch)][stream]       = (int'(count) + 1) & 24'hFF_FFFF;
       idle_flush_seen[parity(epoch)][stream] = flush_serial[stream];
+      check_idle_choice(port, epoch);
       if (idle_rule && stream_primed[stream] >= 0.0 && cadu_start_time[port] > stream_primed[stream] + 2.0 * frame_time
           && stream_has_data(stream))
         fail($sformatf("port %0d sent an idle frame while its descriptors hold data", port));
@@ -1629,6 +1717,38 @@ module ogallala_pbm_tb;
       return;
     end
     check_data_field(port, vc_block[parity(epoch)][index][count], index % VC_COUNT, int'(count));
+  endtask
+
+  // The idle choice is made at most a full FIFO (259 words with the
+  // output registers) before the CADU starts, so no enabled VC may have
+  // held a full block for longer than that. Rate changes and blocks that
+  // a flush may have lost are left out.
+  task automatic check_idle_choice(input int port, input int epoch);
+    real limit;
+    real available;
+    int  index;
+    int  block;
+    int  next;
+    limit = 259.0 * 2.0 * word_period[port / 2] + 500.0;
+    if (cadu_start_time[port] - rate_changed_at[port / 2] < 2.0 * limit)
+      return;
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      index = channel(port, vc);
+      next  = vc_next_count[parity(epoch)][index];
+      if (!vc_enabled[index] || next >= vc_delivered[parity(epoch)][index])
+        continue;
+      block = vc_block[parity(epoch)][index][next];
+      if (block_flush[block] != flush_serial[port])
+        continue;
+      available = block_closed_at[block];
+      if (vc_enabled_at[index] + 2.0 * 514.0 * word_period[port / 2] > available)
+        available = vc_enabled_at[index] + 2.0 * 514.0 * word_period[port / 2];
+      if (available < cadu_start_time[port] - limit) begin
+        fail($sformatf("port %0d sent an idle frame from %0.1f ns, while VC %0d count %0d had been full since %0.1f ns",
+                       port, cadu_start_time[port], vc, next, block_closed_at[block]));
+        return;
+      end
+    end
   endtask
 
   task automatic check_data_field(input int port, input int block, input int vc, input int count);
@@ -1804,8 +1924,29 @@ module ogallala_pbm_tb;
       flush_lost[stream] = 0;
       fill_allowed_until[stream] = 1.0e12;
     end
-    for (int carrier = 0; carrier < 2; carrier++)
+    for (int carrier = 0; carrier < 2; carrier++) begin
       switch_requested[carrier] = 0;
+      first_word_time[carrier]  = -1.0;
+    end
+  endtask
+
+  // The flush of an underrun is counted when clk_mem runs again, because
+  // its handshake needs clk_mem and the CADU in progress at the stop is
+  // already in the FIFO.
+  task automatic clock_stop_start();
+    stop_start_time = $realtime;
+    stop_end_time   = 1.0e12;
+    for (int stream = 0; stream < STREAMS; stream++)
+      fill_allowed_until[stream] = 1.0e12;
+  endtask
+
+  task automatic clock_stop_end();
+    stop_end_time = $realtime;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      flush_serial[stream]++;
+      flush_lost[stream] = 0;
+    end
+    flush_end();
   endtask
 
   task automatic flush_end();
@@ -1833,6 +1974,37 @@ module ogallala_pbm_tb;
     if (mem) rst_mem_n = 1;
     if (cfg) rst_cfg_n = 1;
     if (mod) rst_mod_n = 1;
+  endtask
+
+  // RATE_STATUS lags the ports, so a read answered before a carrier's
+  // first word must still show it busy. The read during the reset waits
+  // 400 ns for the carrier reset to reach clk_mem.
+  task automatic pulse_mod_reset_checked();
+    logic [31:0] status;
+    real         release_time;
+    fork
+      pulse_reset(0, 0, 1);
+      begin
+        #(400.0);
+        check_register(REG_RATE_STATUS, 32'hF, 32'hF, "RATE_STATUS rate and busy during rst_mod_n");
+      end
+    join
+    release_time = $realtime;
+    while (!run_finished) begin
+      bus_quick = 1;
+      read_register(REG_RATE_STATUS, status);
+      bus_quick = 0;
+      for (int carrier = 0; carrier < 2; carrier++)
+        if (first_word_time[carrier] < 0.0 && !status[2 + carrier])
+          fail($sformatf("RATE_STATUS busy_%s is 0 before the carrier's first word after rst_mod_n",
+                         carrier ? "b" : "a"));
+      if (first_word_time[0] >= 0.0 && first_word_time[1] >= 0.0)
+        break;
+      if ($realtime - release_time > 10000.0) begin
+        fail("a carrier sent no word within 10 us after rst_mod_n");
+        break;
+      end
+    end
   endtask
 
   task automatic wait_mem_cycles(input int cycles);
@@ -1878,6 +2050,7 @@ module ogallala_pbm_tb;
       hold_start[carrier]         = -1.0;
       word_period[carrier]        = 10.0;
       strobe_toggle_time[carrier] = -1.0;
+      first_word_time[carrier]    = -1.0;
     end
     for (int index = 0; index < DESCRIPTORS; index++) begin
       desc_expected[index]     = '0;
@@ -2168,25 +2341,43 @@ module ogallala_pbm_tb;
     configure(2'b11, 1);
     wait_data_frames(1, 120000.0);
 
-    // Bus write against the write-back, in each cycle of the update
-    note("descriptor 0 rewritten at 24 offsets from its held request");
-    for (int offset = 0; offset < 24 && !run_finished; offset++) begin
+    // A second file for the same VC waits while descriptor 0 owns it, so
+    // that an owner lost to a dropped write-back shows as a request.
+    program_descriptor(5, 1, 0, 0, 6'd20, 32'h0500_0000, 3000);
+
+    // Bus write against the write-back, in each cycle of the update. With
+    // the others paused and a block free, the next update of descriptor 0
+    // starts a fixed time after its held request is released, and the
+    // release moves one clk_mem cycle per round against the write.
+    note("descriptor 0 rewritten against its update, release at 4 to 23 cycles");
+    for (int index = 1; index < 5; index++)
+      set_pause(index, 1);
+    for (int release_delay = 4; release_delay < 24 && !run_finished; release_delay++) begin
       request_hold = int'(plan_file[0]);
       while (!(req_valid === 1'b1 && req_data[47:42] == plan_file[0]))
         @(posedge bench_clk_mem);
+      write_descriptor_address(32'h0400_0000 + 32'(release_delay * 32'h1_0000));
+      do
+        read_register(REG_FREE_BLOCKS, value);
+      while (value[3:0] == 4'd0 && !run_finished);
+      wait_mem_cycles(100);
       fork
         begin
-          wait_mem_cycles(12);
+          wait_mem_cycles(release_delay);
           request_hold = -2;
         end
         begin
-          wait_mem_cycles(offset);
-          program_descriptor(0, 1, 0, 0, plan_file[0], 32'h0400_0000 + 32'(offset * 32'h1_0000),
-                             int'($urandom_range(2000, 9000)));
+          wait_mem_cycles(10);
+          bus_quick = 1;
+          write_descriptor_control(0, desc_control_word(1, 0, 0, plan_file[0], int'($urandom_range(2000, 9000))));
+          bus_quick = 0;
         end
       join
-      wait_mem_cycles(int'($urandom_range(40, 400)));
+      wait_mem_cycles(int'($urandom_range(20, 60)));
     end
+    for (int index = 1; index < 5; index++)
+      set_pause(index, 0);
+    write_descriptor_control(5, desc_control_word(0, 0, 0, 6'd20, 0));
 
     // A DESC_ADDRESS write on its own changes no descriptor
     note("staging, pause and VC settings against live descriptors");
@@ -2233,6 +2424,24 @@ module ogallala_pbm_tb;
     configure(2'b11, 1);
     wait_drain_end();
     wait_data_frames(1, 60000.0);
+
+    // clk_mem stopped long enough to empty every rate FIFO, while every VC
+    // still has blocks to send. Past grid word 50 the FIFO holds the start
+    // of the next CADU, which then begins and runs empty.
+    while (!(grid_position[0] inside {[50:450]} && grid_position[2] inside {[50:450]}) && !run_finished)
+      @(posedge bench_clk_hr);
+    note("clk_mem stopped for 8 us");
+    clock_stop_start();
+    mem_clock_stopped = 1;
+    #(8000.0);
+    mem_clock_stopped = 0;
+    clock_stop_end();
+    wait_cfg_cycles(16);
+    check_register(REG_STATUS, 32'h0000_0F00, 32'h0000_0F00, "STATUS.underrun after the clk_mem stop");
+    check_register(REG_IRQ_STATUS, IRQ_UNDERRUN, IRQ_UNDERRUN, "IRQ_STATUS.underrun after the clk_mem stop");
+    write_register(REG_STATUS, 32'h0000_0F00);
+    write_register(REG_IRQ_STATUS, IRQ_UNDERRUN);
+    check_register(REG_STATUS, 32'h0, 32'h0000_0F00, "STATUS.underrun after its clear");
 
     // Descriptors rewritten right after one of their requests, to another
     // VC and file, while that request is still unanswered
@@ -2353,7 +2562,7 @@ module ogallala_pbm_tb;
       while (grid_position[0] != grid_targets[round])
         @(posedge bench_clk_mem);
       note($sformatf("rst_mod_n at grid word %0d of port 0", grid_targets[round]));
-      pulse_reset(0, 0, 1);
+      pulse_mod_reset_checked();
       for (int port = 0; port < STREAMS; port++)
         frames_before[port] = cadus_data[port];
       wait_rate_settled(10000);
@@ -2438,6 +2647,50 @@ module ogallala_pbm_tb;
     check_register(REG_RATE_SELECT, {30'h0, rate_select}, 32'hFFFF_FFFF, "RATE_SELECT after an interrupted access");
   endtask
 
+  // The same for VC_CONFIG of stream 0 VC 0, which the VC table answers
+  // after the bridge has forwarded it. A write stores the value already
+  // held, so the register reads the same whether or not it was done.
+  task automatic interrupted_unit_access(input bit write, input int offset, output int cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          status;
+    logic [31:0] value;
+    longint      start;
+    value = {18'h0, 6'(vc_vcid[channel(0, 0)]), 7'h0, vc_enabled[channel(0, 0)]};
+    start = mem_cycle;
+    fork
+      begin
+        bus_quick = 1;
+        if (write)
+          bus_write(vc_config_address(0, 0), value, 4'hF, response, status);
+        else
+          bus_read(vc_config_address(0, 0), data, response, status);
+        bus_quick = 0;
+        cycles = int'(mem_cycle - start);
+      end
+      begin
+        if (offset >= 0) begin
+          wait_mem_cycles(offset);
+          pulse_reset(0, 1, 0);
+        end
+      end
+    join
+    if (offset < 0 && (status != BUS_OK || response != RESP_OKAY || (!write && data != value)))
+      fail($sformatf("undisturbed access to VC_CONFIG: status %0d response %0d value 0x%08h", status, response, data));
+    if (offset < 0)
+      return;
+
+    // Access in the first cycle after the release, to another register,
+    // so that a late answer of the cut access would show
+    bus_quick = 1;
+    bus_read(REG_SPACECRAFT_ID, data, response, status);
+    bus_quick = 0;
+    if (status != BUS_OK || response != RESP_OKAY || data != {24'h0, scid_value})
+      fail($sformatf("SPACECRAFT_ID after rst_cfg_n at cycle %0d of a VC_CONFIG %s: status %0d response %0d value 0x%08h",
+                     offset, write ? "write" : "read", status, response, data));
+    check_register(vc_config_address(0, 0), value, 32'hFFFF_FFFF, "VC_CONFIG after an access cut by rst_cfg_n");
+  endtask
+
   task automatic run_reset_cfg();
     int cycles;
     int write_cycles;
@@ -2461,6 +2714,14 @@ module ogallala_pbm_tb;
     for (int write = 0; write < 2; write++)
       for (int offset = 0; offset <= (write ? write_cycles : read_cycles) && !run_finished; offset++) begin
         interrupted_access(0, write, offset, cycles);
+        wait_cfg_cycles(4);
+      end
+    interrupted_unit_access(1, -1, write_cycles);
+    interrupted_unit_access(0, -1, read_cycles);
+    note($sformatf("undisturbed VC_CONFIG write %0d, read %0d clk_mem cycles", write_cycles, read_cycles));
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset <= (write ? write_cycles : read_cycles) && !run_finished; offset++) begin
+        interrupted_unit_access(write, offset, cycles);
         wait_cfg_cycles(4);
       end
     check_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after rst_cfg_n");
@@ -2504,7 +2765,7 @@ module ogallala_pbm_tb;
         if (old_high) repeat (offset) @(posedge bench_clk_hr);
         else          repeat (offset) @(posedge bench_clk_lr);
         #($urandom_range(0, 9999) / 1000.0);
-        if (kind == 0) pulse_reset(0, 0, 1);
+        if (kind == 0) pulse_mod_reset_checked();
         else           pulse_reset(1, 0, 0);
         wait_cfg_cycles(8);
         wait_rate_settled(10000);
@@ -2691,6 +2952,21 @@ module ogallala_pbm_tb;
     check_register(desc_control_address(0), desc_control_word(0, 2, 5, 6'd0, 0), 32'hFFFF_FFFF,
                    "DESC_CONTROL after the file");
     check_register(vc_frame_count_address(2, 5), 32'h1, 32'hFFFF_FFFF, "VC_FRAME_COUNT after one frame");
+
+    // Record push and pop in one cycle, with one record outstanding
+    note("last beat of an answer against the next request, offsets -3 to 3");
+    latency_min = 16;
+    latency_max = 40;
+    sync_offset = -3;
+    sync_rounds = 7;
+    plan_clear();
+    plan_add(1, 2, 8 * BLOCK_WORDS + 10);
+    apply_plan(0);
+    wait_queue_drained(60000.0);
+    if (sync_rounds != 0)
+      fail($sformatf("%0d rounds of the last beat against the next request were not run", sync_rounds));
+    sync_rounds = 0;
+    write_register(REG_IRQ_STATUS, IRQ_FILE_DONE);
 
     // Beat dropped with no record outstanding, and the counter's clear
     write_register(REG_IRQ_ENABLE, IRQ_BEAT_DROPPED);

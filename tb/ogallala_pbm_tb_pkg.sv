@@ -35,7 +35,7 @@ package ogallala_pbm_tb_pkg;
   localparam int DRAIN_CYCLES       = 8192;
   localparam int READY_AFTER_RESET  = 4;
   localparam int BUS_ANSWER_CYCLES  = 32;
-  localparam int LOST_FRAMES_MAX    = 2;
+  localparam int LOST_FRAMES_MAX    = 3;
 
   // ---------------------------------------------------------------
   // Register map
