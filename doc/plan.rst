@@ -505,6 +505,24 @@ cell area so that utilization is 62%, keeping the 3:2 box and the notch. For
 an L of box height H, the area is 0.75 x 1.5 H x H = 1.125 H^2, which gives
 H = 2,000 um at 4.5 mm2.
 
+The routed layout of run 015 holds 1.427 mm2 of cells after the tree and
+repair, filler cells excluded, on 2.764 mm2 of core less macros, which is
+51.6%. With the same core margins, 62% calls for the outline below.
+
+==========================  ===================  =======================
+Figure                      First outline        Outline for 62%
+==========================  ===================  =======================
+Bounding box (3:2)          3,000 x 2,000 um     2,840 x 1,893 um
+Area of the L               4.500 mm2            4.032 mm2
+Core less macros            2.764 mm2            2.302 mm2
+Core height of lower arm    983 um               929 um
+==========================  ===================  =======================
+
+The bank columns are 975 um (west) and 935 um (east) tall, so neither fits the
+lower arm of the 62% outline (review item F3). The outline therefore stays at
+3,000 x 2,000 um until the bank array is replanned with banks in both arms,
+and the 62% outline stands as an unmet goal of the sign-off configuration.
+
 SRAM read path
 --------------
 

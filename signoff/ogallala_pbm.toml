@@ -113,6 +113,17 @@ from   = ["u_clock_mux_*.mod_rate", "u_clock_mux_*.word_advance"]
 reason = "carrier rate and switch status, read in clk_mem as single register bits"
 
 # ==================================================================
+# Outline
+# ==================================================================
+
+# The outline that 62% utilization calls for after the tree and repair
+# (block specification, Utilization), as the 3:2 box of 2,840 x 1,893 um,
+# since the sign-off figure die_area_um2 is the die's bounding box.
+[[goal]]
+figure = "die_area_um2"
+max    = 5376120
+
+# ==================================================================
 # Power
 # ==================================================================
 
