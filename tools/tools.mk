@@ -50,3 +50,57 @@ export SWITCH_SIM_SDF    := -sdf max:{scope}={sdf}
 
 # Netlist benches of the scan shift and the X-check, read by scripts/scan_shift_sim.py and scripts/xcheck_sim.py
 export NETLIST_SIM       := poppy sim -nospecify --threads 4 -f {files} --top {top}
+
+# ===============================================================
+# Hand-off views and route check
+# ===============================================================
+
+# Hooks of the view and route check sessions
+export VIEWS_TOOL_TCL  := $(CURDIR)/tools/hooks/views_timing.tcl
+export WIRING_TOOL_TCL := $(CURDIR)/tools/hooks/wiring_check.tcl
+
+# ===============================================================
+# Equivalence
+# ===============================================================
+
+EQUIV_JOB     := tools/eqcheck_job.yaml
+EQUIV_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+EQUIV_BUDGET  := 1800
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
+held_map    = $(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))
+
+# The reference is the RTL as word-level cells, with the dropped outputs taken off.
+# $(call equiv_reference,RTL_FILES,DROPPED_PORTS,WORK_DIR)
+define equiv_reference
+gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach port,$(2),--remove-port $(port)) \
+    -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(1) > $(3)/reference.log 2>&1 \
+    || { tail -20 $(3)/reference.log; exit 1; }
+endef
+
+# The checker refuses a path through a link and inputs in its own folder,
+# so it runs in the real folder and reads everything from in/. Only exit 0
+# is a proof: 1 is a difference, 2 no answer within the budget.
+# $(call run_equiv,WORK_DIR,CLOCKS,HELD_INPUTS,HINTS)
+define run_equiv
+sed -e "s|@TOP@|$(DESIGN_TOP)|g" \
+    -e "s|@LIBERTY@|$(call quoted_list,$(realpath $(EQUIV_LIBS)))|" \
+    -e "s|@CLOCKS@|$(call quoted_list,$(2))|" \
+    -e "s|@CONSTANTS@|$(call held_map,$(3))|" \
+    -e "s|@HINTS@|$(call quoted_list,$(4))|" \
+    -e "s|@THREADS@|$(THREADS)|" \
+    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+    $(EQUIV_JOB) > $(1)/job.yaml
+cd $$(readlink -f $(1)) && /usr/bin/time -f %e -o seconds eqcheck --config job.yaml > eqcheck.out 2>&1 \
+    || { grep -v "search is at work" eqcheck.out | tail -20; exit 1; }
+grep "Verdict:" $(1)/eqcheck.out
+endef
+
+# The equivalence target under the checker's name. The alias is the first
+# rule that make reads, so the default goal is handed back to the Makefile.
+.PHONY: eqcheck
+eqcheck: equivalence
+.DEFAULT_GOAL :=
