@@ -29,7 +29,7 @@ include tools/tools.mk
 STAMP := python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
+.PHONY: all synth floorplan place cts route eco final clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
         switch-sim-rtl switch-sim scan-shift xcheck netlist-sim-bad netlist-benches
 
 all: place
@@ -104,11 +104,14 @@ LATE_CORNERS := TIMING_CORNERS="slow fast"
 
 CTS_DIR   := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR   := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
 CLOCK_DIR := $(BUILD)/clock
 CTS_IN    := flow/cts.tcl flow/cts_procs.tcl flow/report.tcl $(CTS_TOOL_TCL)
 ROUTE_IN  := flow/route.tcl flow/report.tcl
-FINAL_IN  := flow/final.tcl flow/final_gds.py flow/report.tcl
+ECO_SDC   := constraints/scan_shift.sdc
+ECO_IN    := flow/eco.tcl $(ECO_SDC) constraints/$(DESIGN_TOP).sdc
+FINAL_IN  := flow/final.tcl flow/final_gds.py flow/report.tcl $(PLAIN_TIMING_TCL)
 
 $(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/$(DESIGN_TOP).odb FORCE
 	@$(STAMP) $@ $(PLACE_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(CTS_IN) --set "tool=$(LAYOUT_VERSION)"
@@ -126,11 +129,21 @@ $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.stamp
 
 route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 
-$(FINAL_DIR)/inputs.stamp: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(FINAL_IN) --set "tool=$(LAYOUT_VERSION)"
+# Hold in scan shift is repaired on the routed layout, since the stages time
+# the flow's constraints alone.
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(ECO_IN) --set "tool=$(LAYOUT_VERSION)"
+
+$(ECO_DIR)/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.stamp
+	$(LATE_CORNERS) ECO_SDC=$(ECO_SDC) PREVIOUS_DIR=$(ROUTE_DIR) $(call run_layout,flow/eco.tcl,$(@D))
+
+eco: $(ECO_DIR)/$(DESIGN_TOP).odb
+
+$(FINAL_DIR)/inputs.stamp: $(ECO_DIR)/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(FINAL_IN) --set "tool=$(LAYOUT_VERSION)"
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.stamp
-	$(LATE_CORNERS) PREVIOUS_DIR=$(ROUTE_DIR) $(call run_layout,flow/final.tcl,$(@D))
+	$(LATE_CORNERS) PREVIOUS_DIR=$(ECO_DIR) $(call run_layout,flow/final.tcl,$(@D))
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb
 
@@ -156,12 +169,12 @@ SCAN_CHAINS := $(if $(wildcard flow/scan_stitch.tcl),16,0)
 check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN_TOP).def --settings flow/settings.tcl \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --chains $(SCAN_CHAINS)
+	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --chains $(SCAN_CHAINS) --pending signoff/pending
 
 picture: doc/layout.png
 
-doc/layout.png: $(PLACE_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
-	DEF=$(PLACE_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
+	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
@@ -236,6 +249,6 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(CLOCK_DIR)
 
 FORCE:

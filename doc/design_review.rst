@@ -97,14 +97,15 @@ B1    A quarter of the free area lies in       Medium    Each region has a plann
                                                          select.
 B2    The glitch-free muxes' own flops sit     Medium    Skew is taken over every clock pin of the   The clock report script in every mode and
       about 1.2 ns ahead of the carrier                  domain, and the mux flops are clocked from  corner, with the modulator clock table.
-      sinks, against 0.6 ns of skew.                     a delay branch matched to the carrier       Run at the tree stage (run 013), not yet
-                                                         sinks.                                      on a routed database.
+      sinks, against 0.6 ns of skew.                     a delay branch matched to the carrier       On the routed layout (run 019) clk_hr
+                                                         sinks.                                      and clk_lr skew is 0.354 and 0.357 ns.
 B3    Parallel trunks leave clk_cfg 1.0 to     Medium    A matched delay after the clk_cfg root,     The same clock report, clk_cfg against
-      1.4 ns ahead of clk_mem at the bridge,             and a region for the bus logic at the       clk_mem at the bridge (0.030 ns at the
-      with the bus logic 450 um from the                 inner corner.                               tree stage, run 013), and fast-corner hold
-      inner corner.                                                                                  in sign-off, not run yet.
+      1.4 ns ahead of clk_mem at the bridge,             and a region for the bus logic at the       clk_mem at the bridge (0.067 ns on the
+      with the bus logic 450 um from the                 inner corner.                               routed layout, run 019), and hold at
+      inner corner.                                                                                  every corner in the sign-off run.
 B4    The block took the whole 3% IR budget    Medium    The grid is designed for 2% from the        The sign-off IR check with the TopMetal2
-      with the chip's TopMetal2 crossings                crossings, and the integration notes give   crossings as power sources. Not run yet.
+      with the chip's TopMetal2 crossings                crossings, and the integration notes give   crossings as power sources, which passes
+      taken as ideal, while the chip's straps            the split and the assumed straps.           on the routed layout.
       taken as ideal, while the chip's straps            the split and the assumed straps.
       add about 0.7%.
 ====  =======================================  ========  ==========================================  ==========================================
@@ -169,38 +170,38 @@ array on the south edge, 10 um back-to-back gaps, 100 um west channels, the
 west column's read data across the east column on Metal5, bus pins on the
 notch's west edge). The change was reviewed in the same way, against the
 requirements and the block specification alone. Its faults are listed below.
-None is fixed yet, and each stands as an open item of the layout.
+The table gives the state of each on the routed layout.
 
 ====  =======================================  ========  ==========================================  ==========================================
 Id    Failing case                             Severity  Fix                                         Covered by
 ====  =======================================  ========  ==========================================  ==========================================
-F1    The strip to the notch is 47 um inside   High      Send the frame header to the builders over  Trial global route of the placement (13
-      the core. Its Metal3 and Metal5 tracks             a narrow bus with the existing handshake,   overflows in the strip in the last run).
-      after the route adjustments (about 195)            and take the west column's top read bits    Open.
+F1    The strip to the notch is 47 um inside   High      Send the frame header to the builders over  The route stage's global route: 0
+      the core. Its Metal3 and Metal5 tracks             a narrow bus with the existing handshake,   crowded cells with the five-beat header
+      after the route adjustments (about 195)            and take the west column's top read bits    bus (run 018, was 18). Fixed.
       are fewer than the nets that must cross            through the column gap.
       it (about 216, frame headers, top read
       bits of bank 3 and bridge outputs).
-F2    The SRAM read stage keeps 0.47 to        High      Place each bank output register at its      Placed and routed timing of the bank
-      0.62 ns with the scan flop's 0.40 ns               DOUT pin and fix it there, with a planned   output registers. Open: the last placement
-      setup, and nothing holds the register              reset tree (F5), and budget the stage with  has one at 517 um.
-      at its pin.                                        the scan flop's setup.
-F3    At 62% utilization the outline is about  High      Replan the bank array with banks in both    The outline of the RTL freeze. Open;
-      3.9 mm2 with a lower arm about 930 um              arms before the outline is frozen, or list  utilization is 48.5% on the 4.5 mm2 L.
-      tall, which the 935 to 975 um bank                 the miss with its figure.
-      columns do not fit.
-F4    The west banks sit 0 to 40 um above      Medium    Take each repeater's height from the east   Trial global route. Open.
-      their east partners, so 27 read bits               bank of the same slot, so the jog falls in
+F2    The SRAM read stage keeps 0.47 to        High      Place each bank output register at its      The floorplan check (every register
+      0.62 ns with the scan flop's 0.40 ns               DOUT pin and fix it there, with a planned   within 19.2 um of its pin on the routed
+      setup, and nothing holds the register              reset tree (F5), and budget the stage with  layout) and sign-off setup, which passes
+      at its pin.                                        the scan flop's setup.                      (run 019). Fixed.
+F3    At 62% utilization the outline is about  High      Replan the bank array with banks in both    The outline for 62% in the block
+      3.9 mm2 with a lower arm about 930 um              arms before the outline is frozen, or list  specification (2,840 x 1,893 um, lower
+      tall, which the 935 to 975 um bank                 the miss with its figure.                   arm 929 um). Open, listed with 51.6% on
+      columns do not fit.                                                                            the 4.5 mm2 L.
+F4    The west banks sit 0 to 40 um above      Medium    Take each repeater's height from the east   The route stage's global route (run
+      their east partners, so 27 read bits               bank of the same slot, so the jog falls in  018). Fixed.
       cross the strip, a channel or a gap                the column gap.
       instead of the east bank.
-F5    The clk_mem reset has no planned         Medium    Planned buffer trees for rst_mem_n and      Recovery timing into the banks. Open.
-      distribution, and repair built it as a             scan_en to each region and bank channel,
-      chain that failed recovery into banks 6            with a recovery budget.
+F5    The clk_mem reset has no planned         Medium    Planned buffer trees for rst_mem_n and      Recovery and removal timing in sign-off,
+      distribution, and repair built it as a             scan_en to each region and bank channel,    which passes on the routed layout (run
+      chain that failed recovery into banks 6            with a recovery budget.                     019). Fixed.
       and 7 by 1.03 ns once the registers sat
       at their pins.
 F6    The region boxes of the specification    Low       The specification gives the boxes that the  Fixed in the block specification.
       overlap and differ from those that the             flow uses.
       flow uses.
-F7    clk_cfg within 0.3 ns of a clk_mem       Low       The clk_cfg target window at the bridge is  The skew script on the routed database.
-      insertion of 2.75 ns may reach 3.05 ns,            2.45 to 3.00 ns.                            Not run yet.
+F7    clk_cfg within 0.3 ns of a clk_mem       Low       The clk_cfg target window at the bridge is  The clock report on the routed layout
+      insertion of 2.75 ns may reach 3.05 ns,            2.45 to 3.00 ns.                            passes (run 019).
       over the 3.0 ns limit.
 ====  =======================================  ========  ==========================================  ==========================================

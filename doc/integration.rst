@@ -18,10 +18,11 @@ Outline
 The block is an L with a 3:2 bounding box and its northeast quarter cut out.
 The first floorplan has a 3,000 x 2,000 um box with the notch at x above
 1,500 um and y above 1,000 um, in block coordinates with the origin at the
-southwest corner, 4.5 mm2 in all. The outline is recomputed at RTL freeze from
-the measured cell area, keeping the 3:2 box and the notch, and the final
-outline is the one in the LEF abstract (not built yet). It is never smaller
-than 4.5 mm2 without a replanned bank array and never larger than 7 mm2.
+southwest corner, 4.5 mm2 in all. This is the outline of the hand-off and of
+the LEF abstract. The 62% utilization target calls for a 2,840 x 1,893 um box,
+which the bank array does not fit (Ogallala-PBM Block Specification, section
+Utilization), so the outline stays at 4.5 mm2 until the array is replanned.
+It is never larger than 7 mm2.
 
 The notch holds no cell, wire, supply strap or fill of the block, so the
 housekeeping processor and its wiring may use every layer there.
@@ -35,7 +36,10 @@ clk_cfg and rst_mem_n are on the west edge, the bus ports on the inner edges
 of the notch, and the modulator ports with clk_hr, clk_lr and rst_mod_n on
 the east edge south of the notch. Pins on the west and east edges and on the
 notch's west edge are on Metal3, and pins on the notch's south edge are on
-Metal2. The exact pin shapes are in the LEF abstract.
+Metal2. The bus pins on the notch's west edge end 0.21 um (one Metal3
+spacing) inside the notch edge, because the router takes the notch as an
+obstruction, so the chip's wires must reach that far into the block
+outline. The exact pin shapes are in the LEF abstract.
 
 Supply
 ======
@@ -152,12 +156,20 @@ Views
 The views handed over are listed below.
 
 ===================  =============================================================  ==============
-View                 Content                                                        Status
+View                 Content                                                        Made by
 ===================  =============================================================  ==============
-GDS                  Layout of the block, merged with the SRAM macros               Not built yet
-LEF abstract         Outline, notch, pins, TopMetal1 supply straps, obstructions    Not built yet
-Liberty model        Port timing of the block, slow and fast corners, per mode      Not built yet
-Netlist              Final Verilog netlist, with the SRAM macros as instances       Not built yet
-SPEF                 Extracted parasitics of the routed block, per corner           Not built yet
-SDC                  Constraints of high_rate, low_rate and scan_shift              Draft
+GDS                  Layout of the block, merged with the SRAM macros               make final
+LEF abstract         Outline, notch, pins, TopMetal1 supply straps, obstructions    make views
+Liberty model        Port timing of the block, slow and fast corners, per mode      make views
+Netlist              Final Verilog netlist, with the SRAM macros as instances       make final
+SPEF                 Extracted parasitics of the routed block, one nominal corner   make final
+SDC                  Constraints of high_rate, low_rate and scan_shift              constraints/
 ===================  =============================================================  ==============
+
+Each Liberty model is written in a session of its own with one corner
+loaded, so the fast model holds the fast corner's clock to output, and from
+constraints without set_driving_cell, so no port driver is counted into the
+arcs. The models carry the mode constraints' 5% derates, so the chip's timer
+must not derate them again. The model writer leaves out exceptions given with
+-through or -to, so a model can be tighter than the block. The block is not
+signed off, and the views come from the layout that its README names.

@@ -450,7 +450,8 @@ Group                                      Edge
 Ingest, request channel                    West, upper half
 clk_mem, clk_cfg, rst_mem_n                West, at y = 1,000 um
 Test ports and clk_scan                    West, below the ingest group
-AXI4-Lite, cfg_irq, rst_cfg_n              Notch west edge, from y = 1,012 um at a 3 um pitch
+AXI4-Lite, cfg_irq, rst_cfg_n              Notch west edge, from y = 1,012 um at a 3 um pitch,
+                                           ending 0.21 um inside the edge
 Modulator ports                            East, south of the notch
 clk_hr, clk_lr, rst_mod_n                  East, between the two stream pairs
 =========================================  ============================================
@@ -625,3 +626,33 @@ The block has 16 scan chains of nearly equal length, stitched by placement
 after the first global placement. A lockup latch stands wherever a chain
 passes from one tree to another, and no chain ends on a synchronizer's first
 stage. The clock gates take test_mode or scan_en on their test enable.
+
+Layout stages
+=============
+
+The layout is built in the stages listed below. Each stage saves its
+database, and a stage is built again only when the content of its inputs
+changes.
+
+=============  ==============================================================
+Stage          Work
+=============  ==============================================================
+Synthesis      Slow-corner mapping with registers kept as written
+Floorplan      L outline, macros, pins, supply grid, scan flops
+Placement      Regions, held bank output registers, scan stitching, repair
+Clock trees    The designed trees of the clock structure, then setup and hold
+               repair with a hold margin of 0.1 ns at the fast corner
+Routing        Global route with repair on its parasitics, a stop while any
+               global-route cell is crowded, antenna repair, detailed route
+ECO            Hold in scan_shift, timed with the scan_shift constraints on
+               extracted parasitics, mended by delay cells at the register
+               inputs and an incremental route of the touched nets
+Final          Fill cells without decap cells, extraction, netlist, DEF, GDS
+=============  ==============================================================
+
+The stages time the flow's own constraints, in which scan_en and test_mode
+are free, so hold in scan_shift between the rate FIFO pointers and their
+clk_mem synchronizers (a crossing in operation) is first seen on the routed
+layout and mended there. The global-route share of Metal3 is 0.25, because
+0.30 left one global-route cell one track over at the corner of the east
+rate FIFO pair.

@@ -15,4 +15,7 @@ foreach {layer share} $route_layer_adjustments {
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
+
+# The router writes no report when nothing is crowded, so an old one must not stay.
+file delete -force $report_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose

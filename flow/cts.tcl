@@ -243,9 +243,9 @@ foreach {clock mux} {clk_hr u_tmux_hr.u_mux clk_lr u_tmux_lr.u_mux} {
 # ===============================================================
 
 # clk_scan enters on the west edge. One tap there feeds the two west test
-# muxes, and a buffered run takes clk_scan to two taps at the east edge, one
-# for the carrier test muxes and one for the muxes of clk_hr and clk_lr. Each
-# tap gets its own delay further below.
+# muxes, and a buffered run takes clk_scan to the east edge, where a tap
+# feeds the carrier test muxes. The west and carrier taps get their own
+# delays further below.
 set scan_net  [[$block findBTerm clk_scan] getNet]
 set scan_row  [expr {$trunk_row - 4}]
 set scan_east [list [expr {$east_x - 60}] 500.0]
@@ -266,10 +266,14 @@ set stage 0
 foreach {x y} [list 445 $scan_row 865 $scan_row 865 560 1760 560 2300 520] {
     set net [add_buffer $trunk_buffer clk_scan_express_[incr stage] $net $x $y]
 }
-foreach tap {car mod} {
-    set tap_net [add_buffer sg13g2_buf_4 clk_scan_${tap}_tap $net {*}$scan_east]
-    move_pins [lmap mux [dict get $scan_taps $tap] {[$block findInst $mux] findITerm A1}] $tap_net
-}
+set tap_net [add_buffer sg13g2_buf_4 clk_scan_car_tap $net {*}$scan_east]
+move_pins [lmap mux [dict get $scan_taps car] {[$block findInst $mux] findITerm A1}] $tap_net
+
+# The muxes of clk_hr and clk_lr take clk_scan straight from the end of the
+# run, with no tap. Their branches carry the carriers' delay behind 3 mm of
+# run, and where they arrive last every other tree is padded to them, so a
+# tap buffer there would add its delay to the insertion of all trees.
+move_pins [lmap mux [dict get $scan_taps mod] {[$block findInst $mux] findITerm A1}] $net
 if {[llength [load_pins $scan_net]] != 1} {
     error "clk_scan still reaches [expr {[llength [load_pins $scan_net]] - 1}] pins outside its taps"
 }
@@ -354,17 +358,20 @@ pad_to_target clk_cfg_tap $bridge_cfg clk_cfg $bridge_target
 puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" clk_cfg_bridge [llength $bridge_cfg] $before \
                   [mean_latency $bridge_cfg clk_cfg] $bridge_target [llength [pads_of clk_cfg_tap]]]
 
-# Each branch is padded to the carrier sinks as its own clock reaches them.
-# The flow's constraints hold the glitch-free muxes at high_rate, and the
-# timer does not take a changed case analysis at their gates back, so the
-# clk_lr target is the clk_hr one moved by the difference between the two test
-# mux outputs. Both gates and both inputs of the OR cell are alike.
+# Each branch is padded to the earlier of the two carriers as its own clock
+# reaches them. That keeps it inside the carriers' window and adds the least
+# to the scan insertion. The flow's constraints hold the glitch-free muxes at
+# high_rate, and the timer does not take a changed case analysis at their
+# gates back, so the clk_lr target is the clk_hr one moved by the difference
+# between the two test mux outputs. Both gates and both inputs of the OR cell
+# are alike.
 set carrier_pins [concat {*}[lmap net $carrier_nets {tree_sinks $net}]]
 set carrier_mean [mean_latency $carrier_pins clk_hr]
+set branch_target [tcl::mathfunc::min {*}[lmap net $carrier_nets {mean_latency [tree_sinks $net] clk_hr}]]
 set mux_offset [expr {[pin_latency [get_pins u_tmux_lr.u_mux/X] clk_lr] - [pin_latency [get_pins u_tmux_hr.u_mux/X] clk_hr]}]
 set branch_behind {}
-foreach {clock mux target} [list clk_hr u_tmux_hr.u_mux $carrier_mean \
-                                 clk_lr u_tmux_lr.u_mux [expr {$carrier_mean + $mux_offset}]] {
+foreach {clock mux target} [list clk_hr u_tmux_hr.u_mux $branch_target \
+                                 clk_lr u_tmux_lr.u_mux [expr {$branch_target + $mux_offset}]] {
     set pins [tree_sinks [dict get $mod_branches $clock]]
     set before [mean_latency $pins $clock]
     pad_to_target ${clock}_branch $pins $clock $target
@@ -376,8 +383,8 @@ foreach {clock mux target} [list clk_hr u_tmux_hr.u_mux $carrier_mean \
 
 # In scan_shift every tree hangs on clk_scan through a test mux. A probe clock
 # on the port gives the arrival at each mux input, and the time from each mux
-# to its sinks is that of the functional clock. Every scan tap is padded so
-# that its trees arrive with the latest of the three.
+# to its sinks is that of the functional clock. The west and carrier taps
+# are padded so that their trees arrive with the latest of the three groups.
 unset_case_analysis [get_ports clk_scan]
 create_clock -name scan_probe -period 50.0 [get_ports clk_scan]
 set_propagated_clock [get_clocks scan_probe]
@@ -397,13 +404,19 @@ dict for {tap muxes} $scan_taps {
     set pins [dict get $scan_pins $tap]
     set before [mean_latency $pins scan_probe]
     set target [expr {$scan_latest - [dict get $behind $tap]}]
-    pad_to_target clk_scan_${tap}_tap $pins scan_probe $target
+    if {$tap ne "mod"} {
+        pad_to_target clk_scan_${tap}_tap $pins scan_probe $target
+    }
     puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" clk_scan_$tap [llength $pins] $before \
                       [mean_latency $pins scan_probe] $target [llength [pads_of clk_scan_${tap}_tap]]]
 }
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports clk_scan]
 close $report
+
+# Cells made here and by the tree builder join no supply net until the
+# stored connection rules are applied again.
+global_connect
 
 # ===============================================================
 # Trunk rules and protection
@@ -442,6 +455,7 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.100
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ===============================================================
 # Reports and outputs

@@ -25,6 +25,7 @@ file mkdir $report_dir
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
+global_connect
 
 # ===============================================================
 # Parasitics and timing
@@ -38,6 +39,12 @@ foreach scene {slow fast} {
     read_spef -corner $scene $spef
 }
 source $flow_dir/report.tcl
+
+# The landing check reads slack from the plain tables, as sign-off does.
+if {[info exists ::env(PLAIN_TIMING_TCL)]} {
+    source $::env(PLAIN_TIMING_TCL)
+}
+write_slack_table $report_dir/clock_slack_plain.txt
 
 # ===============================================================
 # Hand-off views

@@ -72,5 +72,6 @@ if {[file exists $flow_dir/scan_swap.tcl]} {
 
 source $flow_dir/grid.tcl
 
+global_connect
 write_db $::env(STAGE_DIR)/$design_top.odb
 write_def $::env(STAGE_DIR)/$design_top.def

@@ -27,10 +27,15 @@ proc place_group {edge start direction ports {pitch {}}} {
         set pitch $pin_pitch
     }
     set inset [expr {$pin_length / 2}]
+
+    # The router takes the notch as an obstruction, so a pin that ends on its
+    # edge shorts to it, and one that ends a grid step inside breaks the
+    # layer's spacing. Notch pins end one minimum spacing inside.
+    set notch_gap [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getSpacing]]
     switch $edge {
-        west        {set fixed $inset;                  set layer $pin_layer_horizontal}
-        east        {set fixed [expr {3000 - $inset}];  set layer $pin_layer_horizontal}
-        notch_west  {set fixed [expr {1500 - $inset}];  set layer $pin_layer_horizontal}
+        west        {set fixed $inset;                               set layer $pin_layer_horizontal}
+        east        {set fixed [expr {3000 - $inset}];               set layer $pin_layer_horizontal}
+        notch_west  {set fixed [expr {1500 - $inset - $notch_gap}];  set layer $pin_layer_horizontal}
         default     {error "unknown edge $edge"}
     }
     set step [expr {$direction eq "down" || $direction eq "west" ? -$pitch : $pitch}]

@@ -306,7 +306,11 @@ foreach bank $west_banks partner $east_banks {
     set partner_box [$partner getBBox]
     set gap_x [ord::dbu_to_microns [expr {([$box xMax] + [lindex $column_edges 1]) / 2}]]
     set bottom [ord::dbu_to_microns [$partner_box yMin]]
-    set height [ord::dbu_to_microns [$partner_box getDY]]
+
+    # The spread stops one row short of the bank's top edge. Otherwise the top
+    # bit's repeater lands in the row at the edge and its wire runs in the strip.
+    set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set height [expr {[ord::dbu_to_microns [$partner_box getDY]] - $row_height}]
     set bits [llength [lsearch -all -regexp [lmap iterm [$bank getITerms] {[$iterm getMTerm] getName}] {^A_DOUT\[}]]
     foreach iterm [$bank getITerms] {
         if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
@@ -411,6 +415,7 @@ foreach repeater $placed_repeaters {
 }
 improve_placement
 check_placement -verbose
+global_connect
 
 # ===============================================================
 # Reports and outputs

@@ -25,30 +25,34 @@ proc group_slack {group delay} {
     return [list $worst $total $failing]
 }
 
-set table [open $report_dir/clock_slack.txt w]
-puts $table [format "%-12s %10s %12s %9s %10s %12s %9s" group setup_wns setup_tns failing hold_wns hold_tns failing]
-foreach clock [all_clocks] {
-    set name [get_property $clock full_name]
-    lassign [group_slack $name max] setup_worst setup_total setup_failing
-    lassign [group_slack $name min] hold_worst hold_total hold_failing
-    if {$setup_worst eq {} && $hold_worst eq {}} {
-        puts $table [format "%-12s %10s" $name "no paths"]
-        continue
+proc write_slack_table {path} {
+    set table [open $path w]
+    puts $table [format "%-12s %10s %12s %9s %10s %12s %9s" group setup_wns setup_tns failing hold_wns hold_tns failing]
+    foreach clock [all_clocks] {
+        set name [get_property $clock full_name]
+        lassign [group_slack $name max] setup_worst setup_total setup_failing
+        lassign [group_slack $name min] hold_worst hold_total hold_failing
+        if {$setup_worst eq {} && $hold_worst eq {}} {
+            puts $table [format "%-12s %10s" $name "no paths"]
+            continue
+        }
+        puts $table [format "%-12s %10.3f %12.3f %9d %10.3f %12.3f %9d" $name \
+            $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
     }
-    puts $table [format "%-12s %10.3f %12.3f %9d %10.3f %12.3f %9d" $name \
-        $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+
+    # Recovery and removal checks form a path group of their own.
+    lassign [group_slack asynchronous max] setup_worst setup_total setup_failing
+    lassign [group_slack asynchronous min] hold_worst hold_total hold_failing
+    if {$setup_worst eq {} && $hold_worst eq {}} {
+        puts $table [format "%-12s %10s" asynchronous "no paths"]
+    } else {
+        puts $table [format "%-12s %10.3f %12.3f %9d %10.3f %12.3f %9d" asynchronous \
+            $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+    }
+    close $table
 }
 
-# Recovery and removal checks form a path group of their own.
-lassign [group_slack asynchronous max] setup_worst setup_total setup_failing
-lassign [group_slack asynchronous min] hold_worst hold_total hold_failing
-if {$setup_worst eq {} && $hold_worst eq {}} {
-    puts $table [format "%-12s %10s" asynchronous "no paths"]
-} else {
-    puts $table [format "%-12s %10.3f %12.3f %9d %10.3f %12.3f %9d" asynchronous \
-        $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
-}
-close $table
+write_slack_table $report_dir/clock_slack.txt
 
 # ===============================================================
 # Worst paths by unit

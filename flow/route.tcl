@@ -33,24 +33,45 @@ foreach {layer share} $route_layer_adjustments {
 # Global route
 # ===============================================================
 
+# Each marker of the congestion report is one crowded global-route cell.
+proc crowded_cells {congestion} {
+    set count 0
+    if {[file exists $congestion]} {
+        set markers [open $congestion]
+        foreach line [split [read $markers] "\n"] {
+            if {[string match "*bbox*" $line]} {
+                incr count
+            }
+        }
+        close $markers
+    }
+    return $count
+}
+
 # Overflow is let through here so that it can be reported and drawn.
 set congestion $report_dir/congestion.rpt
 file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion -verbose
+set first_overflow [crowded_cells $congestion]
 
-# Each marker of the report is one crowded global-route cell.
-set overflow 0
-if {[file exists $congestion]} {
-    set markers [open $congestion]
-    foreach line [split [read $markers] "\n"] {
-        if {[string match "*bbox*" $line]} {
-            incr overflow
-        }
-    }
-    close $markers
-}
+# ===============================================================
+# Repair on global routes
+# ===============================================================
+
+# Hold keeps the tree stage's margin for the SRAM inputs.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.100
+detailed_placement
+check_placement -verbose
+global_connect
+
+file delete -force $congestion
+global_route -allow_congestion -congestion_report_file $congestion -verbose
+set overflow [crowded_cells $congestion]
 set summary [open $report_dir/overflow.txt w]
-puts $summary "global route overflow markers: $overflow"
+puts $summary "global route overflow markers: $overflow (before repair: $first_overflow)"
 close $summary
 
 estimate_parasitics -global_routing
@@ -70,6 +91,7 @@ if {$overflow > 0} {
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
+global_connect
 
 # ===============================================================
 # Detailed route

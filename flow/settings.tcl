@@ -123,5 +123,7 @@ set unit_regions {
 # ===============================================================
 
 # Global-route capacity taken off each layer. The bank pin channels overflow
-# at 0.65 and 0.50 on Metal2 and Metal3, so both keep 0.30.
-set route_layer_adjustments {Metal2 0.30  Metal3 0.30  Metal4 0.15  Metal5 0.15}
+# at 0.65 and 0.50 on Metal2 and Metal3. Metal3 keeps 0.25, because at 0.30
+# single gcells at macro corners stayed one track over after the route's
+# repair, while the detailed router closed such gcells without a violation.
+set route_layer_adjustments {Metal2 0.30  Metal3 0.25  Metal4 0.15  Metal5 0.15}

@@ -29,3 +29,14 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 012e_test_pins_moved,uncommitted,place,0.261,0.000,-0.714,18,,1.343
 013_tree_on_held_registers,7d6b65c,cts,-0.160,-72.012,0.098,,,
 014_clean_checkout,3ccfd80,place,0.255,0.000,-0.714,,,1.343
+015_notch_pins_grid,uncommitted,route,-1.018,-68.719,0.034,1,116,
+015a_notch_pins_spacing,uncommitted,route,-1.019,-68.723,0.034,1,0,
+016_scan_branches,uncommitted,cts,-0.161,-72.555,0.098,,,
+017_route_setup_repair,uncommitted,route,-0.162,-68.972,-0.092,1,0,
+017a_route_setup_hold_repair,uncommitted,route,-0.466,-72.329,0.062,1,0,
+017b_final_of_017a,uncommitted,final,-0.146,-54.531,0.068,,0,
+018_header_bus_metal3_030,uncommitted,route,,,,1,,
+018a_header_bus_route,uncommitted,route,-0.144,-52.604,0.091,0,0,1.427
+018b_header_bus_final,uncommitted,final,-0.122,-43.651,0.056,0,0,1.427
+019_scan_hold_eco,uncommitted,final,-0.122,-43.651,0.056,0,0,1.427
+018c_lower_east_from_1860,uncommitted,route,,,,2,,

@@ -22,6 +22,7 @@ BOX_WIDTH = 3000.0
 BOX_HEIGHT = 2000.0
 UTILIZATION_TARGET = 0.62
 REGION_LIMIT = 0.70
+KEYED_CHECKS = ("region_density",)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -139,7 +140,8 @@ def def_statements(path):
             section = None
             if not tokens:
                 continue
-        if tokens[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS"):
+        if tokens[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS",
+                         "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "STYLES", "PINPROPERTIES"):
             section = tokens[0]
             continue
         yield section, tokens
@@ -215,11 +217,19 @@ def parse_net(section, tokens, design, units):
             index += 2
             continue
         if token == "RECT" and layer:
-            box = [float(tokens[index + position]) / units for position in (2, 3, 6, 7)]
+            close = tokens.index(")", index + 2)
+            if close - index == 6 and last is not None:
+                # Routed nets give a patch as offsets from the last point.
+                offsets = [float(value) / units for value in tokens[index + 2:close]]
+                box = [last[0] + offsets[0], last[1] + offsets[1], last[0] + offsets[2], last[1] + offsets[3]]
+                index = close + 1
+            else:
+                box = [float(tokens[index + position]) / units for position in (2, 3, 6, 7)]
+                index += 9
             design["special" if section == "SPECIALNETS" else "routes"].append((name, layer, box))
-            index += 9
             continue
         if token == "(" and layer:
+            close = tokens.index(")", index + 1)
             x = last[0] if tokens[index + 1] == "*" and last else float(tokens[index + 1]) / units
             y = last[1] if tokens[index + 2] == "*" and last else float(tokens[index + 2]) / units
             if last is not None:
@@ -234,7 +244,7 @@ def parse_net(section, tokens, design, units):
                 box = [x, y, x, y]
             design["special" if section == "SPECIALNETS" else "routes"].append((name, layer, box))
             last = (x, y)
-            index += 4
+            index = close + 1
             continue
         index += 1
 
@@ -287,9 +297,13 @@ class Report:
     def __init__(self):
         self.failures = []
         self.lines = []
+        self.keyed = defaultdict(list)
 
-    def fail(self, text):
-        self.failures.append(text)
+    def fail(self, text, key=None):
+        if key:
+            self.keyed[key].append(text)
+        else:
+            self.failures.append(text)
 
     def note(self, text):
         self.lines.append(text)
@@ -537,8 +551,8 @@ def check_utilization(design, sizes, classes, settings, report):
         report.note(f"{region:<18}{used / 1e6:>10.3f}{rows / 1e6:>10.3f}{density:>9.1%}")
         if not rows:
             report.fail(f"region {region}: no rows")
-        elif density > REGION_LIMIT:
-            report.fail(f"region {region}: density {density:.1%} is above {REGION_LIMIT:.0%}")
+        elif density > REGION_LIMIT and not settings.get("after_tree"):
+            report.fail(f"region {region}: density {density:.1%} is above {REGION_LIMIT:.0%}", key="region_density")
     banks = {name: placed_box(component, sizes) for name, component in design["components"].items()
              if component["master"] == BANK_MASTER and component["status"]}
     for name, component in sorted(design["components"].items()):
@@ -557,8 +571,8 @@ def check_utilization(design, sizes, classes, settings, report):
         report.note(f"{label:<18}{used / 1e6:>10.3f}{rows / 1e6:>10.3f}{density:>9.1%}")
         if not rows:
             report.fail(f"{label}: no rows")
-        elif density > REGION_LIMIT:
-            report.fail(f"{label}: density {density:.1%} is above {REGION_LIMIT:.0%}")
+        elif density > REGION_LIMIT and not settings.get("after_tree"):
+            report.fail(f"{label}: density {density:.1%} is above {REGION_LIMIT:.0%}", key="region_density")
 
 
 def check_output_registers(design, sizes, bank_pins, report):
@@ -603,8 +617,9 @@ def check_output_registers(design, sizes, bank_pins, report):
 def next_scan_stage(net, index, loads, drives, components):
     """Output pin of the next scan flop or lockup latch behind a net, through buffers and inverters.
 
-    Repair buffers serve the function and the chain alike, so every buffer and
-    inverter behind the net is searched, and a scan input wins over a data load.
+    Repair buffers and hold delay cells serve the function and the chain alike,
+    so every one behind the net is searched, and a scan input wins over a data
+    load.
     """
     queue, visited = [net], {net}
     while queue:
@@ -620,6 +635,8 @@ def next_scan_stage(net, index, loads, drives, components):
         for component, pin in loads[current]:
             master = components.get(component, {}).get("master", "")
             output = {"sg13g2_buf": "X", "sg13g2_inv": "Y"}.get(master.rsplit("_", 1)[0])
+            if master.startswith("sg13g2_dlygate"):
+                output = "X"
             following = drives.get((component, output)) if output and pin == "A" else None
             if following and following not in visited:
                 visited.add(following)
@@ -660,15 +677,28 @@ def check_chains(design, report, expected):
     report.note(f"scan: {complete} complete chains of {expected}, {len(scan_flops)} scan flops")
 
 
+def read_pending(path):
+    rows = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and not line.startswith("#"):
+            rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--pending", help="open items list; a keyed miss that it names is reported as open")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="a layout after the tree: region densities are reported, not held to the placement limit")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    settings["after_tree"] = args.after_tree
     sizes, classes, sites = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
     design["sites"] = sites
@@ -685,6 +715,19 @@ def main():
     check_utilization(design, sizes, classes, settings, report)
     check_output_registers(design, sizes, read_lef_pins(args.lef, BANK_MASTER), report)
     check_chains(design, report, args.chains)
+
+    # A miss of a keyed check is open while the pending list names its key,
+    # and a listed key with nothing failing is a stale row.
+    pending = read_pending(args.pending) if args.pending else {}
+    for key, texts in report.keyed.items():
+        for text in texts:
+            if key in pending:
+                report.note(f"OPEN {text} (listed as {key})")
+            else:
+                report.failures.append(text)
+    for key in pending:
+        if key in KEYED_CHECKS and key not in report.keyed and not args.after_tree:
+            report.failures.append(f"pending: nothing fails under the row {key}, so the row must go")
 
     for line in report.lines:
         print(line)

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# picture.tcl : small PNG of the placed layout
+# picture.tcl : small PNG of the layout
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow load.tcl]

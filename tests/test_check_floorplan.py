@@ -23,16 +23,16 @@ def lef_arguments():
     return [argument for lef in lefs for argument in ("--lef", str(lef))]
 
 
-def run_check(def_path):
+def run_check(def_path, *extra):
     assert PLACED_DEF.is_file(), f"{PLACED_DEF} is missing: run make place first"
     chains = "16" if (ROOT / "flow" / "scan_stitch.tcl").is_file() else "0"
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(def_path),
                "--settings", str(ROOT / "flow" / "settings.tcl"), "--chains", chains] + lef_arguments()
-    return subprocess.run(command, capture_output=True, text=True)
+    return subprocess.run(command + list(extra), capture_output=True, text=True)
 
 
 def test_placed_layout_passes():
-    result = run_check(PLACED_DEF)
+    result = run_check(PLACED_DEF, "--pending", str(ROOT / "signoff" / "pending"))
     assert result.returncode == 0, result.stdout
 
 
@@ -96,3 +96,36 @@ def test_output_register_off_its_pin_fails(tmp_path):
     result = run_check(bad)
     assert result.returncode == 1
     assert "FAIL output registers: g_bank[0].u_bank.bank_rdata[0]" in result.stdout
+
+
+def test_listed_density_miss_is_open(tmp_path):
+    text = PLACED_DEF.read_text()
+    bank = re.search(r"- g_bank\\\[0\\\]\S* RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( (\d+) (\d+) \) FS ;", text)
+    assert bank, "bank 0 is not placed MX in the placed DEF"
+    x = int(bank.group(1)) + 100000
+    y = int(bank.group(2)) + 191340 + 30000
+    crowded, _ = re.subn(r"(- u_ingest\.\S+ \S+ \+ PLACED \( )\d+ \d+( \) \w+ ;)", rf"\g<1>{x} {y}\g<2>", text)
+    bad = tmp_path / "crowded_channel.def"
+    bad.write_text(crowded)
+    pending = tmp_path / "pending"
+    pending.write_text("region_density  channel crowded on purpose\n")
+    result = run_check(bad, "--pending", str(pending))
+    assert "OPEN channel g_bank[0]" in result.stdout
+    assert "FAIL channel g_bank[0]" not in result.stdout
+
+
+def test_stale_density_row_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("region_density  no region is over its limit here\n")
+    script = ROOT / "scripts" / "check_floorplan.py"
+    chains = "16" if (ROOT / "flow" / "scan_stitch.tcl").is_file() else "0"
+    arguments = ["--def", str(PLACED_DEF), "--settings", str(ROOT / "flow" / "settings.tcl"), "--chains", chains,
+                 "--pending", str(pending)] + lef_arguments()
+    # A limit that no region reaches leaves the listed row with nothing under it.
+    program = (f"import sys, runpy; sys.argv = ['check_floorplan.py'] + {arguments!r}; "
+               f"namespace = runpy.run_path({str(script)!r}, run_name='check'); "
+               f"namespace['REGION_LIMIT'] = 0.99; namespace['main'].__globals__['REGION_LIMIT'] = 0.99; "
+               f"namespace['main']()")
+    result = subprocess.run([sys.executable, "-c", program], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "nothing fails under the row region_density" in result.stdout
