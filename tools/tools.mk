@@ -55,8 +55,8 @@ export NETLIST_SIM       := poppy sim -nospecify --threads 4 -f {files} --top {t
 # Hand-off views and route check
 # ===============================================================
 
-# Hooks of the view and route check sessions
-export VIEWS_TOOL_TCL  := $(CURDIR)/tools/hooks/views_timing.tcl
+# Hooks of the view, final and route check sessions
+export PLAIN_TIMING_TCL := $(CURDIR)/tools/hooks/plain_timing.tcl
 export WIRING_TOOL_TCL := $(CURDIR)/tools/hooks/wiring_check.tcl
 
 # ===============================================================
