@@ -185,7 +185,7 @@ test:
 # Sign-off runs
 # ===============================================================
 
-SIGNOFF_QUICK := lock,design,bench
+SIGNOFF_QUICK := lock,design,bench,coverage,mutants
 
 signoff-quick:
 	signoff run $(SIGNOFF_CFG) --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff_quick
@@ -235,7 +235,8 @@ netlist-benches: $(SYNTH_NETLIST)
 # Landing checks
 # ===============================================================
 
-CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad
+CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
+            final route-check clock-report check-floorplan-final equivalence
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -252,3 +253,142 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(CLOCK_DIR)
 
 FORCE:
+
+# ===============================================================
+# Hand-off views
+# ===============================================================
+
+.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final equivalence signoff-run signoff
+
+# The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
+# can name another routed layout with the same files and reports.
+HANDOFF_DIR       ?= $(FINAL_DIR)
+HANDOFF_ROUTE_DIR ?= $(ECO_DIR)
+HANDOFF_LAYOUT    := $(HANDOFF_DIR)/$(DESIGN_TOP).odb
+
+VIEWS_DIR    ?= $(BUILD)/views
+VIEW_LEF     := $(VIEWS_DIR)/$(DESIGN_TOP).lef
+VIEW_MODES   := high_rate low_rate
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# Files handed over, as name:path
+HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+                spef:$(HANDOFF_DIR)/$(DESIGN_TOP).spef layout_sdc:$(HANDOFF_DIR)/$(DESIGN_TOP).sdc lef:$(VIEW_LEF) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                    liberty_$(mode)_$(corner):$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib)) \
+                $(foreach mode,$(MODES) scan_shift,sdc_$(mode):constraints/$(mode).sdc) sdc_shared:constraints/$(DESIGN_TOP).sdc
+
+# The models are timed from copies of the mode constraints without
+# set_driving_cell, since the timing model would count the port driver
+# into every arc. Each mode and corner has a session of its own.
+views: $(HANDOFF_LAYOUT)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc
+	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); done
+	! grep -n set_driving_cell $(VIEWS_DIR)/sdc/*.sdc
+	@for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    lef=$$([ $$mode/$$corner = $(firstword $(VIEW_MODES))/slow ] && echo $(VIEW_LEF)); \
+	    mkdir -p $(VIEWS_DIR)/$$mode/$$corner; \
+	    LAYOUT_DIR=$(HANDOFF_DIR) VIEW_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(VIEWS_DIR)/sdc/$$mode.sdc ABSTRACT_LEF=$$lef \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$$mode/$$corner) || exit 1; \
+	    echo "views: $$mode $$corner in $$(cat $(VIEWS_DIR)/$$mode/$$corner/seconds) s"; \
+	done; done
+	@printf '%-36s %-64s %s\n' name path sha256 > $(VIEWS_DIR)/manifest.tmp
+	@for entry in $(HANDOFF_FILES); do \
+	    name=$${entry%%:*}; file=$${entry#*:}; \
+	    test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	    printf '%-36s %-64s %s\n' $$name $$file $$(sha256sum $$file | cut -d' ' -f1) >> $(VIEWS_DIR)/manifest.tmp; \
+	done
+	mv $(VIEWS_DIR)/manifest.tmp $(VIEWS_DIR)/manifest.txt
+	cat $(VIEWS_DIR)/manifest.txt
+
+# ===============================================================
+# Route check
+# ===============================================================
+
+ROUTE_CHECK_DIR ?= $(BUILD)/route_check
+
+# Router DRC and antennas come from the last routing (the ECO stage),
+# plain table slack from the final stage, and open nets and supply pins
+# from a session on the final layout.
+route-check: $(HANDOFF_LAYOUT)
+	mkdir -p $(ROUTE_CHECK_DIR)
+	rm -f $(ROUTE_CHECK_DIR)/connectivity.txt
+	LAYOUT_DB=$(HANDOFF_LAYOUT) $(call run_layout,scripts/route_reports.tcl,$(ROUTE_CHECK_DIR))
+	python3 scripts/route_check.py \
+	    --drc $(HANDOFF_ROUTE_DIR)/reports/route_drc.rpt --antenna $(HANDOFF_ROUTE_DIR)/reports/antenna.rpt \
+	    --slack $(HANDOFF_DIR)/reports/clock_slack_plain.txt --connectivity $(ROUTE_CHECK_DIR)/connectivity.txt \
+	    --pending signoff/pending
+
+# ===============================================================
+# Equivalence
+# ===============================================================
+
+EQUIV_DIR     ?= $(BUILD)/equivalence
+EQUIV_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+EQUIV_HINTS   ?= $(wildcard $(SYNTH_DIR)/stages)
+EQUIV_RTL     := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST))
+
+# Functional mode only: the scan enable is held low and the scan outputs
+# are taken off the RTL and a copy of the netlist.
+EQUIV_CLOCKS  := clk_mem clk_cfg clk_hr clk_lr clk_scan
+EQUIV_HELD    := scan_en=0
+EQUIV_DROPPED := scan_out
+
+# The reference takes the RTL's own VC_COUNT, which is 16.
+equivalence: $(HANDOFF_LAYOUT)
+	test "$(VC_COUNT)" = 16 || { echo "equivalence: the reference is elaborated at VC_COUNT 16, not $(VC_COUNT)"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/drop_ports.py $(EQUIV_NETLIST) --top $(DESIGN_TOP) $(foreach port,$(EQUIV_DROPPED),--port $(port)) \
+	    --out $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_HINTS),cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages)
+	$(call equiv_reference,$(EQUIV_RTL),$(EQUIV_DROPPED),$(EQUIV_DIR))
+	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_CLOCKS),$(EQUIV_HELD),$(if $(EQUIV_HINTS),in/stages))
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL in $$(cat $(EQUIV_DIR)/seconds) s"
+
+# ===============================================================
+# Full sign-off
+# ===============================================================
+
+SIGNOFF_DIR   := $(BUILD)/signoff
+FINAL_SIM_DIR ?= $(BUILD)/netlist_sim_final
+FINAL_SIM     := SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v SIM_DIR=$(FINAL_SIM_DIR)
+
+# The checks read the layout as it stands and never rebuild it.
+HELD_LAYOUTS  := -o $(HANDOFF_LAYOUT) -o $(PLACE_DIR)/$(DESIGN_TOP).odb
+
+# SIGNOFF OPEN also exits 0, so the verdict line itself is read.
+signoff-run: $(HANDOFF_LAYOUT)
+	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
+	tail -1 $(BUILD)/signoff.log | grep -q "SIGNOFF PASS"
+
+check-floorplan-final: $(HANDOFF_LAYOUT)
+	python3 scripts/check_floorplan.py --def $(HANDOFF_DIR)/$(DESIGN_TOP).def --settings flow/settings.tcl \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --chains $(SCAN_CHAINS) --after-tree --pending signoff/pending
+
+xcheck-final: $(HANDOFF_LAYOUT)
+	$(MAKE) --no-print-directory $(HELD_LAYOUTS) xcheck $(FINAL_SIM)
+
+scan-shift-final: $(HANDOFF_LAYOUT)
+	$(MAKE) --no-print-directory $(HELD_LAYOUTS) scan-shift $(FINAL_SIM)
+
+SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final xcheck-final scan-shift-final equivalence
+
+# The layout is built first. The views and every check then run on it, so
+# that one failure does not hide another, and none runs on a layout left
+# from an earlier build.
+signoff:
+	@passed=0; failed=0; built=1; \
+	echo "=== final"; \
+	if $(MAKE) --no-print-directory final; then passed=1; else failed=1; built=0; echo "signoff: step final failed"; fi; \
+	for step in views $(SIGNOFF_CHECKS); do \
+	    echo "=== $$step"; \
+	    if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff: step $$step not run, since the layout did not build"; \
+	    elif $(MAKE) --no-print-directory $(HELD_LAYOUTS) $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
