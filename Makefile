@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# Makefile : Ogallala-PBM from RTL to placed layout
+# Makefile : Ogallala-PBM from RTL to GDS and sign-off
 # ---------------------------------------------------------------
 
 DESIGN_TOP   := ogallala_pbm
@@ -12,6 +12,8 @@ FLOW_SDC     := constraints/flow.sdc
 MODES        := high_rate low_rate
 SIGNOFF_CFG  := signoff/$(DESIGN_TOP).toml
 
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -22,7 +24,7 @@ SRAM_SLOW_LIBS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,$(master)))
 sram_lef       = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
 SRAM_LEFS      := $(foreach master,$(SRAM_MASTERS),$(call sram_lef,$(master)))
 
-export DESIGN_TOP VC_COUNT THREADS RTL_LIST FLOW_SDC PLATFORM_DIR SRAM_DIR SRAM_SLOW_LIBS
+export DESIGN_TOP VC_COUNT THREADS RTL_LIST FLOW_SDC FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR SRAM_SLOW_LIBS
 
 include tools/tools.mk
 
