@@ -656,3 +656,12 @@ clk_mem synchronizers (a crossing in operation) is first seen on the routed
 layout and mended there. The global-route share of Metal3 is 0.25, because
 0.30 left one global-route cell one track over at the corner of the east
 rate FIFO pair.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1fbb2d6, the narrow frame-header bus. Every unit
+of this specification is in it, the testbench passes all of its runs with
+coverage of 100% of lines and 99.8% of branches, and the final netlist is
+proved equal to it. After the freeze an RTL change needs a reason from a
+report, a review item or a failing test, and is recorded with that reason.
