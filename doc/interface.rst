@@ -349,7 +349,8 @@ Bits     Name      Access  Function
 [1]      rate_b    RO      mod_b_rate
 [2]      busy_a    RO      1 while carrier a holds its words for a rate switch, from step 1
                            to step 4 of the switch, while RATE_SELECT differs from rate_a,
-                           and from rst_mod_n until the carrier's first word
+                           and from rst_mod_n until the carrier starts its words, one
+                           carrier cycle before its first word
 [3]      busy_b    RO      As busy_a, for carrier b
 [31:4]   reserved  RO      0
 =======  ========  ======  ===============================================================
@@ -645,7 +646,8 @@ Rate request                   rst_mem_n   RATE_SELECT returns to 2'b11, so a ca
 Rate request                   rst_mod_n   The carrier restarts on clk_hr and switches to the rate that
                                            RATE_SELECT requests before its first word.
 Rate and underrun status       rst_mod_n   RATE_STATUS shows rate 1 and busy while the carrier is in
-                                           reset, and busy until its first word.
+                                           reset, and busy until one carrier cycle before its first
+                                           word.
 Events into IRQ_STATUS         either      Events of the side in reset are lost.
 =============================  ==========  ==============================================================
 
