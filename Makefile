@@ -260,7 +260,7 @@ FORCE:
 # Hand-off views
 # ===============================================================
 
-.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final equivalence signoff-run signoff
+.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final switch-sim-final equivalence signoff-run signoff
 
 # The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
 # can name another routed layout with the same files and reports.
@@ -274,7 +274,7 @@ VIEW_MODES   := high_rate low_rate
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 # Files handed over, as name:path
-HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DESIGN_TOP).v sdf:$(HANDOFF_DIR)/$(DESIGN_TOP).sdf \
                 spef:$(HANDOFF_DIR)/$(DESIGN_TOP).spef layout_sdc:$(HANDOFF_DIR)/$(DESIGN_TOP).sdc lef:$(VIEW_LEF) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                     liberty_$(mode)_$(corner):$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib)) \
@@ -377,7 +377,13 @@ xcheck-final: $(HANDOFF_LAYOUT)
 scan-shift-final: $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(HELD_LAYOUTS) scan-shift $(FINAL_SIM)
 
-SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final xcheck-final scan-shift-final equivalence
+# Live rate switches on the final netlist with its slow-corner delays
+switch-sim-final: $(HANDOFF_LAYOUT)
+	python3 scripts/switch_sim.py --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --sdf $(HANDOFF_DIR)/$(DESIGN_TOP).sdf \
+	    --seed $(SWITCH_SEED)
+
+SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final xcheck-final scan-shift-final \
+                  switch-sim-final equivalence
 
 # The layout is built first. The views and every check then run on it, so
 # that one failure does not hide another, and none runs on a layout left

@@ -53,6 +53,9 @@ write_slack_table $report_dir/clock_slack_plain.txt
 write_def $::env(STAGE_DIR)/$design_top.def
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$design_top.v
 write_sdc $::env(STAGE_DIR)/$design_top.sdc
+
+# Slow-corner delays for the netlist simulation of live rate switches
+write_sdf -corner slow -divider . $::env(STAGE_DIR)/$design_top.sdf
 write_db $::env(STAGE_DIR)/$design_top.odb
 
 # The layout is streamed by KLayout from the kit's cell and SRAM GDS.
