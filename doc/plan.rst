@@ -506,7 +506,7 @@ cell area so that utilization is 62%, keeping the 3:2 box and the notch. For
 an L of box height H, the area is 0.75 x 1.5 H x H = 1.125 H^2, which gives
 H = 2,000 um at 4.5 mm2.
 
-The routed layout of run 015 holds 1.427 mm2 of cells after the tree and
+The routed layout of run 020 holds 1.427 mm2 of cells after the tree and
 repair, filler cells excluded, on 2.764 mm2 of core less macros, which is
 51.6%. With the same core margins, 62% calls for the outline below.
 
