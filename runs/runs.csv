@@ -43,3 +43,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 020_full_signoff,b2fc22f,signoff,0.569,0.000,0.041,0,0,1.427
 021_clean_checkout,fb792d9,final,0.942,0.000,0.104,0,0,1.427
 022_switch_final,2c907a3,final,,,,,,
+023_make_signoff,3559f19,signoff,0.569,0.000,0.041,0,0,1.427
