@@ -6,7 +6,7 @@
    :suffix: .
 
 ``signoff run signoff/ogallala_pbm.toml --record`` was run on every group
-against the final layout of commit b2fc22f (the layout of run 019, a copy of
+against the final layout of commit 6a4d8c3 (the layout of run 019, a copy of
 ``build/final``), at 8 jobs. It took 64 minutes, 42 of them in DRC. The
 recorded figures are in ``runs/signoff.csv``.
 

@@ -7,7 +7,7 @@
 
 ``make switch-sim-final`` ran the four-state simulation of 20 live rate
 switches each way, with clk_hr and clk_lr at random phase (seed 1), on the
-final netlist of commit b2fc22f with the slow-corner SDF that the final
+final netlist of commit 6a4d8c3 with the slow-corner SDF that the final
 stage now writes. It took 260 s. Every cell of the netlist was annotated,
 as the simulator's line shows::
 

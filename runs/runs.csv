@@ -36,11 +36,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 017a_route_setup_hold_repair,uncommitted,route,-0.466,-72.329,0.062,1,0,
 017b_final_of_017a,uncommitted,final,-0.146,-54.531,0.068,,0,
 018_header_bus_metal3_030,uncommitted,route,,,,1,,
-018a_header_bus_route,b2fc22f,route,-0.144,-52.604,0.091,0,0,1.427
-018b_header_bus_final,b2fc22f,final,-0.122,-43.651,0.056,0,0,1.427
-019_scan_hold_eco,b2fc22f,final,-0.122,-43.651,0.056,0,0,1.427
+018a_header_bus_route,6a4d8c3,route,-0.144,-52.604,0.091,0,0,1.427
+018b_header_bus_final,6a4d8c3,final,-0.122,-43.651,0.056,0,0,1.427
+019_scan_hold_eco,6a4d8c3,final,-0.122,-43.651,0.056,0,0,1.427
 018c_lower_east_from_1860,uncommitted,route,,,,2,,
-020_full_signoff,b2fc22f,signoff,0.569,0.000,0.041,0,0,1.427
+020_full_signoff,6a4d8c3,signoff,0.569,0.000,0.041,0,0,1.427
 021_clean_checkout,fb792d9,final,0.942,0.000,0.104,0,0,1.427
 022_switch_final,2c907a3,final,,,,,,
 023_make_signoff,3559f19,signoff,0.569,0.000,0.041,0,0,1.427
