@@ -94,3 +94,11 @@ min    = 6.4
 [[goal]]
 figure = "bench_low_rate_gbps"
 min    = 1.6
+
+# Outline
+
+# The 3:2 bounding box of the L that 62% utilization gives for the cell area
+# measured on the routed layout at RTL freeze: 2,840 x 1,893 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 5376120
