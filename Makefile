@@ -57,7 +57,7 @@ synth: $(SYNTH_NETLIST)
 # ===============================================================
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC) $(TOOL_HOOKS)
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/rc.tcl $(FLOW_SDC) $(TOOL_HOOKS)
 FLOORPLAN_IN  := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(wildcard flow/scan_swap.tcl)
 
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_NETLIST) FORCE
@@ -149,18 +149,20 @@ $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.stamp
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb
 
-# Insertion and skew of every clock in every mode and corner. CLOCK_STAGE=cts
-# reads the tree stage with estimated wires; the default reads the final views.
+# Insertion and skew of every clock in every mode and corner, one session
+# each, from the final stage's SPEF of that corner. CLOCK_STAGE=cts reads the
+# tree stage with placement estimates instead.
 CLOCK_STAGE ?= final
+CLOCK_SPEF   = $(if $(filter cts,$(CLOCK_STAGE)),placement,$(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP)_$$corner.spef)
 clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
-	@for mode in high_rate low_rate scan_shift; do \
-	    mkdir -p $(CLOCK_DIR)/$$mode; \
-	    LAYOUT_DB=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb \
-	    LAYOUT_SPEF=$(wildcard $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).spef) \
-	    MODE_NAME=$$mode MODE_SDC=constraints/$$mode.sdc $(LATE_CORNERS) \
-	    $(call run_layout,scripts/clock_report.tcl,$(CLOCK_DIR)/$$mode) || exit 1; \
-	done
-	python3 scripts/clock_report.py $(CLOCK_DIR) --out $(CLOCK_DIR)/clock_report.txt
+	@for mode in high_rate low_rate scan_shift; do for corner in slow fast; do \
+	    mkdir -p $(CLOCK_DIR)/$$mode/$$corner; \
+	    LAYOUT_DB=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb LAYOUT_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    MODE_NAME=$$mode MODE_SDC=constraints/$$mode.sdc \
+	    $(call run_layout,scripts/clock_report.tcl,$(CLOCK_DIR)/$$mode/$$corner) || exit 1; \
+	done; done
+	python3 scripts/clock_report.py $(CLOCK_DIR) $(if $(filter cts,$(CLOCK_STAGE)),--estimates) \
+	    --out $(CLOCK_DIR)/clock_report.txt
 
 # ===============================================================
 # Checks and pictures

@@ -6,7 +6,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/load.tcl
 
 read_db $::env(PREVIOUS_DIR)/$design_top.odb
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 foreach {layer share} $route_layer_adjustments {

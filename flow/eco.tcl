@@ -16,30 +16,19 @@ read_sdc $::env(ECO_SDC)
 if {[info exists ::env(POST_SDC_TCL)]} {
     source $::env(POST_SDC_TCL)
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
-set rc_rules $platform_dir/rcx_patterns.rules
-
-# Extracted parasitics for both scenes. The kit's rules hold one corner.
-proc load_extraction {spef} {
-    global rc_rules
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $spef
-    foreach scene {slow fast} {
-        read_spef -corner $scene $spef
-    }
-}
 
 # ===============================================================
 # Timing before the change
 # ===============================================================
 
-load_extraction $::env(STAGE_DIR)/before.spef
+extract_corners $::env(STAGE_DIR)/before
 report_worst_slack -min -digits 3 > $report_dir/hold_before.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 >> $report_dir/hold_before.txt
 
@@ -50,9 +39,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 # Each register input that misses the margin in this mode gets a delay cell
 # in front of it, and the nets that changed are routed again. Ports are left
 # alone, since their budgets count from the mean clock arrival and sign-off
-# passes them. Sign-off reads the fast corner with 0.88 of the extracted
-# capacitance, which made these paths up to 0.022 ns shorter than they read
-# here, so the margin covers that.
+# passes them.
 proc hold_ends {margin} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -109,7 +96,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     global_connect
-    load_extraction $::env(STAGE_DIR)/round_$round.spef
+    extract_corners $::env(STAGE_DIR)/round_$round
 }
 drt::check_drc -output_file $report_dir/route_drc.rpt
 check_antennas -report_file $report_dir/antenna.rpt

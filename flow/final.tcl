@@ -11,7 +11,7 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(POST_SDC_TCL)]} {
     source $::env(POST_SDC_TCL)
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -31,13 +31,7 @@ global_connect
 # Parasitics and timing
 # ===============================================================
 
-# The kit's extraction rules hold one corner, so both scenes take the same file.
-set spef $::env(STAGE_DIR)/$design_top.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-}
+extract_corners $::env(STAGE_DIR)/$design_top
 source $flow_dir/report.tcl
 
 # The landing check reads slack from the plain tables, as sign-off does.
@@ -54,8 +48,12 @@ write_def $::env(STAGE_DIR)/$design_top.def
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$design_top.v
 write_sdc $::env(STAGE_DIR)/$design_top.sdc
 
-# Slow-corner delays for the netlist simulation of live rate switches
-write_sdf -corner slow -divider . $::env(STAGE_DIR)/$design_top.sdf
+# Delays of each corner, from its own Liberty and parasitics. The unsuffixed
+# SDF is the slow one, for the readers that still take that name.
+foreach scene {slow fast} {
+    write_sdf -corner $scene -divider . $::env(STAGE_DIR)/${design_top}_$scene.sdf
+}
+file copy -force $::env(STAGE_DIR)/${design_top}_slow.sdf $::env(STAGE_DIR)/$design_top.sdf
 write_db $::env(STAGE_DIR)/$design_top.odb
 
 # The layout is streamed by KLayout from the kit's cell and SRAM GDS.

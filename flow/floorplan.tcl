@@ -11,7 +11,7 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(POST_SDC_TCL)]} {
     source $::env(POST_SDC_TCL)
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 
 # ===============================================================
 # Outline, rows and tracks

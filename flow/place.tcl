@@ -10,7 +10,7 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(POST_SDC_TCL)]} {
     source $::env(POST_SDC_TCL)
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -10,7 +10,7 @@ read_sdc $::env(MODE_SDC)
 if {[info exists ::env(POST_SDC_TCL)]} {
     source $::env(POST_SDC_TCL)
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/rc.tcl
 
 estimate_parasitics -placement
 source $flow_dir/report.tcl

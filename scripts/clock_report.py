@@ -12,30 +12,31 @@ MODES = {
     "low_rate":   ["clk_mem", "clk_cfg", "clk_hr", "clk_lr"],
     "scan_shift": ["clk_scan"],
 }
-SCENES = ["slow", "fast"]
-MODULATOR_CLOCKS = ["clk_hr", "clk_lr", "clk_scan"]
-GROUPS = [("all sinks", None), ("carrier a", "carrier_a"), ("carrier b", "carrier_b"), ("other sinks", "-")]
+CORNERS = ["slow", "fast"]
+
+# Sign-off's RC corners scale the nominal extraction's capacitance.
+CAPACITANCE_UNIT = {"slow": 1.12, "fast": 0.88}
+
+# Clock that each carrier runs on, by mode
+CARRIER_CLOCK = {"high_rate": "clk_hr", "low_rate": "clk_lr"}
+CARRIERS = [("a", "carrier_a"), ("b", "carrier_b")]
 
 
 class Unreadable(Exception):
     pass
 
 
-def read_arrivals(path, mode):
-    """Returns {(scene, clock): [(kind, group, pin, latency)]} and the parasitics used."""
+def read_arrivals(path, mode, corner, estimates):
+    """Returns {clock: [(kind, group, pin, latency)]} and the parasitics line."""
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
     arrivals = {}
-    parasitics = None
-    found_mode = None
     header = None
+    found = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith("#"):
-            words = line.split()
-            if "parasitics" in words:
-                parasitics = words[words.index("parasitics") + 1]
-            if "mode" in words:
-                found_mode = words[words.index("mode") + 1]
+            words = line[1:].split()
+            found = dict(zip(words[0::2], words[1::2]))
             continue
         fields = line.split("\t")
         if header is None:
@@ -44,19 +45,34 @@ def read_arrivals(path, mode):
         if len(fields) != len(header):
             raise Unreadable(f"{path}:{number}: {len(fields)} fields, expected {len(header)}")
         row = dict(zip(header, fields))
+        if row["scene"] != corner:
+            raise Unreadable(f"{path}:{number}: a row of corner {row['scene']} in the {corner} table")
         if row["clock"] == "-":
-            arrivals.setdefault((row["scene"], "-"), []).append((row["kind"], row["group"], row["pin"], None))
+            arrivals.setdefault("-", []).append((row["kind"], row["group"], row["pin"], None))
             continue
         try:
             latency = float(row["latency_ns"])
         except ValueError:
-            raise Unreadable(f"{path}:{number}: no arrival of {row['clock']} at {row['pin']} ({row['scene']})")
-        arrivals.setdefault((row["scene"], row["clock"]), []).append(
-            (row["kind"], row["group"], row["pin"], latency))
+            raise Unreadable(f"{path}:{number}: no arrival of {row['clock']} at {row['pin']}")
+        arrivals.setdefault(row["clock"], []).append((row["kind"], row["group"], row["pin"], latency))
+
+    if found.get("mode") != mode or found.get("corner") != corner:
+        raise Unreadable(f"{path}: holds mode {found.get('mode')} corner {found.get('corner')}, "
+                         f"expected {mode} {corner}")
+    parasitics = found.get("parasitics")
     if parasitics is None:
-        raise Unreadable(f"{path}: no parasitics line")
-    if found_mode != mode:
-        raise Unreadable(f"{path}: holds mode {found_mode}, expected {mode}")
+        raise Unreadable(f"{path}: no parasitics in the header")
+    if parasitics == "placement":
+        if not estimates:
+            raise Unreadable(f"{path}: timed on placement estimates, not on extracted parasitics")
+    else:
+        try:
+            unit = float(found.get("capacitance_unit", ""))
+        except ValueError:
+            raise Unreadable(f"{path}: no capacitance unit of {parasitics} in the header")
+        if abs(unit - CAPACITANCE_UNIT[corner]) > 1e-6:
+            raise Unreadable(f"{path}: {parasitics} has a capacitance unit of {unit:g} pF, "
+                             f"and sign-off's {corner} corner reads {CAPACITANCE_UNIT[corner]:g}")
     return arrivals, parasitics
 
 
@@ -67,10 +83,11 @@ def spread(rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion and skew from arrival tables")
-    parser.add_argument("folder", type=pathlib.Path, help="folder with MODE/arrivals.tsv")
+    parser.add_argument("folder", type=pathlib.Path, help="folder with MODE/CORNER/arrivals.tsv")
     parser.add_argument("--max-insertion", type=float, default=3.0, help="ns from the port")
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns within a clock")
     parser.add_argument("--max-bridge", type=float, default=0.3, help="ns between clk_cfg and clk_mem at the bridge")
+    parser.add_argument("--estimates", action="store_true", help="accept tables timed on placement estimates")
     parser.add_argument("--out", type=pathlib.Path, help="also write the tables here")
     args = parser.parse_args()
 
@@ -81,80 +98,89 @@ def main():
         lines.append(text)
 
     try:
-        data = {mode: read_arrivals(args.folder / mode / "arrivals.tsv", mode) for mode in MODES}
+        data = {(mode, corner): read_arrivals(args.folder / mode / corner / "arrivals.tsv", mode, corner, args.estimates)
+                for mode in MODES for corner in CORNERS}
+        for (mode, corner), (arrivals, _) in data.items():
+            for clock in MODES[mode]:
+                if not arrivals.get(clock):
+                    raise Unreadable(f"{mode} {corner}: no sinks of {clock}")
+            if mode in CARRIER_CLOCK:
+                carrier_rows = arrivals[CARRIER_CLOCK[mode]]
+                for label, group in CARRIERS:
+                    if not any(row[1] == group for row in carrier_rows):
+                        raise Unreadable(f"{mode} {corner}: no sinks of carrier {label} on {CARRIER_CLOCK[mode]}")
+            if "clk_cfg" in MODES[mode]:
+                for clock in ("clk_mem", "clk_cfg"):
+                    if not any(row[1] == "bridge" for row in arrivals[clock]):
+                        raise Unreadable(f"{mode} {corner}: no bridge registers on {clock}")
     except Unreadable as error:
         print(f"clock_report: {error}", file=sys.stderr)
         return 2
 
-    # Insertion and skew of every clock
+    # ===============================================================
+    # Every clock
+    # ===============================================================
+
     say(f"Limits: insertion {args.max_insertion:.2f} ns, skew {args.max_skew:.2f} ns, "
         f"clk_cfg to clk_mem at the bridge {args.max_bridge:.2f} ns")
     say()
-    row = "{:<11} {:<5} {:<9} {:>6} {:>7} {:>7} {:>7}  {}"
-    say(row.format("mode", "scene", "clock", "sinks", "min_ns", "max_ns", "skew_ns", "parasitics"))
+    row = "{:<11} {:<6} {:<9} {:>6} {:>7} {:>7} {:>7}  {}"
+    say(row.format("mode", "corner", "clock", "sinks", "min_ns", "max_ns", "skew_ns", "parasitics"))
     for mode, clocks in MODES.items():
-        arrivals, parasitics = data[mode]
-        for scene in SCENES:
+        for corner in CORNERS:
+            arrivals, parasitics = data[(mode, corner)]
             for clock in clocks:
-                rows = arrivals.get((scene, clock), [])
-                if not rows:
-                    print(f"clock_report: {mode} {scene}: no sinks of {clock}", file=sys.stderr)
-                    return 2
-                low, high, skew = spread(rows)
-                say(row.format(mode, scene, clock, len(rows), f"{low:.3f}", f"{high:.3f}", f"{skew:.3f}", parasitics))
+                low, high, skew = spread(arrivals[clock])
+                say(row.format(mode, corner, clock, len(arrivals[clock]), f"{low:.3f}", f"{high:.3f}", f"{skew:.3f}",
+                               parasitics))
                 if high > args.max_insertion:
-                    misses.append(f"{mode} {scene} {clock}: insertion {high:.3f} ns")
+                    misses.append(f"{mode} {corner} {clock}: insertion {high:.3f} ns")
                 if skew > args.max_skew:
-                    misses.append(f"{mode} {scene} {clock}: skew {skew:.3f} ns")
-
-    # Sinks that no clock reaches
-    for mode in MODES:
-        arrivals, _ = data[mode]
-        for scene in SCENES:
-            unclocked = arrivals.get((scene, "-"), [])
+                    misses.append(f"{mode} {corner} {clock}: skew {skew:.3f} ns")
+            unclocked = arrivals.get("-", [])
             if unclocked:
-                misses.append(f"{mode} {scene}: {len(unclocked)} clock pins reached by no clock, such as {unclocked[0][2]}")
+                misses.append(f"{mode} {corner}: {len(unclocked)} clock pins reached by no clock, "
+                              f"such as {unclocked[0][2]}")
 
-    # Modulator clocks by sink group
+    # ===============================================================
+    # Modulator clocks through the glitch-free muxes
+    # ===============================================================
+
     say()
-    row = "{:<11} {:<5} {:<9} {:<12} {:>6} {:>7} {:>7} {:>7}"
-    say(row.format("mode", "scene", "clock", "sinks", "count", "min_ns", "max_ns", "skew_ns"))
-    for mode, clocks in MODES.items():
-        arrivals, _ = data[mode]
-        for scene in SCENES:
-            for clock in clocks:
-                if clock not in MODULATOR_CLOCKS:
-                    continue
-                for label, group in GROUPS:
-                    rows = [row_ for row_ in arrivals[(scene, clock)] if group is None or row_[1] == group]
-                    if not rows:
-                        continue
-                    low, high, skew = spread(rows)
-                    say(row.format(mode, scene, clock, label, len(rows), f"{low:.3f}", f"{high:.3f}", f"{skew:.3f}"))
+    row = "{:<11} {:<6} {:<7} {:<7} {:>6} {:>7} {:>12} {:>7}"
+    say(row.format("mode", "corner", "carrier", "clock", "sinks", "min_ns", "insertion_ns", "skew_ns"))
+    for mode, clock in CARRIER_CLOCK.items():
+        for corner in CORNERS:
+            arrivals, _ = data[(mode, corner)]
+            for label, group in CARRIERS:
+                rows = [entry for entry in arrivals[clock] if entry[1] == group]
+                low, high, skew = spread(rows)
+                say(row.format(mode, corner, label, clock, len(rows), f"{low:.3f}", f"{high:.3f}", f"{skew:.3f}"))
 
+    # ===============================================================
     # clk_cfg against clk_mem at the bridge
+    # ===============================================================
+
     say()
-    row = "{:<11} {:<5} {:>8} {:>8} {:>10}"
-    say(row.format("mode", "scene", "mem_pins", "cfg_pins", "worst_ns"))
+    row = "{:<11} {:<6} {:>8} {:>8} {:>10}"
+    say(row.format("mode", "corner", "mem_pins", "cfg_pins", "worst_ns"))
     for mode, clocks in MODES.items():
         if "clk_cfg" not in clocks:
             continue
-        arrivals, _ = data[mode]
-        for scene in SCENES:
-            mem = [r[3] for r in arrivals[(scene, "clk_mem")] if r[1] == "bridge"]
-            cfg = [r[3] for r in arrivals[(scene, "clk_cfg")] if r[1] == "bridge"]
-            if not mem or not cfg:
-                print(f"clock_report: {mode} {scene}: no bridge registers on clk_mem or clk_cfg", file=sys.stderr)
-                return 2
+        for corner in CORNERS:
+            arrivals, _ = data[(mode, corner)]
+            mem = [entry[3] for entry in arrivals["clk_mem"] if entry[1] == "bridge"]
+            cfg = [entry[3] for entry in arrivals["clk_cfg"] if entry[1] == "bridge"]
             worst = max(max(cfg) - min(mem), max(mem) - min(cfg))
-            say(row.format(mode, scene, len(mem), len(cfg), f"{worst:.3f}"))
+            say(row.format(mode, corner, len(mem), len(cfg), f"{worst:.3f}"))
             if worst > args.max_bridge:
-                misses.append(f"{mode} {scene}: clk_cfg and clk_mem {worst:.3f} ns apart at the bridge")
+                misses.append(f"{mode} {corner}: clk_cfg and clk_mem {worst:.3f} ns apart at the bridge")
 
     say()
     for miss in misses:
         say(f"MISS {miss}")
-    say("CLOCKS FAIL" if misses else "CLOCKS PASS")
+    estimated = any(parasitics == "placement" for _, parasitics in data.values())
+    say(("CLOCKS FAIL" if misses else "CLOCKS PASS") + (" (placement estimates)" if estimated else ""))
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
