@@ -46,7 +46,9 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 # Live rate switch bench, read by scripts/switch_sim.py
 export SWITCH_SIM        := poppy sim --threads 4 -f {files} --top {top} --seed {seed} {timing} {plusargs}
 export SWITCH_SIM_NO_SDF := -nospecify
-export SWITCH_SIM_SDF    := -sdf max:{scope}={sdf}
+export SWITCH_SIM_SDF    := -sdf {triple}:{scope}={sdf} -tchk_report {checks}
+export SWITCH_SIM_CHECK_COLUMNS := time=t instance=instance check=check limit=limit short=short_by
+export SWITCH_SIM_CHECK_UNIT_NS := 0.001
 
 # Netlist benches of the scan shift and the X-check, read by scripts/scan_shift_sim.py and scripts/xcheck_sim.py
 export NETLIST_SIM       := poppy sim -nospecify --threads 4 -f {files} --top {top}
