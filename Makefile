@@ -379,10 +379,23 @@ xcheck-final: $(HANDOFF_LAYOUT)
 scan-shift-final: $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(HELD_LAYOUTS) scan-shift $(FINAL_SIM)
 
-# Live rate switches on the final netlist with its slow-corner delays
+# Live rate switches on the final netlist with the delays of each corner
+SWITCH_SDF_SLOW  ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.sdf
+SWITCH_SDF_FAST  ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.sdf
+SWITCH_SEEDS     ?= 1 2 3
+SWITCH_JOBS      ?= 2
+SWITCH_FINAL_DIR ?= $(BUILD)/switch_final
+SWITCH_FINAL      = python3 scripts/switch_sim.py --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v
+
 switch-sim-final: $(HANDOFF_LAYOUT)
-	python3 scripts/switch_sim.py --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --sdf $(HANDOFF_DIR)/$(DESIGN_TOP).sdf \
-	    --seed $(SWITCH_SEED)
+	$(SWITCH_FINAL) --sdf slow=$(SWITCH_SDF_SLOW) --sdf fast=$(SWITCH_SDF_FAST) \
+	    $(foreach seed,$(SWITCH_SEEDS),--seed $(seed)) --jobs $(SWITCH_JOBS) --out $(SWITCH_FINAL_DIR)
+
+# The pulse check must refuse a copy of the netlist with the mux interlock cut.
+.PHONY: switch-sim-final-bad
+switch-sim-final-bad: $(HANDOFF_LAYOUT)
+	$(SWITCH_FINAL) --sdf slow=$(SWITCH_SDF_SLOW) --seed 1 --cut-interlock --expect-fail narrowest \
+	    --out $(SWITCH_FINAL_DIR)_bad
 
 SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final xcheck-final scan-shift-final \
                   switch-sim-final equivalence

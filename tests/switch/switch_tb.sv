@@ -261,15 +261,19 @@ module switch_tb;
     pulse_monitor #(
         .CARRIER ("a")
     ) u_pulse_a (
-        .clock (u_nets.carrier_a),
-        .armed (armed)
+        .clock  (u_nets.carrier_a),
+        .clk_hr (clk_hr),
+        .clk_lr (clk_lr),
+        .armed  (armed)
     );
 
     pulse_monitor #(
         .CARRIER ("b")
     ) u_pulse_b (
-        .clock (u_nets.carrier_b),
-        .armed (armed)
+        .clock  (u_nets.carrier_b),
+        .clk_hr (clk_hr),
+        .clk_lr (clk_lr),
+        .armed  (armed)
     );
 
     // Unknown outputs of the clk_mem and clk_cfg domains
@@ -572,6 +576,7 @@ module switch_tb;
         armed = 1'b1;
         $display("SWITCH seed %0d, clk_hr %0.6f ns from %0.3f ns, clk_lr %0.6f ns from %0.3f ns, %0d switches each way",
                  seed, 2.0 * hr_half, hr_phase, 2.0 * lr_half, lr_phase, switches);
+        $display("SWITCH resets released at %0.3f ns", $realtime);
 
         #(200.0);
         configure();
@@ -649,6 +654,8 @@ module switch_tb;
         int  switches_b;
         real narrowest_high;
         real narrowest_low;
+        real longest_low;
+        real source_delay;
 
         report_carrier("a", 0, u_modulator_a.switches_to_high, u_modulator_a.switches_to_low,
                        u_modulator_a.earliest_word_to_high, u_modulator_a.earliest_word_to_low,
@@ -671,8 +678,14 @@ module switch_tb;
                                                                                 : u_pulse_b.narrowest_high;
         narrowest_low  = (u_pulse_a.narrowest_low < u_pulse_b.narrowest_low) ? u_pulse_a.narrowest_low
                                                                               : u_pulse_b.narrowest_low;
+        longest_low    = (u_pulse_a.longest_low > u_pulse_b.longest_low) ? u_pulse_a.longest_low
+                                                                          : u_pulse_b.longest_low;
+        source_delay   = (u_pulse_a.source_delay < u_pulse_b.source_delay) ? u_pulse_a.source_delay
+                                                                          : u_pulse_b.source_delay;
         $display("SWITCH carrier clocks: narrowest high %0.3f ns, low %0.3f ns, longest low %0.1f / %0.1f ns",
                  narrowest_high, narrowest_low, u_pulse_a.longest_low, u_pulse_b.longest_low);
+        $display("SWITCH carrier clock delay from the ports: at least %0.3f / %0.3f ns", u_pulse_a.source_delay,
+                 u_pulse_b.source_delay);
         $display("SWITCH memory: %0d requests, %0d beats", u_memory.requests_taken, u_memory.beats_taken);
 
         $write("SWITCH SUMMARY a_to_high=%0d a_to_low=%0d b_to_high=%0d b_to_low=%0d",
@@ -680,8 +693,9 @@ module switch_tb;
                u_modulator_b.switches_to_low);
         $write(" cadus=%0d data_cadus=%0d covered=%0d rate_changes=%0d", cadus, data_cadus, covered,
                2 * (switches_a + switches_b));
-        $display(" narrowest_high_ns=%0.3f narrowest_low_ns=%0.3f errors=%0d", narrowest_high, narrowest_low,
-                 error_count);
+        $write(" narrowest_high_ns=%0.3f narrowest_low_ns=%0.3f longest_low_ns=%0.1f source_delay_ns=%0.3f",
+               narrowest_high, narrowest_low, longest_low, source_delay);
+        $display(" errors=%0d", error_count);
         $display("SWITCH ERRORS%s", error_table());
         $display("SWITCH %s", (error_count == 0) ? "PASS" : "FAIL");
     endtask
