@@ -272,19 +272,23 @@ HANDOFF_LAYOUT    := $(HANDOFF_DIR)/$(DESIGN_TOP).odb
 
 VIEWS_DIR    ?= $(BUILD)/views
 VIEW_LEF     := $(VIEWS_DIR)/$(DESIGN_TOP).lef
-VIEW_MODES   := high_rate low_rate
+VIEW_MODES   := high_rate low_rate scan_shift
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+view_sdc      = $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc
 
-# Files handed over, as name:path
-HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DESIGN_TOP).v sdf:$(HANDOFF_DIR)/$(DESIGN_TOP).sdf \
-                spef:$(HANDOFF_DIR)/$(DESIGN_TOP).spef layout_sdc:$(HANDOFF_DIR)/$(DESIGN_TOP).sdc lef:$(VIEW_LEF) \
+# Files handed over, as name:path. Each mode's SDC is written out from the
+# final layout, so that it reads no file of its own.
+HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+                $(foreach corner,slow fast,sdf_$(corner):$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).sdf \
+                    spef_$(corner):$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) lef:$(VIEW_LEF) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                     liberty_$(mode)_$(corner):$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib)) \
-                $(foreach mode,$(MODES) scan_shift,sdc_$(mode):constraints/$(mode).sdc) sdc_shared:constraints/$(DESIGN_TOP).sdc
+                $(foreach mode,$(VIEW_MODES),sdc_$(mode):$(call view_sdc,$(mode)))
 
 # The models are timed from copies of the mode constraints without
 # set_driving_cell, since the timing model would count the port driver
-# into every arc. Each mode and corner has a session of its own.
+# into every arc. Each mode and corner has a session of its own, and so
+# has each mode's hand-off SDC.
 views: $(HANDOFF_LAYOUT)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/sdc
@@ -298,6 +302,12 @@ views: $(HANDOFF_LAYOUT)
 	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$$mode/$$corner) || exit 1; \
 	    echo "views: $$mode $$corner in $$(cat $(VIEWS_DIR)/$$mode/$$corner/seconds) s"; \
 	done; done
+	@for mode in $(VIEW_MODES); do \
+	    mkdir -p $(VIEWS_DIR)/$$mode/sdc; \
+	    LAYOUT_DIR=$(HANDOFF_DIR) MODE_SDC=constraints/$$mode.sdc HANDOFF_SDC=$(call view_sdc,$$mode) \
+	    $(call run_layout,scripts/handoff_sdc.tcl,$(VIEWS_DIR)/$$mode/sdc) || exit 1; \
+	    tail -1 $(VIEWS_DIR)/$$mode/sdc/handoff_sdc.log; \
+	done
 	@printf '%-36s %-64s %s\n' name path sha256 > $(VIEWS_DIR)/manifest.tmp
 	@for entry in $(HANDOFF_FILES); do \
 	    name=$${entry%%:*}; file=$${entry#*:}; \
@@ -306,6 +316,106 @@ views: $(HANDOFF_LAYOUT)
 	done
 	mv $(VIEWS_DIR)/manifest.tmp $(VIEWS_DIR)/manifest.txt
 	cat $(VIEWS_DIR)/manifest.txt
+
+# ===============================================================
+# View read-back
+# ===============================================================
+
+.PHONY: lef-readback sdc-readback model-check views-readback views-readback-bad
+
+READBACK_DIR      ?= $(BUILD)/views_readback
+READBACK_LEF      ?= $(VIEW_LEF)
+READBACK_DEF      ?= $(HANDOFF_DIR)/$(DESIGN_TOP).def
+HANDOFF_NETLIST   := $(HANDOFF_DIR)/$(DESIGN_TOP).v
+HANDOFF_SPEF_SLOW := $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef
+SLOW_LIBERTY      := $(CELL_LIBERTY) $(SRAM_SLOW_LIBS)
+
+# The DEF is held to the settings only when it is the current layout's.
+READBACK_SETTINGS ?= $(if $(filter $(FINAL_DIR),$(HANDOFF_DIR)),flow/settings.tcl)
+
+# The abstract is read with the technology LEF alone, and held to the DEF.
+lef-readback:
+	mkdir -p $(READBACK_DIR)/lef
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(READBACK_LEF) \
+	    $(call run_layout,scripts/lef_readback.tcl,$(READBACK_DIR)/lef)
+	python3 scripts/lef_readback.py --listing $(READBACK_DIR)/lef/abstract.txt --def $(READBACK_DEF) \
+	    $(if $(READBACK_SETTINGS),--settings $(READBACK_SETTINGS))
+
+# Each mode's hand-off SDC is read with the final netlist and the slow
+# Liberty files alone, and each file that the session opens is traced.
+# The source constraints are read the same way for comparison.
+# $(call sdc_session,FORM,SDC,FOLDER)
+sdc_session = mkdir -p $(3)/$$mode/$(1); \
+              mode=$$mode DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(HANDOFF_NETLIST) SPEF_FILE=$(HANDOFF_SPEF_SLOW) \
+              LIBERTY_FILES="$(SLOW_LIBERTY)" SDC_FORM=$(1) SDC_FILE=$(2) \
+              strace -f -qq -e trace=open,openat -o $(3)/$$mode/$(1)/files.txt \
+              sh -c '$(call run_layout,scripts/sdc_readback.tcl,$(3)/$$mode/$(1))'
+SDC_HANDOFF_FILES = $(foreach file,$(HANDOFF_NETLIST) $(HANDOFF_SPEF_SLOW) $(SLOW_LIBERTY),--handoff $(file))
+
+sdc-readback:
+	@for mode in $(VIEW_MODES); do \
+	    $(call sdc_session,delivered,$(call view_sdc,$$mode),$(READBACK_DIR)/sdc) || exit 1; \
+	    $(call sdc_session,source,constraints/$$mode.sdc,$(READBACK_DIR)/sdc) || exit 1; \
+	done
+	python3 scripts/sdc_readback.py $(READBACK_DIR)/sdc --modes $(VIEW_MODES) $(SDC_HANDOFF_FILES)
+
+# Port arcs of each model against the routed block, one session each.
+MODEL_CHECK = LAYOUT_DIR=$(HANDOFF_DIR) NETLIST=$(HANDOFF_NETLIST) VIEW_DIR=$(VIEWS_DIR) \
+              VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/sdc/$$mode.sdc
+
+model-check:
+	@for mode in $(VIEW_MODES); do for corner in slow fast; do for form in routed model; do \
+	    dir=$(READBACK_DIR)/model/$$mode/$$corner/$$form; mkdir -p $$dir; \
+	    $(MODEL_CHECK) MODEL_FORM=$$form ROUTED_TABLE=$(READBACK_DIR)/model/$$mode/$$corner/routed/arcs.txt \
+	    $(call run_layout,scripts/model_check.tcl,$$dir) || exit 1; \
+	done; done; done
+	python3 scripts/model_check.py $(READBACK_DIR)/model --pending signoff/pending --out $(READBACK_DIR)/model_check.txt
+
+# Every read-back runs, so one failure does not hide another.
+views-readback:
+	@failed=0; \
+	for step in lef-readback sdc-readback model-check; do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "views-readback: $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Each read-back must fail on its own bad input: the abstracts in
+# tests/cases/lef_readback, a mode's source constraints in place of the
+# hand-off SDC, and the slow model timed against the fast corner. The SDC
+# writer must refuse a case analysis whose reason is taken out.
+BAD_DIR := $(READBACK_DIR)/bad
+views-readback-bad:
+	@mkdir -p $(BAD_DIR)/constraints $(BAD_DIR)/writer
+	@sed '/^# In operation test_mode/,/^# its functional clock/d' constraints/high_rate.sdc > $(BAD_DIR)/constraints/high_rate.sdc
+	@cp constraints/$(DESIGN_TOP).sdc $(BAD_DIR)/constraints/
+	@! ( LAYOUT_DIR=$(HANDOFF_DIR) MODE_SDC=$(BAD_DIR)/constraints/high_rate.sdc HANDOFF_SDC=$(BAD_DIR)/writer/high_rate.sdc \
+	    $(call run_layout,scripts/handoff_sdc.tcl,$(BAD_DIR)/writer) ) > /dev/null \
+	    || { echo "views-readback-bad: the SDC writer took a case analysis without its reason"; exit 1; }
+	@grep -h "has no reason above it" $(BAD_DIR)/writer/handoff_sdc.log
+	@for lef in tests/cases/lef_readback/bad_*.lef; do \
+	    case=$$(basename $$lef .lef); \
+	    ! $(MAKE) --no-print-directory lef-readback READBACK_DIR=$(BAD_DIR)/$$case READBACK_LEF=$$lef \
+	        READBACK_DEF=tests/cases/lef_readback/block.def READBACK_SETTINGS= \
+	        > $(BAD_DIR)/$$case.log 2>&1 || { echo "views-readback-bad: $$case passed"; exit 1; }; \
+	    grep "^FAIL" $(BAD_DIR)/$$case.log | head -3; \
+	done
+	@mode=high_rate; \
+	$(call sdc_session,delivered,constraints/$$mode.sdc,$(BAD_DIR)/sdc) || exit 1; \
+	$(call sdc_session,source,constraints/$$mode.sdc,$(BAD_DIR)/sdc) || exit 1; \
+	! python3 scripts/sdc_readback.py $(BAD_DIR)/sdc --modes $$mode $(SDC_HANDOFF_FILES) \
+	    > $(BAD_DIR)/sdc.log 2>&1 || { echo "views-readback-bad: the source SDC passed as a hand-off SDC"; exit 1; }; \
+	grep "^FAIL" $(BAD_DIR)/sdc.log | head -3
+	@mode=high_rate; corner=fast; \
+	for form in routed model; do \
+	    dir=$(BAD_DIR)/model/$$mode/$$corner/$$form; mkdir -p $$dir; \
+	    $(MODEL_CHECK) MODEL_FORM=$$form ROUTED_TABLE=$(BAD_DIR)/model/$$mode/$$corner/routed/arcs.txt \
+	    MODEL_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_slow_1p08V_125C.lib \
+	    $(call run_layout,scripts/model_check.tcl,$$dir) || exit 1; \
+	done; \
+	! python3 scripts/model_check.py $(BAD_DIR)/model > $(BAD_DIR)/model.log 2>&1 \
+	    || { echo "views-readback-bad: the slow model passed at the fast corner"; exit 1; }; \
+	grep "^FAIL" $(BAD_DIR)/model.log | head -3
 
 # ===============================================================
 # Route check

@@ -48,12 +48,10 @@ write_def $::env(STAGE_DIR)/$design_top.def
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$design_top.v
 write_sdc $::env(STAGE_DIR)/$design_top.sdc
 
-# Delays of each corner, from its own Liberty and parasitics. The unsuffixed
-# SDF is the slow one, for the readers that still take that name.
+# Delays of each corner, from its own Liberty and parasitics
 foreach scene {slow fast} {
     write_sdf -corner $scene -divider . $::env(STAGE_DIR)/${design_top}_$scene.sdf
 }
-file copy -force $::env(STAGE_DIR)/${design_top}_slow.sdf $::env(STAGE_DIR)/$design_top.sdf
 write_db $::env(STAGE_DIR)/$design_top.odb
 
 # The layout is streamed by KLayout from the kit's cell and SRAM GDS.

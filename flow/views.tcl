@@ -48,7 +48,9 @@ if {[info exists ::env(PLAIN_TIMING_TCL)]} {
     source $::env(PLAIN_TIMING_TCL)
 }
 source $platform_dir/setRC.tcl
-read_spef $layout_dir/$design_top.spef
+
+# The final stage writes the parasitics of each corner at sign-off's scaling.
+read_spef $layout_dir/${design_top}_$view_corner.spef
 
 report_worst_slack -max -digits 3 >  $::env(STAGE_DIR)/slack.txt
 report_worst_slack -min -digits 3 >> $::env(STAGE_DIR)/slack.txt
