@@ -31,7 +31,7 @@
     {"port": "clk_cfg", "period_ns": 16, "target_ns": 16},
     {"port": "clk_hr", "period_ns": 10, "target_ns": 10},
     {"port": "clk_lr", "period_ns": 40, "target_ns": 40},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 50}
+    {"port": "clk_scan", "period_ns": 50, "target_ns": 50}
   ],
   "reset": {"port": "rst_mem_n", "active": "low", "sync": false},
   "more_resets": [

@@ -86,8 +86,15 @@ module ogallala_pbm_tb;
   logic clk_lr   = 0;
   logic clk_scan = 0;
 
+  // In the test clock check the bench's clk_cfg copy drives clk_scan
+  // instead, so the bus master runs unchanged on the scan clock.
+  bit scan_clocking = 0;
+
   always @(bench_clk_mem) clk_mem <= #(PORT_CLOCK_DELAY) bench_clk_mem;
-  always @(bench_clk_cfg) clk_cfg <= #(PORT_CLOCK_DELAY) bench_clk_cfg;
+  always @(bench_clk_cfg) begin
+    clk_cfg  <= #(PORT_CLOCK_DELAY) bench_clk_cfg & !scan_clocking;
+    clk_scan <= #(PORT_CLOCK_DELAY) bench_clk_cfg & scan_clocking;
+  end
   always @(bench_clk_hr)  clk_hr  <= #(PORT_CLOCK_DELAY) bench_clk_hr;
   always @(bench_clk_lr)  clk_lr  <= #(PORT_CLOCK_DELAY) bench_clk_lr;
 
@@ -281,6 +288,7 @@ module ogallala_pbm_tb;
   int          block_start   [BLOCK_SLOTS];
   int          block_length  [BLOCK_SLOTS];
   real         block_closed_at [BLOCK_SLOTS];
+  real         block_sent_at [BLOCK_SLOTS];
   int          block_flush   [BLOCK_SLOTS];
   int          blocks_used   = 0;
   int          pool_used     = 0;
@@ -520,6 +528,13 @@ module ogallala_pbm_tb;
   int          sync_ready_wait  = 0;
   int          sync_beat_wait   = 0;
 
+  // While request_limit is 0 or above, no request is taken once that many
+  // have been. While last_beat_held is set, the last beat of the head
+  // answer waits for clk_mem cycle last_beat_cycle.
+  int          request_limit    = -1;
+  bit          last_beat_held   = 0;
+  longint      last_beat_cycle  = 0;
+
   function automatic int slot(int index);
     return index % REQUEST_SLOTS;
   endfunction
@@ -632,6 +647,7 @@ module ogallala_pbm_tb;
     block_start[blocks_used]  = answer_pool_start;
     block_length[blocks_used] = answer_written;
     block_closed_at[blocks_used] = $realtime;
+    block_sent_at[blocks_used] = -1.0;
     block_flush[blocks_used]  = flush_serial[stream];
     vc_block[epoch_parity][channel(stream, vc)][count_index] = blocks_used;
     vc_delivered[epoch_parity][channel(stream, vc)]++;
@@ -700,6 +716,8 @@ module ogallala_pbm_tb;
     ready_next = power_up_done && ($urandom_range(0, 99) < request_ready_percent);
     if (request_hold == -1 || (request_hold >= 0 && req_data[47:42] == 6'(request_hold)))
       ready_next = 0;
+    if (request_limit >= 0 && requests_taken >= request_limit)
+      ready_next = 0;
     if (sync_rounds > 0 && (sync_armed || requests_answered < requests_taken)) begin
       index = slot(requests_answered);
       if (!sync_armed && req_valid === 1'b1 && !beat_presented && answer_beat == request_beats[index] - 1
@@ -744,6 +762,7 @@ module ogallala_pbm_tb;
             sync_beat_done = 1;
           end
         end else if (request_due[index] <= ready_cycles
+                     && !(last_beat_held && answer_beat == request_beats[index] - 1 && mem_cycle < last_beat_cycle)
                      && (request_epoch[index] != mem_epoch || $urandom_range(0, 99) < valid_percent)) begin
           make_beat(index, answer_beat, beat_data, beat_user, beat_last);
           beat_presented = 1;
@@ -1380,6 +1399,9 @@ module ogallala_pbm_tb;
     start[0] = port_start(2 * carrier);
     start[1] = port_start(2 * carrier + 1);
 
+    if (scan_clocking)
+      return;
+
     // Carrier in reset
     if (!rst_mod_n || !power_up_done) begin
       if (power_up_done && carrier_in_reset[carrier]
@@ -1504,6 +1526,8 @@ module ogallala_pbm_tb;
   real         cadu_start_time [STREAMS];
   int          cadu_epoch    [STREAMS];
   bit          cadu_in_window [STREAMS];
+  longint      cadu_start_cycle [STREAMS];
+  int          cadu_starts   [STREAMS];
 
   int          cadus_data    [STREAMS];
   int          cadus_idle    [STREAMS];
@@ -1540,6 +1564,8 @@ module ogallala_pbm_tb;
       if (start) begin
         in_cadu[port]         = 1;
         cadu_start_time[port] = $realtime;
+        cadu_start_cycle[port] = mem_cycle;
+        cadu_starts[port]++;
         cadu_epoch[port]      = mem_epoch;
         if (data != SYNC_HIGH)
           fail($sformatf("port %0d word 0 with modN_start is 0x%04h, not 0x1ACF", port, data));
@@ -1716,6 +1742,7 @@ module ogallala_pbm_tb;
                      index % VC_COUNT, count, vc_delivered[parity(epoch)][index]));
       return;
     end
+    block_sent_at[vc_block[parity(epoch)][index][count]] = cadu_start_time[port];
     check_data_field(port, vc_block[parity(epoch)][index][count], index % VC_COUNT, int'(count));
   endtask
 
@@ -2036,6 +2063,7 @@ module ogallala_pbm_tb;
       cadu_epoch[stream]         = 0;
       cadu_start_time[stream]    = 0.0;
       cadu_in_window[stream]     = 0;
+      cadu_starts[stream]        = 0;
     end
     for (int carrier = 0; carrier < 2; carrier++) begin
       sample_on_hr[carrier]       = 1;
@@ -2837,6 +2865,123 @@ module ogallala_pbm_tb;
     report_ports();
   endtask
 
+  // Idle header withdrawal. A block closed before the builder takes an
+  // idle header must displace it, so its frame starts one CADU period
+  // earlier than that of a block closed just after the take. The last beat
+  // of a four-word answer is swept in clk_mem cycles across the take, and
+  // the sweep must see both outcomes to show that it met the take.
+  task automatic idle_offer_sweep(input int port, input int vc, input int first_offset, input int step,
+                                  input int trials);
+    int  block     [$];
+    real base_time [$];
+    int  words;
+    int  offset;
+    int  slot;
+    int  early_slot;
+    int  late_slot;
+    int  starts;
+    real period;
+    real start;
+    words  = 4;
+    period = 514.0 * word_period[port / 2];
+    plan_clear();
+    for (int trial = 0; trial < trials; trial++)
+      plan_add(port, vc, words);
+    request_limit = requests_taken;
+    apply_plan(0);
+    valid_percent  = 100;
+    last_beat_held = 1;
+    starts         = -1;
+
+    // One file per trial, two CADU periods apart
+    for (int trial = 0; trial < trials && !run_finished; trial++) begin
+      offset          = first_offset + trial * step;
+      last_beat_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      request_limit   = requests_taken + 1;
+      start           = $realtime;
+      while (!(requests_taken == request_limit && requests_answered == requests_taken - 1
+               && answer_beat == words - 1) && !run_finished) begin
+        if ($realtime - start > 20000.0) begin
+          fail($sformatf("idle offer sweep: file %0d was not requested and answered within 20 us", trial));
+          break;
+        end
+        @(posedge bench_clk_mem);
+      end
+      if (starts < 0)
+        starts = cadu_starts[port];
+      while (cadu_starts[port] <= starts && !run_finished)
+        @(posedge bench_clk_mem);
+      base_time.push_back(cadu_start_time[port]);
+      last_beat_cycle = cadu_start_cycle[port] + offset;
+      while (requests_answered < request_limit && !run_finished)
+        @(posedge bench_clk_mem);
+      block.push_back(blocks_used - 1);
+      starts = cadu_starts[port] + 1;
+    end
+    last_beat_held = 0;
+    request_limit  = -1;
+
+    // Frame of each close, in CADU periods from the grid word 0 before it
+    if (block.size() == 0)
+      return;
+    start = $realtime;
+    while (block_sent_at[block[block.size() - 1]] < 0.0 && !run_finished && $realtime - start < 30000.0)
+      #(500.0);
+    early_slot = 1000;
+    late_slot  = -1;
+    for (int trial = 0; trial < block.size(); trial++) begin
+      offset = first_offset + trial * step;
+      if (block_sent_at[block[trial]] < 0.0) begin
+        fail($sformatf("idle offer sweep: the block closed at cycle %0d was never sent", offset));
+        continue;
+      end
+      slot = int'($floor((block_sent_at[block[trial]] - base_time[trial]) / period + 0.5));
+      if (frame_trace)
+        note($sformatf("idle offer sweep: close at cycle %0d, frame %0d CADU periods later", offset, slot));
+      if (slot < early_slot) early_slot = slot;
+      if (slot > late_slot)  late_slot  = slot;
+    end
+    note($sformatf("idle offer sweep: closes at cycles %0d to %0d sent %0d to %0d CADU periods later",
+                   first_offset, offset, early_slot, late_slot));
+    if (late_slot != early_slot + 1)
+      fail($sformatf("idle offer sweep: frames %0d to %0d CADU periods after their close, %s",
+                     early_slot, late_slot, "expected two neighbouring periods"));
+  endtask
+
+  // Test clock path. With test_mode high every tree root takes clk_scan,
+  // so the clk_cfg registers must answer while clk_cfg and clk_mem stand
+  // still. test_mode changes only while every clock is low, because the
+  // test clock muxes are plain muxes.
+  task automatic scan_clock_check();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          status;
+    @(negedge bench_clk_cfg);
+    mem_clock_stopped = 1;
+    scan_clocking     = 1;
+    #(20.0);
+    test_mode = 1;
+    #(20.0);
+    fork
+      forever begin
+        #(25.0);
+        bench_clk_cfg = 1;
+        #(25.0);
+        bench_clk_cfg = 0;
+      end
+    join_none
+    note("clk_mem and clk_cfg stopped, bus on clk_scan through the test clock muxes");
+
+    bus_read(REG_ID, value, response, status);
+    if (status != BUS_OK || response != RESP_OKAY || value !== ID_VALUE) begin
+      fail($sformatf("ID read on clk_scan: status %0d response %0d value 0x%08h, expected 0x%08h", status, response,
+                     value, ID_VALUE));
+      return;
+    end
+    write_register(REG_SCRATCH, 32'h3C5A_96E1);
+    check_register(REG_SCRATCH, 32'h3C5A_96E1, 32'hFFFF_FFFF, "SCRATCH written on clk_scan");
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [1:0]  response;
@@ -2985,7 +3130,13 @@ module ogallala_pbm_tb;
     expected_drops = 0;
     write_register(REG_IRQ_STATUS, 32'hF);
     write_register(REG_IRQ_ENABLE, 32'h0);
+
+    // The closes fall 2 to 19 cycles before the next grid word 0 of
+    // port 2, close to where its builder takes the next header.
+    note("idle offer withdrawn against a closing block, stream 2");
+    idle_offer_sweep(2, 5, 624, 2, 9);
     report_ports();
+    scan_clock_check();
   endtask
 
   // ---------------------------------------------------------------
