@@ -185,10 +185,10 @@ F2    The SRAM read stage keeps 0.47 to        High      Place each bank output 
       0.62 ns with the scan flop's 0.40 ns               DOUT pin and fix it there, with a planned   within 19.2 um of its pin on the routed
       setup, and nothing holds the register              reset tree (F5), and budget the stage with  layout) and sign-off setup, which passes
       at its pin.                                        the scan flop's setup.                      (run 019). Fixed.
-F3    At 62% utilization the outline is about  High      Replan the bank array with banks in both    The outline for 62% in the block
-      3.9 mm2 with a lower arm about 930 um              arms before the outline is frozen, or list  specification (2,840 x 1,893 um, lower
-      tall, which the 935 to 975 um bank                 the miss with its figure.                   arm 929 um). Open, listed with 51.6% on
-      columns do not fit.                                                                            the 4.5 mm2 L.
+F3    At 62% utilization the outline is about  High      Replan the bank array with banks in both    Replanned with three pairs in the west
+      3.9 mm2 with a lower arm about 930 um              arms before the outline is frozen, or list  column and one in the east (section
+      tall, which the 935 to 975 um bank                 the miss with its figure.                   Outline for 62%). Placement and global
+      columns do not fit.                                                                            route of run 027.
 F4    The west banks sit 0 to 40 um above      Medium    Take each repeater's height from the east   The route stage's global route (run
       their east partners, so 27 read bits               bank of the same slot, so the jog falls in  018). Fixed.
       cross the strip, a channel or a gap                the column gap.
@@ -204,4 +204,45 @@ F6    The region boxes of the specification    Low       The specification gives
 F7    clk_cfg within 0.3 ns of a clk_mem       Low       The clk_cfg target window at the bridge is  The clock report on the routed layout
       insertion of 2.75 ns may reach 3.05 ns,            2.45 to 3.00 ns.                            passes (run 019).
       over the 3.0 ns limit.
+====  =======================================  ========  ==========================================  ==========================================
+
+Outline for 62%
+===============
+
+The bank array was replanned for the 2,840 x 1,893 um outline, with three
+facing pairs in the west column, which rises into the upper arm, and one pair
+in the east column under the notch. The replan was reviewed once more, by a
+reader who had only the requirements and the block specification, and who
+worked macro fits, channel tracks, region densities, the read path, the
+clock trunks and IR through it. Its faults are listed below.
+
+====  =======================================  ========  ==========================================  ==========================================
+Id    Failing case                             Severity  Fix                                         Covered by
+====  =======================================  ========  ==========================================  ==========================================
+P1    The column gap below the east pair       Medium    The gap is 128.5 um (415 tracks), and the   Global route of the placement and of the
+      carries the inputs of two pairs, up to             east pair's channel also opens east.        route stage, no crowded cell in the gap
+      402 nets with their trees, against 387                                                         (run 027).
+      tracks of a 120 um gap.
+P2    At the stated densities the regions      Medium    The specification gives the density after   Region densities at placement and the
+      hold 1.38 mm2, not the 1.43 mm2 of 62%;            the tree and repair (about 74 to 75% in     global route of the routed layout (run
+      the upper west and lower east then                 the main regions), and the limit holds      027, and the floorplan check on the
+      average 73 to 75%, over the 72% limit.             only while global route shows no crowded    routed layout).
+                                                         cell.
+P3    116 bus pins at a 3 um pitch from y =    Low       A 2.5 um pitch (958 to 1,245.5 um) and an   The floorplan check of pin edges and
+      958 um end at 1,306 um, above the inner            inner corner up to y = 1,250 um. West       reach (run 027).
+      corner; a 3 um pitch on the west groups            groups keep the 2 um pitch, now stated.
+      would reach the bank column.
+P4    The IR sources were written as 81 a      Low       The configuration holds 406 (VDD) and 392   Sign-off ir with the written sources.
+      net, against about 400 crossings of the            (VSS) crossings from scripts/power_sources
+      assumed chip straps.                               .py, and the text now says so.
+P5    The clk_mem trunk is about 3.8 mm to     Low       The specification gives 3.8 mm and a 1.1    The clock report at sign-off's corners on
+      the FIFO clock pins, not 3.5, and may              ns trunk line, with 0.15 ns of margin.      the routed layout.
+      take up to 1.1 ns.
+P6    The read budget used a plain flop's      Low       The budget uses the scan flop's 0.33 ns     Sign-off setup on the routed layout.
+      setup of 0.19 ns; the scan flop needs              and the unshared clock path's derate, and
+      0.33 ns, which leaves 0.54 to 0.69 ns.             the bank clocks lead by useful skew.
+P7    Two 4 um TopMetal1 straps per 100 um     Low       None at block level. Metal fill and the     Listed as not run in the README and the
+      give 8% density, under the layer's 25%             kit's density rules belong to chip          integration notes.
+      minimum, and the block has no metal                assembly, which fills the block with the
+      fill.                                              chip.
 ====  =======================================  ========  ==========================================  ==========================================

@@ -375,86 +375,173 @@ Outline
 -------
 
 The outline is an L with a 3:2 bounding box and its northeast quarter cut out
-for the housekeeping processor. The first floorplan has a 3,000 x 2,000 um
-box with the notch at x above 1,500 um and y above 1,000 um, 4.5 mm2 in all.
-The notch holds no cell, wire, grid or fill. The two-by-four bank array needs
-a lower arm about 1,000 um tall, so an outline below 4.5 mm2 calls for a
-replanned bank array, with banks in both arms, and never a squeezed one. The
-outline never exceeds 7 mm2.
+for the housekeeping processor. The box is 2,840 x 1,893 um, with the notch at
+x above 1,420 um and y above 946.5 um, 4.032 mm2 in all, which is the outline
+that 62% utilization gives (section Utilization). The notch holds no cell,
+wire, grid or fill. The core is inset by about 10 um on every side (5.3 um
+under the notch), on whole sites and rows, as listed below.
+
+=========================  ==========================================
+Figure                     Value
+=========================  ==========================================
+Core, west half            10.08 to 1,410.24 by 11.34 to 1,882.44 um
+Core, lower arm            1,410.24 to 2,829.60 by 11.34 to 941.22 um
+Core height of lower arm   929.88 um
+Core area                  3.940 mm2
+Core less macros           2.303 mm2
+Rows less macro halos      2.053 mm2
+=========================  ==========================================
+
+Bank array
+----------
+
+The eight banks stand in two columns on the core's south edge, so that the
+read data flow from west to east. A column of four facing pairs is 975 um
+tall and fits only the west half, which is full height. The west column
+therefore holds three pairs and rises into the upper arm, and the east column
+holds one pair, which leaves the lower arm free above it. Each pair faces
+across its pin channel (the lower bank MX, the upper one R0), and back-to-back
+pairs keep 10 um. The places are listed below.
+
+===========  ====================  ==================  =========================
+Column       Banks                 x (um)              y (um)
+===========  ====================  ==================  =========================
+West         0 to 5, three pairs   30.24 to 814.72     11.34 to 1,479.38
+East         6 and 7, one pair     943.20 to 1,727.68  11.34 to 474.02
+===========  ====================  ==================  =========================
+
+The west column is 6 x 191.34 + 3 x 100 + 2 x 10 = 1,468.04 um tall and the
+east one 2 x 191.34 + 80 = 462.68 um. The west pin channels lie at y 202.68
+to 302.68, 695.36 to 795.36 and 1,188.04 to 1,288.04 um, and the east one at
+202.68 to 282.68 um. The column gap between them is 128.5 um. The east pair
+reaches 308 um into the lower arm and stands 467 um below the notch. Its east
+edge ends just short of a 7.2 um global-route cell edge, because the corner
+cell that it cut into had a third of its vertical tracks blocked and stayed
+one track over after repair.
+
+Above the east pair an open area (x 815 to 1,740 um, y 484 to 941 um) joins
+the upper west to the lower east. It carries the read data of the two upper
+west pairs, the frame header bus, the bus registers' outputs and the clock
+trunks, and its rows hold the south part of the upper west and the west part
+of the lower east. The read data of the southern west pair cross the east
+pair on Metal5, over the bank of the same height, through one repeater per
+bit in the column gap. The east pair's read data leave its channel at the
+east end, into the lane select. The middle west pair sends its read data east
+through the open area, and the top pair east across the upper west and then
+down into it. Each bank output register is placed in the first two rows beside
+its DOUT pin and fixed there, so nothing can stand between the pin and the
+register.
+
+Channel widths
+--------------
+
+The widths follow from the nets that cross each channel's open ends, counted
+on the placed netlist of run 019 (bank interface, read data and the reset and
+scan enable trees), against the tracks that global routing offers there. A
+horizontal channel of width w has w / 0.42 tracks on Metal3 and on Metal5, of
+which 75% and 85% are left after the routing adjustments, so 3.81 w tracks. A
+vertical one has w / 0.48 tracks on Metal2 and Metal4, with 70% and 85% left,
+so 3.23 w tracks. The figures are listed below.
+
+===============================  ========  ===================================  =========  ======
+Channel                          Width     Nets crossing                        Tracks     Share
+===============================  ========  ===================================  =========  ======
+West pin channel (east end)      100 um    up to 361 for one pair               381        95%
+East pin channel (both ends)     80 um     297, over two ends                   305 a end  49%
+Column gap below y = 484 um      128 um    inputs of the southern west pair     415        97%
+                                           and of the east pair with their
+                                           tree nets, up to 402
+Open area above the east pair    457 um    read data of two pairs (256), about  1,741      28%
+                                           150 from upper west to lower east
+===============================  ========  ===================================  =========  ======
+
+The west pin channels keep the 100 um that routed clean in run 020. Their
+nets also leave on Metal5 over the banks beside them, which the table does
+not count. The column gap is 28 um wider than in the first floorplan,
+because both southern pairs take their inputs through it. Its 402 nets are
+the case in which every input of the east pair comes down the gap, and the
+east pair's channel also opens east, beside the lane select, where the rest
+can enter.
 
 Regions
 -------
 
 The regions follow the data flow from west to east, as listed below. Each
-region has a planned density from the logic placed in it, and none is planned
-above 70% at placement.
+region has a planned density from the logic placed in it, given as the
+placed cell area of its units on run 019's placement over the rows of the
+region.
 
-=============  ==============================  =========================================================
-Region         Box (um)                        Contents
-=============  ==============================  =========================================================
-Upper west     0 to 1,500 by 1,000 to 2,000,   Ingest, playback controller, descriptor SRAM on the north
-               less the inner corner, and      edge, VC tables, block pool, readers, scheduler at the
-               815 to 1,150 by 960 to 1,000    south edge
-Bank array     30 to 1,700 by 11 to 987        Eight banks in two columns of four, bank interface logic
-                                               of each pair in its own pin channel
-Lane select    1,700 to 1,880 by 150 to 850    Bank-to-lane select and lane registers
-Inner corner   1,150 to 1,490 by 960 to 1,300  Bus registers and bridge, west of the notch
-Lower east     1,880 to 3,000 by 0 to 1,000    Builders, rate FIFOs, stream outputs, clock muxes
-=============  ==============================  =========================================================
+=============  ================================================  =============================================  ========
+Region         Boxes (um)                                        Contents                                       Density
+=============  ================================================  =============================================  ========
+Upper west     10 to 815 by 1,489 to 1,882, 815 to 1,150 by      Ingest, playback controller, descriptor SRAM   71.6%
+               484 to 1,882, 1,150 to 1,410 by 1,250 to 1,882    on the north edge, VC tables, block pool,
+               and by 484 to 941                                 readers, scheduler
+Bank array     The two columns, their channels and the gap       Bank interface logic of each pair in its own   40%
+                                                                 pin channel, read data repeaters in the gap
+Lane select    1,740 to 1,890 by 130 to 700                      Bank-to-lane select and lane registers         68.5%
+Inner corner   1,150 to 1,410 by 941 to 1,250                    Bus registers and bridge, west of the notch    47%
+Lower east     1,890 to 2,830 by 11 to 941, 1,410 to 1,740 by    Builders, rate FIFOs, stream outputs, clock    71.2%
+               484 to 941, 1,740 to 1,890 by 700 to 941 and by   muxes
+               11 to 130
+=============  ================================================  =============================================  ========
 
-The macros and their sizes are listed below. The PDK's macros are larger than
-the first estimate (1.64 mm2 against 1.50), and the floorplan uses the PDK's
-figures.
+At 62% of the core less macros, the channels, the gap and the halos take
+little logic, so the main regions cannot stay below about 70%. The plan's
+limit at placement is therefore 72% a region, where the first floorplan had
+70%. The tree and repair add about 5% of cell area, which brings the upper
+west to about 74% and the lower east to about 75% on the routed layout. The
+limit holds only while the global route of the placement, and the route
+after the tree, show no crowded cell in the region.
 
-===============================  =====  =================  ==========  ==============================
+The macros and their places are listed below. The PDK's macros are larger
+than the first estimate (1.64 mm2 against 1.50), and the floorplan uses the
+PDK's figures.
+
+===============================  =====  =================  ==========  ====================================
 Macro                            Count  Size (um)          Area (mm2)  Place
-===============================  =====  =================  ==========  ==============================
+===============================  =====  =================  ==========  ====================================
 RM_IHPSG13_1P_512x64_c2_bm_bist  8      784.48 x 191.34    1.201       Bank array
-RM_IHPSG13_1P_64x64_c2_bm_bist   1      784.48 x 64.36     0.050       North edge of upper west
-RM_IHPSG13_2P_256x32_c2_bm_bist  4      702.83 x 136.97    0.385       Lower east, two facing pairs
+RM_IHPSG13_1P_64x64_c2_bm_bist   1      784.48 x 64.36     0.050       North edge, x = 360, pins south
+RM_IHPSG13_2P_256x32_c2_bm_bist  4      702.83 x 136.97    0.385       x = 2,116.32, two facing pairs
 Total                            13                        1.636
-===============================  =====  =================  ==========  ==============================
+===============================  =====  =================  ==========  ====================================
 
-In each bank column the banks face each other in pairs (the lower one MX, the
-upper one R0), so each pair shares a pin channel, and back-to-back banks keep
-10 um. The array stands on the core's south edge. The west column's channels
-are 100 um wide, because they carry both the read data out and the
-scheduler's signals in, and the east column's are 80 um. The west column is
-then 4 x 191.34 + 2 x 100 + 10 = 975 um tall and the east one 935 um, so
-53 um remain between the top of the east column and the notch (47 um inside
-the core). The two
-columns are about 100 um apart, 2 x 784.48 + 100 = 1,669 um wide. The banks
-block Metal1 to Metal4, so the vertical wires between the scheduler and the
-banks run in the column gap and at the array's sides. The east column's read
-data leave through its own pin channels. The west column's read data cross
-the east column on Metal5, over the bank of the same height, through one
-repeater per bit in the column gap. The strip between the east column and the
-notch (x 1,490 to 1,700 um) has no rows and is a routing channel only, because
-it carries the frame headers and bus wiring from the upper west to the lower
-east. Each bank output register is placed in the first two rows beside its
-DOUT pin and fixed there, so nothing can stand between the pin and the
-register. The clk_mem reset and scan_en are distributed by one buffer in every
-bank channel and in every 400 um tile of the other regions, fed from one
-buffer beside the driver. The rate FIFOs stand in two facing pairs near the east edge, and each
-pair's channel holds its two streams' write and read logic and opens to their
-modulator pins.
+The rate FIFOs stand in two facing pairs at the east edge, 10.45 um inside
+the core, with 120 um pin channels. The southern pair (streams 0 and 1)
+stands at y 20.16 to 414.10 um and the northern one at 536.76 to 930.70 um,
+and the 122.7 um between them hold the clock muxes. Each pair's channel holds
+its two streams' write and read logic and opens to their modulator pins. The
+clk_mem reset and scan_en are distributed by one buffer in every bank channel
+and in every 400 um tile of the other regions, fed from one buffer beside the
+driver.
 
 Pins
 ----
 
 The port groups are placed on the edges listed below.
 
-=========================================  ============================================
+=========================================  ==================================================
 Group                                      Edge
-=========================================  ============================================
-Ingest, request channel                    West, upper half
-clk_mem, clk_cfg, rst_mem_n                West, at y = 1,000 um
-Test ports and clk_scan                    West, below the ingest group
-AXI4-Lite, cfg_irq, rst_cfg_n              Notch west edge, from y = 1,012 um at a 3 um pitch,
-                                           ending 0.21 um inside the edge
-Modulator ports                            East, south of the notch
-clk_hr, clk_lr, rst_mod_n                  East, between the two stream pairs
-=========================================  ============================================
+=========================================  ==================================================
+Ingest, request channel                    West, 123 pins at a 2 um pitch from y = 1,860 um
+                                           down to 1,602 um
+Test ports                                 West, 34 pins at a 2 um pitch from y = 1,590 um
+                                           down, below the request channel
+clk_scan, clk_cfg, clk_mem, rst_mem_n      West, at y = 1,516, 1,508, 1,500 and 1,492 um,
+                                           above the west bank column
+AXI4-Lite, cfg_irq, rst_cfg_n              Notch west edge, 116 pins from y = 958 um to
+                                           1,245.5 um at a 2.5 um pitch, ending 0.21 um inside
+                                           the edge, beside the inner corner
+Modulator ports, carrier a                 East, from y = 181 um up, in the southern FIFO
+                                           pair's channel
+clk_hr, rst_mod_n, clk_lr                  East, at y = 483, 475 and 467 um, between the pairs
+Modulator ports, carrier b                 East, from y = 698 um up, in the northern FIFO
+                                           pair's channel
+=========================================  ==================================================
+
+No west port stands beside the west bank column, because its wires would
+have only the 20 um between the die edge and the banks to turn in.
 
 Power grid
 ==========
@@ -467,6 +554,12 @@ fed where the chip's horizontal TopMetal2 straps cross them, and those
 crossings are the sources of the IR analysis. The assumed chip straps are
 given in the Ogallala-PBM Integration Notes. The notch holds no grid.
 
+The TopMetal1 straps are 4 um wide at a 100 um pitch for each net, 28 for
+VDD and 28 for VSS, from x = 35.08 um (VSS) and 85.08 um (VDD). On the
+outline of 2,840 x 1,893 um the assumed chip straps cross them at 406 points
+on VDD and 392 on VSS, which scripts/power_sources.py writes into the
+sign-off configuration from the outline and grid settings.
+
 Clock structure
 ===============
 
@@ -476,20 +569,33 @@ within 0.6 ns in every mode. Insertion delay from each clock port stays within
 3.0 ns, measured through the glitch-free muxes for the carrier clocks.
 
 The clk_mem tree reaches from the west edge to the rate FIFOs at the east
-edge, about 3.8 mm of route, so it is built as a designed trunk on Metal5
-with a non-default rule, and local trees below it. clk_mem and clk_cfg enter
-side by side on the west edge and run as parallel trunks to the inner corner,
+edge, about 3.8 mm of route, so it is built as a designed trunk on Metal4 and
+Metal5 with a non-default rule, and local trees below it. The trunk runs east
+from the port along the bottom rows of the upper west (y = 1,502 um) to the
+column gap. There it splits into a spine across the upper west (y = 1,690 um)
+and a run down the gap, which feeds the west pin channels and the east pair's
+channel by ribs, and turns east at y = 700 um through the open area to the
+lane select, the builders and the rate FIFOs. clk_mem and clk_cfg enter side
+by side on the west edge and run as parallel trunks to the inner corner,
 where the clk_mem-to-clk_cfg paths end. The clk_cfg tree is much smaller than
 the clk_mem tree, so a matched delay after its root brings its insertion at
 the bridge within 0.3 ns of clk_mem's in every mode, and no later than 3.0 ns
 from its port.
 
 clk_hr and clk_lr enter on the east edge halfway between the two FIFO pairs,
-so both muxes are equally far from both ports. The muxes' own synchronizer
-and enable flops are clocked from a delay branch matched to the carrier
-sinks, so they fall inside the same skew window. In scan_shift, clk_scan
-reaches each root through a branch with its own delay, so that all trees
-together stay within the skew window.
+so both muxes are equally far from both ports. The two carrier trees are
+matched to each other. The muxes' own synchronizer and enable flops are
+clocked from a delay branch that arrives 0.35 ns ahead of the carrier sinks,
+inside the same skew window. In scan_shift, clk_scan passes no glitch-free
+mux on its way to the carriers, so a branch matched exactly to them in the
+functional modes would arrive after them there, and the lead avoids that.
+
+In scan_shift, clk_scan reaches each root through a branch with its own
+delay, so that all trees together stay within the skew window. The clk_mem
+tree is the longest of them, so clk_scan enters beside clk_mem and reaches
+the west test muxes through one tap buffer, with no root buffer in front,
+and the other branches are padded to it. The clk_scan insertion is then
+about that of clk_mem plus one buffer.
 
 Sizes and margins
 =================
@@ -499,30 +605,26 @@ Utilization
 
 Utilization is the placed standard-cell area after the clock tree and repair,
 filler cells excluded, divided by the area of the L-shaped core less the
-macros. The target is 62%. For the first outline the core less the macros is
-about 4.50 - 1.64 = 2.86 mm2, less the core margin, so 62% gives about
-1.77 mm2 of cells. The outline is recomputed at RTL freeze from the measured
-cell area so that utilization is 62%, keeping the 3:2 box and the notch. For
-an L of box height H, the area is 0.75 x 1.5 H x H = 1.125 H^2, which gives
-H = 2,000 um at 4.5 mm2.
-
-The routed layout of run 020 holds 1.427 mm2 of cells after the tree and
-repair, filler cells excluded, on 2.764 mm2 of core less macros, which is
-51.6%. With the same core margins, 62% calls for the outline below.
+macros. The target is 62%. For an L of box height H, the area is
+0.75 x 1.5 H x H = 1.125 H^2. The routed layout of run 020, on the first
+outline of 3,000 x 2,000 um, holds 1.427 mm2 of cells after the tree and
+repair on 2.764 mm2 of core less macros, which is 51.6%. With the same core
+margins, 62% calls for the outline below, which the floorplan uses.
 
 ==========================  ===================  =======================
 Figure                      First outline        Outline for 62%
 ==========================  ===================  =======================
 Bounding box (3:2)          3,000 x 2,000 um     2,840 x 1,893 um
 Area of the L               4.500 mm2            4.032 mm2
-Core less macros            2.764 mm2            2.302 mm2
-Core height of lower arm    983 um               929 um
+Core less macros            2.764 mm2            2.303 mm2
+Core height of lower arm    983 um               929.88 um
 ==========================  ===================  =======================
 
-The bank columns are 975 um (west) and 935 um (east) tall, so neither fits the
-lower arm of the 62% outline (review item F3). The outline therefore stays at
-3,000 x 2,000 um until the bank array is replanned with banks in both arms,
-and the 62% outline stands as an unmet goal of the sign-off configuration.
+A column of four facing pairs (975 um) does not fit the 929.88 um lower arm,
+which is why the bank array has three pairs in the west column and one in the
+east (section Bank array). The cell area of the new layout is measured again
+after the tree and repair, and the outline is kept only while that area gives
+62% when rounded to whole percent.
 
 SRAM read path
 --------------
@@ -537,16 +639,24 @@ Item                                                   Time (ns)
 Period                                                 8.00
 Setup uncertainty, 3% of the period                    -0.24
 Clock to DOUT, 6.42 to 6.56 ns, with 5% late derate    -6.74 to -6.89
-Register setup                                         -0.19
-Left for the DOUT wire and clock skew                  0.68 to 0.83
+Scan register setup (sg13g2_sdfrbpq_1)                 -0.33
+Left for the DOUT wire and clock skew                  0.54 to 0.69
 =====================================================  ================
 
 The DOUT figures are those of the macro's slow-corner Liberty model, from
 0.8 to 64 fF of load with a sharp clock. A clock slew of 0.6 ns at the macro
-raises clock to DOUT to 6.73 ns, so the bank clock pins need sharp edges. A register at the pins leaves a
-short DOUT wire, so most of the remainder covers the skew between the macro
-clock pin and the register. Where it is short, the bank clocks may be placed
-early by useful skew, within the skew window.
+raises clock to DOUT to 6.73 ns, so the bank clock pins need sharp edges. A
+register at the pins leaves a short DOUT wire, so most of the remainder covers
+the skew between the macro clock pin and the register, and the derate on the
+part of their clock paths that is not shared. The bank clocks are therefore
+placed early by useful skew, within the skew window.
+
+From the output register the read data have a whole cycle to the lane
+register after the 8-to-1 select. The farthest output register, at the west
+end of the top west pair, is 2.3 to 2.9 mm of wire from the lane registers,
+against 1.7 mm in the first floorplan, which buffered wire and the select
+cover in about 3.4 ns at most. The lane registers are up to 1.3 mm from the
+builder input registers.
 
 Clock insertion and skew
 ------------------------
@@ -557,14 +667,14 @@ The clk_mem insertion budget is listed below.
 Part                               Time (ns)
 =================================  ==========
 Port buffer and test clock mux     0.50
-Metal5 trunk                       1.00
+Metal4 and Metal5 trunk, 3.8 mm    1.10
 Local tree                         1.00
 Clock gate                         0.25
-Total                              2.75
+Total                              2.85
 Limit                              3.00
 =================================  ==========
 
-This leaves 0.25 ns of margin on the limit. The carrier trees are shorter but
+This leaves 0.15 ns of margin on the limit. The carrier trees are shorter but
 pass a test clock mux, the glitch-free mux and a second test clock mux, and
 are held to the same 3.0 ns. Every domain is held to the 0.6 ns skew window in
 every mode.

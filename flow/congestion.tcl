@@ -18,4 +18,8 @@ file mkdir $report_dir
 
 # The router writes no report when nothing is crowded, so an old one must not stay.
 file delete -force $report_dir/congestion.rpt
+set category [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose

@@ -44,43 +44,47 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 0.40} -spacing {Metal4:Metal5
 # The modulator clocks enter between the two FIFO pairs. Both glitch-free muxes
 # and the carrier test muxes sit beside those ports, so that each mux is as far
 # from clk_hr as from clk_lr and both carriers start from one point.
-set east_x 2940.0
-place_cell u_tmux_hr.u_mux                 [expr {$east_x + 30}] 508.0
-place_cell u_tmux_lr.u_mux                 [expr {$east_x + 30}] 492.0
-place_cell u_clock_mux_a.u_gate_hr.u_icg   $east_x               486.0
-place_cell u_clock_mux_a.u_gate_lr.u_icg   $east_x               478.0
-place_cell u_clock_mux_a.u_or              [expr {$east_x - 20}] 482.0
-place_cell u_tmux_car_a.u_mux              [expr {$east_x - 40}] 482.0
-place_cell u_clock_mux_b.u_gate_hr.u_icg   $east_x               514.0
-place_cell u_clock_mux_b.u_gate_lr.u_icg   $east_x               522.0
-place_cell u_clock_mux_b.u_or              [expr {$east_x - 20}] 518.0
-place_cell u_tmux_car_b.u_mux              [expr {$east_x - 40}] 518.0
+set east_x [expr {[lindex $die_outline 2] - 60.0}]
+set fifo_height [ord::dbu_to_microns [[[ord::get_db] findMaster $fifo_master] getHeight]]
+set mux_y [expr {([lindex $fifo_pair_y 0] + 2 * $fifo_height + $fifo_pin_channel + [lindex $fifo_pair_y 1]) / 2}]
+place_cell u_tmux_hr.u_mux                 [expr {$east_x + 30}] [expr {$mux_y + 8}]
+place_cell u_tmux_lr.u_mux                 [expr {$east_x + 30}] [expr {$mux_y - 8}]
+place_cell u_clock_mux_a.u_gate_hr.u_icg   $east_x               [expr {$mux_y - 14}]
+place_cell u_clock_mux_a.u_gate_lr.u_icg   $east_x               [expr {$mux_y - 22}]
+place_cell u_clock_mux_a.u_or              [expr {$east_x - 20}] [expr {$mux_y - 18}]
+place_cell u_tmux_car_a.u_mux              [expr {$east_x - 40}] [expr {$mux_y - 18}]
+place_cell u_clock_mux_b.u_gate_hr.u_icg   $east_x               [expr {$mux_y + 14}]
+place_cell u_clock_mux_b.u_gate_lr.u_icg   $east_x               [expr {$mux_y + 22}]
+place_cell u_clock_mux_b.u_or              [expr {$east_x - 20}] [expr {$mux_y + 18}]
+place_cell u_tmux_car_b.u_mux              [expr {$east_x - 40}] [expr {$mux_y + 18}]
 
 # ===============================================================
 # clk_mem trunk
 # ===============================================================
 
-# The trunk keeps out of the neck between bank 7 and the notch, which the read
-# data crowd. From the root on the west edge it runs along the bottom rows of
-# the upper arm to the gap between the two bank columns. There it splits: north into a balanced spine across the upper arm,
-# south down the gap to the banks, and from there east on Metal5 over bank 6
-# to the lane select, builders and FIFOs.
-set trunk_row 1002.0
+# From the root on the west edge the trunk runs along the bottom rows of the
+# upper west, above the west bank column, to the column gap. There it splits:
+# north into a spine across the upper west, and south down the gap, from
+# where ribs feed the bank channels and a run turns east through the open
+# area above the east bank pair to the lane select, builders and FIFOs.
+# The FIFO taps are the farthest, and every other tap is padded to them, so
+# their run has the fewest stages and ends above the taps.
+set trunk_row 1502.0
 set trunk_nodes {
-    express   root      445   1002
-    centre    express   865   1002
-    north     centre    750   1450
-    north_w   north     375   1450
-    north_e   north     1125  1450
-    column_0  north_w   187   1450
-    column_1  north_w   562   1450
-    column_2  north_e   937   1450
-    column_3  north_e   1312  1450
-    south     centre    865   600
-    east      south     1760  600
-    lane      east      1900  500
-    build     east      2134  500
-    fifo      east      2450  500
+    express   root      445   1502
+    centre    express   880   1502
+    north     centre    880   1690
+    north_w   north     412   1690
+    north_e   north     1112  1690
+    column_0  north_w   206   1690
+    column_1  north_w   613   1690
+    column_2  north_e   1112  1690
+    mid       centre    880   1180
+    south     centre    880   700
+    east      south     1600  700
+    lane      east      1815  450
+    build     east      2000  500
+    fifo      east      2340  475
 }
 
 place_cell u_tmux_mem.u_mux 12.0 [expr {$trunk_row + 4}]
@@ -104,24 +108,24 @@ foreach {node parent x y} $trunk_nodes {
 # banks block Metal4. Where SRAM leaves hang on a rib, it has at least one
 # buffer, so that no trunk node drives more than eight pins.
 set mem_regions {
-    upper_0  {0    1000 375  1500}  column_0  {}
-    upper_1  {375  1000 750  1500}  column_1  {}
-    upper_2  {750  1000 1125 1500}  column_2  {}
-    upper_3  {1125 1000 1500 1500}  column_3  {}
-    upper_4  {0    1500 375  2000}  column_0  {}
-    upper_5  {375  1500 750  2000}  column_1  {}
-    upper_6  {750  1500 1125 2000}  column_2  {}
-    upper_7  {1125 1500 1500 2000}  column_3  {}
-    bank_0   {0    0    865  491}   south     865
-    bank_1   {0    491  865  1000}  south     865
-    bank_2   {865  0    1700 491}   south     865
-    bank_3   {865  491  1700 1000}  south     865
-    lane_0   {1700 0    2000 491}   lane      {}
-    lane_1   {1700 491  2000 1000}  lane      {}
-    build_0  {2000 0    2267 491}   build     {}
-    build_1  {2000 491  2267 1000}  build     {}
-    fifo_0   {2267 0    3000 491}   fifo      {}
-    fifo_1   {2267 491  3000 1000}  fifo      {}
+    upper_0  {0    1489 412  1893}  column_0  {}
+    upper_1  {412  1489 815  1893}  column_1  {}
+    upper_2  {815  1530 1112 1893}  column_2  {}
+    upper_3  {1112 1530 1420 1893}  column_2  {}
+    upper_4  {815  1180 1420 1530}  mid       {}
+    upper_5  {815  830  1420 1180}  mid       {}
+    upper_6  {815  484  1420 830}   south     {}
+    bank_0   {0    0    815  494}   south     880
+    bank_1   {0    494  815  987}   south     880
+    bank_2   {0    987  815  1489}  mid       880
+    bank_3   {815  0    1740 484}   south     880
+    lane_0   {1740 0    1890 415}   lane      {}
+    lane_1   {1740 415  1890 946}   lane      {}
+    open_e   {1420 484  1740 946}   east      {}
+    build_0  {1890 0    2116 475}   build     {}
+    build_1  {1890 475  2116 946}   build     {}
+    fifo_0   {2116 0    2840 475}   fifo      {}
+    fifo_1   {2116 475  2840 946}   fifo      {}
 }
 
 # The single-port SRAMs give their read data late in the period, so their clock
@@ -242,28 +246,30 @@ foreach {clock mux} {clk_hr u_tmux_hr.u_mux clk_lr u_tmux_lr.u_mux} {
 # clk_scan distribution
 # ===============================================================
 
-# clk_scan enters on the west edge. One tap there feeds the two west test
-# muxes, and a buffered run takes clk_scan to the east edge, where a tap
-# feeds the carrier test muxes. The west and carrier taps get their own
-# delays further below.
+# clk_scan enters on the west edge beside clk_mem. A tap on the port net
+# feeds the two west test muxes, and a buffered run from its own root takes
+# clk_scan to the east edge, where a tap feeds the carrier test muxes. The
+# west group is the latest in scan shift, since the clk_mem tree behind it is
+# the longest, so its tap hangs on the port with no root in front. The west
+# and carrier taps get their own delays further below.
 set scan_net  [[$block findBTerm clk_scan] getNet]
 set scan_row  [expr {$trunk_row - 4}]
-set scan_east [list [expr {$east_x - 60}] 500.0]
+set scan_east [list [expr {$east_x - 60}] $mux_y]
 set scan_taps {
     west {u_tmux_mem.u_mux u_tmux_cfg.u_mux}
     car  {u_tmux_car_a.u_mux u_tmux_car_b.u_mux}
     mod  {u_tmux_hr.u_mux u_tmux_lr.u_mux}
 }
 
-set scan_root [add_buffer sg13g2_buf_8 clk_scan_root $scan_net 24.0 $scan_row]
-set tap_net [add_buffer sg13g2_buf_4 clk_scan_west_tap $scan_root 30.0 $scan_row]
+set tap_net [add_buffer sg13g2_buf_4 clk_scan_west_tap $scan_net 30.0 [expr {$trunk_row + 8}]]
 move_pins [lmap mux [dict get $scan_taps west] {[$block findInst $mux] findITerm A1}] $tap_net
+set scan_root [add_buffer sg13g2_buf_8 clk_scan_root $scan_net 24.0 $scan_row]
 
-# The east run follows the clk_mem trunk down the bank gap and over bank 6 on
-# Metal5, with its cells only where there are rows.
+# The east run follows the clk_mem trunk down the column gap and east
+# through the open area above the east bank pair.
 set net $scan_root
 set stage 0
-foreach {x y} [list 445 $scan_row 865 $scan_row 865 560 1760 560 2300 520] {
+foreach {x y} [list 445 $scan_row 880 $scan_row 880 700 1600 700 2300 $mux_y] {
     set net [add_buffer $trunk_buffer clk_scan_express_[incr stage] $net $x $y]
 }
 set tap_net [add_buffer sg13g2_buf_4 clk_scan_car_tap $net {*}$scan_east]
@@ -274,8 +280,8 @@ move_pins [lmap mux [dict get $scan_taps car] {[$block findInst $mux] findITerm 
 # run, and where they arrive last every other tree is padded to them, so a
 # tap buffer there would add its delay to the insertion of all trees.
 move_pins [lmap mux [dict get $scan_taps mod] {[$block findInst $mux] findITerm A1}] $net
-if {[llength [load_pins $scan_net]] != 1} {
-    error "clk_scan still reaches [expr {[llength [load_pins $scan_net]] - 1}] pins outside its taps"
+if {[llength [load_pins $scan_net]] != 2} {
+    error "clk_scan still reaches [expr {[llength [load_pins $scan_net]] - 2}] pins outside its taps"
 }
 
 # ===============================================================
@@ -318,9 +324,10 @@ foreach {region net} $mem_taps {
 # is padded to arrive macro_lead ahead of the registers that take its read
 # data, which gives that time to the read path. No SRAM clock may come more
 # than skew_budget ahead of the latest clk_mem register, to keep the domain
-# inside its skew window with room for routing.
+# inside its skew window with room for the routed wires, which at sign-off's
+# slow corner spread the domain by about 0.1 ns more than the estimate.
 set macro_lead  0.400
-set skew_budget 0.500
+set skew_budget 0.400
 set latest_pin 0.0
 foreach pins [dict values $mem_pins] {
     foreach pin $pins {
@@ -358,16 +365,29 @@ pad_to_target clk_cfg_tap $bridge_cfg clk_cfg $bridge_target
 puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" clk_cfg_bridge [llength $bridge_cfg] $before \
                   [mean_latency $bridge_cfg clk_cfg] $bridge_target [llength [pads_of clk_cfg_tap]]]
 
-# Each branch is padded to the earlier of the two carriers as its own clock
-# reaches them. That keeps it inside the carriers' window and adds the least
-# to the scan insertion. The flow's constraints hold the glitch-free muxes at
-# high_rate, and the timer does not take a changed case analysis at their
-# gates back, so the clk_lr target is the clk_hr one moved by the difference
-# between the two test mux outputs. Both gates and both inputs of the OR cell
-# are alike.
+# The two carriers are padded to the later one, so that both modulator clock
+# domains hold one window and the branches can lead both carriers alike.
+set carrier_latest [tcl::mathfunc::max {*}[lmap net $carrier_nets {mean_latency [tree_sinks $net] clk_hr}]]
+foreach carrier {a b} net $carrier_nets {
+    set pins [tree_sinks $net]
+    set before [mean_latency $pins clk_hr]
+    pad_to_target clk_car_${carrier}_root $pins clk_hr $carrier_latest
+    puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" clk_car_$carrier [llength $pins] $before \
+                      [mean_latency $pins clk_hr] $carrier_latest [llength [pads_of clk_car_${carrier}_root]]]
+}
+
+# Each branch is padded to branch_lead ahead of the carriers as its own clock
+# reaches them. That keeps it inside the carriers' window, and in scan shift,
+# where clk_scan passes no glitch-free mux on the way to the carriers, it
+# keeps the branches from arriving after them. The flow's constraints hold
+# the glitch-free muxes at high_rate, and the timer does not take a changed
+# case analysis at their gates back, so the clk_lr target is the clk_hr one
+# moved by the difference between the two test mux outputs. Both gates and
+# both inputs of the OR cell are alike.
+set branch_lead 0.350
 set carrier_pins [concat {*}[lmap net $carrier_nets {tree_sinks $net}]]
 set carrier_mean [mean_latency $carrier_pins clk_hr]
-set branch_target [tcl::mathfunc::min {*}[lmap net $carrier_nets {mean_latency [tree_sinks $net] clk_hr}]]
+set branch_target [expr {[tcl::mathfunc::min {*}[lmap net $carrier_nets {mean_latency [tree_sinks $net] clk_hr}]] - $branch_lead}]
 set mux_offset [expr {[pin_latency [get_pins u_tmux_lr.u_mux/X] clk_lr] - [pin_latency [get_pins u_tmux_hr.u_mux/X] clk_hr]}]
 set branch_behind {}
 foreach {clock mux target} [list clk_hr u_tmux_hr.u_mux $branch_target \

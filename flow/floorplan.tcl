@@ -32,33 +32,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/macros.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# The neck between bank 7 and the notch carries every wire from the upper west
-# to the lower east. Its rows are taken out before the grid is built, so that
-# neither cells nor the rails' via stacks to TopMetal1 take tracks there.
-set block [ord::get_db_block]
-lassign [lmap value $neck_box {ord::microns_to_dbu $value}] neck_x1 neck_y1 neck_x2 neck_y2
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    if {$y1 < $neck_y1 || $y2 > $neck_y2 || $x2 <= $neck_x1 || $x1 >= $neck_x2} {
-        continue
-    }
-    set site   [$row getSite]
-    set width  [$site getWidth]
-    set name   [$row getName]
-    set orient [$row getOrient]
-    set min_sites [expr {[ord::microns_to_dbu $row_min_width] / $width}]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($neck_x1 - $x1) / $width}]
-    if {$west_sites >= $min_sites} {
-        odb::dbRow_create $block ${name}_west $site $x1 $y1 $orient HORIZONTAL $west_sites $width
-    }
-    set east_sites [expr {($x2 - $neck_x2) / $width}]
-    if {$east_sites >= $min_sites} {
-        odb::dbRow_create $block ${name}_east $site [expr {$x2 - $east_sites * $width}] $y1 $orient HORIZONTAL $east_sites $width
-    }
-}
-
 source $flow_dir/pins.tcl
 
 # The scan swap must run before the grid exists.

@@ -31,17 +31,18 @@ proc macro_height {master} {
 # Channel queue banks
 # ===============================================================
 
-# Banks 0 to 3 fill the west column from the south, 4 to 7 the east one.
+# Banks fill the west column from the south, and the rest the east one.
 # The lower bank of each pair is mirrored (MX) so that its pins face its partner's.
 set banks [macros_of $bank_master]
-if {[llength $banks] != 8} {
-    error "expected 8 instances of $bank_master, found [llength $banks]"
+if {[llength $banks] != 8 || [tcl::mathop::+ {*}$bank_column_counts] != 8} {
+    error "expected 8 instances of $bank_master in columns of $bank_column_counts, found [llength $banks]"
 }
 set bank_height [macro_height $bank_master]
+set west_count [lindex $bank_column_counts 0]
 foreach name $banks {
     set index   [lsearch -exact $banks $name]
-    set column  [expr {$index / 4}]
-    set slot    [expr {$index % 4}]
+    set column  [expr {$index < $west_count ? 0 : 1}]
+    set slot    [expr {$column ? $index - $west_count : $index}]
     set channel [lindex $bank_pin_channels $column]
     set x [lindex $bank_columns_x $column]
     set y [expr {$bank_y0 + ($slot / 2) * (2 * $bank_height + $channel + $bank_back_gap) + ($slot % 2) * ($bank_height + $channel)}]

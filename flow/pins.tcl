@@ -23,6 +23,7 @@ proc port_bits {base} {
 # Each pin lies just inside the die with one end on the edge.
 proc place_group {edge start direction ports {pitch {}}} {
     global pin_layer_horizontal pin_layer_vertical pin_pitch pin_width pin_length track_pitch_x track_pitch_y
+    global die_outline notch_box
     if {$pitch eq {}} {
         set pitch $pin_pitch
     }
@@ -34,8 +35,8 @@ proc place_group {edge start direction ports {pitch {}}} {
     set notch_gap [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getSpacing]]
     switch $edge {
         west        {set fixed $inset;                               set layer $pin_layer_horizontal}
-        east        {set fixed [expr {3000 - $inset}];               set layer $pin_layer_horizontal}
-        notch_west  {set fixed [expr {1500 - $inset - $notch_gap}];  set layer $pin_layer_horizontal}
+        east        {set fixed [expr {[lindex $die_outline 2] - $inset}];            set layer $pin_layer_horizontal}
+        notch_west  {set fixed [expr {[lindex $notch_box 0] - $inset - $notch_gap}];  set layer $pin_layer_horizontal}
         default     {error "unknown edge $edge"}
     }
     set step [expr {$direction eq "down" || $direction eq "west" ? -$pitch : $pitch}]
@@ -61,37 +62,39 @@ proc place_group {edge start direction ports {pitch {}}} {
 # West edge
 # ===============================================================
 
-place_group west 1750 down {s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
-place_group west 1590 down {req_data req_valid req_ready}
+# The west bank column rises to y = 1,480 um, so every west port stands above
+# it. Beside a bank its wires would have only the 20 um between the die edge
+# and the bank to turn north in.
+place_group west 1860 down {s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
+place_group west 1700 down {req_data req_valid req_ready}
+place_group west 1590 down {test_mode scan_en scan_in scan_out}
 
-# clk_mem and clk_cfg enter side by side at y = 1,000, a few tracks apart.
-place_group west 1008 down {clk_cfg}
-place_group west 1000 down {clk_mem}
-place_group west  992 down {rst_mem_n}
-
-
-# The test group stands above the bank array. Beside bank 3 its wires had
-# only the 20 um between the die edge and the bank to turn north in.
-place_group west 1440 down {test_mode scan_en clk_scan scan_in scan_out}
+# clk_mem and clk_cfg enter side by side at y = 1,500, a few tracks apart.
+# clk_scan enters beside them, because in scan shift it feeds their test
+# muxes with no buffer in between.
+place_group west 1516 down {clk_scan}
+place_group west 1508 down {clk_cfg}
+place_group west 1500 down {clk_mem}
+place_group west 1492 down {rst_mem_n}
 
 # ===============================================================
 # East edge, south of the notch
 # ===============================================================
 
 place_group east  181 up   {mod0_data mod0_start mod1_data mod1_start mod_a_strobe mod_a_rate}
-place_group east  508 down {clk_hr}
-place_group east  500 down {rst_mod_n}
-place_group east  492 down {clk_lr}
-place_group east  747 up   {mod2_data mod2_start mod3_data mod3_start mod_b_strobe mod_b_rate}
+place_group east  483 down {clk_hr}
+place_group east  475 down {rst_mod_n}
+place_group east  467 down {clk_lr}
+place_group east  698 up   {mod2_data mod2_start mod3_data mod3_start mod_b_strobe mod_b_rate}
 
 # ===============================================================
 # Notch inner edges
 # ===============================================================
 
-# Both bus channels stand on the notch's west edge. Pins on its south edge
-# would sit above the strip between bank 7 and the notch, which carries all
-# wiring from the upper west to the lower east.
-place_group notch_west  1012 up   {s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb
+# Both bus channels stand on the notch's west edge, by the bus registers.
+# Pins on its south edge would sit above the lower east, 300 um or more
+# from the bridge.
+place_group notch_west   958 up   {s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb
                                     s_axil_wvalid s_axil_wready s_axil_bresp s_axil_bvalid s_axil_bready
                                     s_axil_araddr s_axil_arvalid s_axil_arready s_axil_rdata s_axil_rresp
                                     s_axil_rvalid s_axil_rready cfg_irq rst_cfg_n} $notch_pin_pitch

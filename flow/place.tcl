@@ -26,6 +26,11 @@ source $flow_dir/steering.tcl
 # west edge, so its cells keep free sites beside them to leave that edge tracks.
 set_placement_padding -instances [get_cells u_crossbar.*] -left $crossbar_padding_sites -right $crossbar_padding_sites
 
+# The corner where the crossing read data turn north had one global-route
+# cell a track over after repair, so global placement leaves it empty.
+set mouth [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $lane_mouth_box {ord::microns_to_dbu $value}]]
+$mouth setSoft
+
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
 
@@ -267,13 +272,15 @@ foreach region [[ord::get_db_block] getRegions] {
 # Read data repeaters
 # ===============================================================
 
-# The west column's read data cross the east column on Metal5, over the bank
-# of the same slot, and stay out of the east column's pin channels. Each bit
-# gets a repeater in the column gap within the height of that east bank, since
-# the west banks stand up to 40 um higher than their partners and a height
-# taken from the west bank sends the top bits over a channel or a gap. The
-# repeater and the net it drives are kept from repair, whose buffers on the
-# straight line over the east column would be legalized into its channels.
+# The read data of the southern west pair cross the east pair on Metal5, over
+# the bank of the same slot, and stay out of the east pair's pin channel. Each
+# bit gets a repeater in the column gap within the height of that east bank,
+# since the west banks stand up to 20 um higher than their partners and a
+# height taken from the west bank sends the top bits over a channel or a gap.
+# The repeater and the net it drives are kept from repair, whose buffers on
+# the straight line over the east pair would be legalized into its channel.
+# The upper west pairs have no bank east of them, and their read data run
+# through the open area without repeaters.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
@@ -294,14 +301,14 @@ foreach bank $banks {
 }
 set west_banks [lmap entry [lsort -integer -index 0 $west_banks] {lindex $entry 1}]
 set east_banks [lmap entry [lsort -integer -index 0 $east_banks] {lindex $entry 1}]
-if {[llength $west_banks] != [llength $east_banks]} {
-    error "bank columns differ: [llength $west_banks] west, [llength $east_banks] east"
+if {[llength $east_banks] == 0 || [llength $west_banks] < [llength $east_banks]} {
+    error "bank columns: [llength $west_banks] west, [llength $east_banks] east"
 }
 set repeater_master [[ord::get_db] findMaster $rdata_repeater_cell]
 set repeaters 0
 set placed_repeaters {}
 set slot 0
-foreach bank $west_banks partner $east_banks {
+foreach bank [lrange $west_banks 0 [expr {[llength $east_banks] - 1}]] partner $east_banks {
     set box [$bank getBBox]
     set partner_box [$partner getBBox]
     set gap_x [ord::dbu_to_microns [expr {([$box xMax] + [lindex $column_edges 1]) / 2}]]

@@ -33,6 +33,15 @@ foreach {layer share} $route_layer_adjustments {
 # Global route
 # ===============================================================
 
+# The router copies the markers of an earlier global route into the report
+# of a route that stores none, so they are cleared before each route.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # Each marker of the congestion report is one crowded global-route cell.
 proc crowded_cells {congestion} {
     set count 0
@@ -51,6 +60,7 @@ proc crowded_cells {congestion} {
 # Overflow is let through here so that it can be reported and drawn.
 set congestion $report_dir/congestion.rpt
 file delete -force $congestion
+clear_route_markers
 global_route -allow_congestion -congestion_report_file $congestion -verbose
 set first_overflow [crowded_cells $congestion]
 
@@ -68,6 +78,7 @@ check_placement -verbose
 global_connect
 
 file delete -force $congestion
+clear_route_markers
 global_route -allow_congestion -congestion_report_file $congestion -verbose
 set overflow [crowded_cells $congestion]
 set summary [open $report_dir/overflow.txt w]

@@ -2,12 +2,6 @@
 # ---------------------------------------------------------------
 # check_floorplan.py : placed DEF against the floorplan targets
 # ---------------------------------------------------------------
-"""Hold a placed or routed DEF and the flow settings to the floorplan and scan targets.
-
-Exit status 0 only when every check passes; each failure is printed on its own line.
-
-usage: check_floorplan.py --def FILE --settings flow/settings.tcl --lef FILE [--lef FILE]... [--chains N]
-"""
 
 import argparse
 import re
@@ -18,64 +12,139 @@ from collections import defaultdict
 # Targets
 # ===============================================================
 
-BOX_WIDTH = 3000.0
-BOX_HEIGHT = 2000.0
-UTILIZATION_TARGET = 0.62
-REGION_LIMIT = 0.70
-KEYED_CHECKS = ("region_density",)
+UTILIZATION_TARGET  = 0.62
+UTILIZATION_BAND    = (0.615, 0.625)
+REGION_LIMIT        = 0.72
+ASPECT              = 1.5
+ASPECT_TOLERANCE    = 0.001
+CLOCK_ENTRY_Y       = 1500.0
+CLOCK_ENTRY_REACH   = 20.0
+INNER_CORNER_REACH  = 400.0
+EAST_COLUMN_TOP     = 474.02
+EDGE_REACH          = 30.0
+REGISTER_REACH      = 30.0
+EDGE_TOLERANCE      = 1.0
+BANK_COLUMNS        = 2
+
+# Key of each pending row the check can hold open, and the stage whose figure it judges.
+KEYED_CHECKS = {"region_density": "placement", "utilization": "after tree"}
+
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
-BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+BANK_MASTER       = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+DESCRIPTOR_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+FIFO_MASTER       = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SRAM_COUNTS = {
-    "RM_IHPSG13_1P_512x64_c2_bm_bist": 8,
-    "RM_IHPSG13_1P_64x64_c2_bm_bist": 1,
-    "RM_IHPSG13_2P_256x32_c2_bm_bist": 4,
+    BANK_MASTER:       8,
+    DESCRIPTOR_MASTER: 1,
+    FIFO_MASTER:       4,
 }
-BANK_ARRAY = (30.0, 10.0, 1700.0, 1000.0)
-UPPER_WEST = (0.0, 1000.0, 1500.0, 2000.0)
-LOWER_EAST = (1880.0, 0.0, 3000.0, 1000.0)
-REGIONS = {
-    "upper west": UPPER_WEST,
-    "bank array": BANK_ARRAY,
-    "lane select": (1700.0, 150.0, 1880.0, 850.0),
-    "inner corner": (1150.0, 960.0, 1490.0, 1300.0),
-    "lower east": LOWER_EAST,
-}
+PLAN_REGIONS = ("upper_west", "lane_select", "inner_corner", "lower_east")
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 SCAN_FLOP_PREFIX = "sg13g2_sdf"
-EDGE_TOLERANCE = 1.0
-
-# Port groups: (name pattern, side). Sides: west, west_upper, west_clock, west_test, east_south, notch.
-PORT_SIDES = [
-    (r"s_axis_.*", "west_upper"),
-    (r"req_.*", "west_upper"),
-    (r"(clk_mem|clk_cfg|rst_mem_n)", "west_clock"),
-    (r"(test_mode|scan_en|scan_in.*|scan_out.*|clk_scan)", "west_test"),
-    (r"(mod.*|clk_hr|clk_lr|rst_mod_n)", "east_south"),
-    (r"(s_axil_.*|cfg_irq|rst_cfg_n)", "notch"),
-]
 OUTPUT_PIN = re.compile(r"A_DOUT\[\d+\]$")
-REGISTER_REACH = 30.0
-CLOCK_ENTRY_Y = 1000.0
-CLOCK_ENTRY_REACH = 20.0
-INNER_CORNER_REACH = 400.0
+
+# Port groups: (name pattern, side)
+PORT_SIDES = [
+    (r"s_axis_.*",                                           "west_upper"),
+    (r"req_.*",                                              "west_upper"),
+    (r"(clk_mem|clk_cfg|rst_mem_n)",                         "west_clock"),
+    (r"(test_mode|scan_en|scan_in.*|scan_out.*|clk_scan)",   "west_test"),
+    (r"(mod.*|clk_hr|clk_lr|rst_mod_n)",                     "east_south"),
+    (r"(s_axil_.*|cfg_irq|rst_cfg_n)",                       "notch"),
+]
+
+REQUIRED_SETTINGS = (
+    "die_outline", "notch_box", "core_outline", "signal_layers", "clock_layers",
+    "bank_columns_x", "bank_column_counts", "bank_pin_channels", "bank_back_gap",
+    "descriptor_place", "fifo_x", "fifo_pair_y", "fifo_pin_channel", "macro_halo",
+    "unit_regions", "region_density_limit", "place_density",
+)
 
 
 # ===============================================================
 # Readers
 # ===============================================================
 
+def tcl_words(text):
+    """Words of a Tcl list, with their braces or quotes taken off."""
+    words, index = [], 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth, end = 1, index + 1
+            while end < len(text) and depth:
+                if text[end] == "\\":
+                    end += 1
+                elif text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                end += 1
+            if depth:
+                raise ValueError(f"unbalanced braces in {text[index:index + 40]!r}")
+            words.append(text[index + 1:end - 1])
+            index = end
+        elif text[index] == '"':
+            end = index + 1
+            while end < len(text) and text[end] != '"':
+                end += 2 if text[end] == "\\" else 1
+            if end >= len(text):
+                raise ValueError(f"unbalanced quotes in {text[index:index + 40]!r}")
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
 def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    """Plain set commands of a Tcl file. A command that would need Tcl to evaluate it is an error."""
+    settings, command, depth, first_line = {}, "", 0, 0
+    for number, line in enumerate(open(path), 1):
+        if not command:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            first_line = number
+        command += line
+        depth += line.count("{") - line.count("}")
+        if depth > 0:
+            continue
+        if depth < 0:
+            raise ValueError(f"{path}:{first_line}: unbalanced braces")
+        words = tcl_words(command)
+        literal = len(words) == 3 and (command.split(None, 2)[2].lstrip().startswith("{")
+                                       or not re.search(r"[$\[\];\\]", words[2]))
+        if words[0] != "set" or not literal:
+            raise ValueError(f"{path}:{first_line}: not a plain set command: {command.strip()[:60]}")
+        settings[words[1]] = words[2]
+        command = ""
+    if command:
+        raise ValueError(f"{path}:{first_line}: unbalanced braces")
     return settings
 
 
 def numbers(text):
     return [float(value) for value in text.split()]
+
+
+def corners(text):
+    values = numbers(text)
+    return list(zip(values[0::2], values[1::2]))
+
+
+def read_regions(text):
+    """unit_regions as {name: [boxes]}, in the settings' order."""
+    regions = {}
+    for entry in tcl_words(text):
+        name, boxes, _patterns = tcl_words(entry)
+        regions[name] = [tuple(numbers(box)) for box in tcl_words(boxes)]
+    return regions
 
 
 def read_lef_sizes(paths):
@@ -261,6 +330,10 @@ def polygon_area(points):
     return abs(area) / 2
 
 
+def box_area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
@@ -268,6 +341,62 @@ def overlap(a, b):
 def inside(inner, outer, tolerance=0.01):
     return (inner[0] >= outer[0] - tolerance and inner[1] >= outer[1] - tolerance
             and inner[2] <= outer[2] + tolerance and inner[3] <= outer[3] + tolerance)
+
+
+def holds(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+def grid_boxes(xs, ys, filled):
+    """Disjoint boxes of the grid cells whose centre passes filled, merged along each band."""
+    xs, ys = sorted(set(xs)), sorted(set(ys))
+    boxes = []
+    for y1, y2 in zip(ys, ys[1:]):
+        start = None
+        for x1, x2 in zip(xs, xs[1:]):
+            inner = filled((x1 + x2) / 2, (y1 + y2) / 2)
+            if inner and start is None:
+                start = x1
+            elif not inner and start is not None:
+                boxes.append((start, y1, x1, y2))
+                start = None
+        if start is not None:
+            boxes.append((start, y1, xs[-1], y2))
+    return boxes
+
+
+def cover(include, exclude=()):
+    """Disjoint boxes of the union of include less the union of exclude."""
+    edges = list(include) + list(exclude)
+    return grid_boxes([value for box in edges for value in (box[0], box[2])],
+                      [value for box in edges for value in (box[1], box[3])],
+                      lambda x, y: any(holds(box, x, y) for box in include)
+                      and not any(holds(box, x, y) for box in exclude))
+
+
+def polygon_boxes(points):
+    """Disjoint boxes of a rectilinear polygon."""
+    def filled(x, y):
+        crossings = 0
+        for index, (x1, y1) in enumerate(points):
+            x2, y2 = points[(index + 1) % len(points)]
+            if x1 == x2 and x1 > x and min(y1, y2) <= y < max(y1, y2):
+                crossings += 1
+        return crossings % 2 == 1
+    return grid_boxes([x for x, _ in points], [y for _, y in points], filled)
+
+
+def covered_area(box, boxes):
+    return sum(overlap(box, other) for other in boxes)
+
+
+def within(box, boxes):
+    return covered_area(box, boxes) >= box_area(box) - 0.01
+
+
+def bounds(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
 def placed_box(component, sizes):
@@ -287,6 +416,17 @@ def pin_box(pin):
     px, py = pin["place"]
     return (min(x for x, _ in moved) + px, min(y for _, y in moved) + py,
             max(x for x, _ in moved) + px, max(y for _, y in moved) + py)
+
+
+def row_box(row, sites, units):
+    # ROW name site x y orient DO n BY m STEP sx sy
+    site = row[2]
+    if site not in sites:
+        return None
+    x, y = float(row[3]) / units, float(row[4]) / units
+    count = int(row[7])
+    step = float(row[11]) / units if len(row) > 11 else sites[site][0]
+    return (x, y, x + count * step, y + sites[site][1])
 
 
 # ===============================================================
@@ -309,31 +449,63 @@ class Report:
         self.lines.append(text)
 
 
-def check_outline(design, settings, report):
+def read_floorplan(settings):
+    """Outline, core and regions of the settings, as disjoint boxes in um."""
+    die = corners(settings["die_outline"])
+    core = corners(settings["core_outline"])
+    floorplan = {"die": die, "die_boxes": polygon_boxes(die), "notch": tuple(numbers(settings["notch_box"])),
+                 "core": core, "core_boxes": polygon_boxes(core)}
+    floorplan["die_bounds"] = bounds(floorplan["die_boxes"])
+    floorplan["core_bounds"] = bounds(floorplan["core_boxes"])
+    floorplan["unit_regions"] = read_regions(settings["unit_regions"])
+    floorplan["regions"] = {name: cover(boxes) for name, boxes in floorplan["unit_regions"].items()}
+    every_box = [box for boxes in floorplan["unit_regions"].values() for box in boxes]
+    floorplan["bank_array"] = cover(floorplan["core_boxes"], every_box)
+    return floorplan
+
+
+def check_outline(design, floorplan, report):
     die = design["die"]
     if not die:
         report.fail("outline: the DEF has no DIEAREA")
         return
     if len(die) == 2:
         die = [die[0], (die[1][0], die[0][1]), die[1], (die[0][0], die[1][1])]
-    expected = numbers(settings["die_outline"])
-    expected = list(zip(expected[0::2], expected[1::2]))
+    expected = floorplan["die"]
     if sorted(die) != sorted(expected):
         report.fail(f"outline: die {die} differs from the settings' {expected}")
-    width = max(x for x, _ in die) - min(x for x, _ in die)
-    height = max(y for _, y in die) - min(y for _, y in die)
-    if (width, height) != (BOX_WIDTH, BOX_HEIGHT):
-        report.fail(f"outline: bounding box {width:.0f} x {height:.0f} um, expected {BOX_WIDTH:.0f} x {BOX_HEIGHT:.0f}")
-    notch = tuple(numbers(settings["notch_box"]))
-    if notch != (width / 2, height / 2, width, height):
-        report.fail(f"outline: notch {notch} is not the north-east quarter of the box")
-    if abs(polygon_area(die) - width * height * 0.75) > 1.0:
-        report.fail(f"outline: die area {polygon_area(die):.0f} um2 is not the L of three quarters of the box")
-    report.note(f"outline: {len(die)}-corner die, {polygon_area(die) / 1e6:.3f} mm2")
+
+    # L shape
+    x1, y1, x2, y2 = floorplan["die_bounds"]
+    width, height = x2 - x1, y2 - y1
+    if abs(width / height - ASPECT) > ASPECT * ASPECT_TOLERANCE:
+        report.fail(f"outline: bounding box {width:.2f} x {height:.2f} um is not 3:2")
+    notch = floorplan["notch"]
+    quarter = (x1 + width / 2, y1 + height / 2, x2, y2)
+    if any(abs(a - b) > 0.01 for a, b in zip(notch, quarter)):
+        report.fail(f"outline: notch {notch} is not the north-east quarter {quarter} of the box")
+    area = polygon_area(expected)
+    if abs(area - width * height * 0.75) > 1.0 or covered_area(notch, floorplan["die_boxes"]) > 0:
+        report.fail(f"outline: die area {area:.0f} um2 is not the L of three quarters of the box")
+
+    # Core and rows
+    core_boxes = floorplan["core_boxes"]
+    if any(overlap(box, notch) > 0 for box in core_boxes) or not all(within(box, floorplan["die_boxes"])
+                                                                     for box in core_boxes):
+        report.fail("outline: the core leaves the die or reaches into the notch")
+    rows = [box for box in (row_box(row, design["sites"], design["units"]) for row in design["rows"]) if box]
+    outside = [box for box in rows if not within(box, core_boxes)]
+    if outside:
+        report.fail(f"outline: {len(outside)} rows leave the core of the settings, first at {outside[0]}")
+    if len(rows) != len(design["rows"]):
+        report.fail(f"outline: {len(design['rows']) - len(rows)} rows on a site the LEF does not give")
+    core_area = polygon_area(floorplan["core"])
+    report.note(f"outline: {width:.2f} x {height:.2f} um box, {len(die)}-corner die of {area / 1e6:.3f} mm2, "
+                f"core {core_area / 1e6:.3f} mm2, {len(rows)} rows")
 
 
-def check_notch(design, sizes, settings, report):
-    notch = tuple(numbers(settings["notch_box"]))
+def check_notch(design, sizes, floorplan, report):
+    notch = floorplan["notch"]
     shrunk = (notch[0] + 0.01, notch[1] + 0.01, notch[2], notch[3])
     row_count = 0
     for row in design["rows"]:
@@ -351,17 +523,6 @@ def check_notch(design, sizes, settings, report):
         if shapes:
             name, layer, box = shapes[0]
             report.fail(f"notch: {len(shapes)} {kind} shapes inside it, first {name} on {layer} at {box}")
-
-
-def row_box(row, sites, units):
-    # ROW name site x y orient DO n BY m STEP sx sy
-    site = row[2]
-    if site not in sites:
-        return None
-    x, y = float(row[3]) / units, float(row[4]) / units
-    count = int(row[7])
-    step = float(row[11]) / units if len(row) > 11 else sites[site][0]
-    return (x, y, x + count * step, y + sites[site][1])
 
 
 def check_layers(design, settings, report):
@@ -389,7 +550,31 @@ def check_layers(design, settings, report):
     report.note(f"layers: signal {sorted(signal_layers) or 'no routes yet'}, supply {sorted(special_layers)}")
 
 
-def check_pins(design, report):
+def check_regions(floorplan, report):
+    regions = floorplan["regions"]
+    for name in PLAN_REGIONS:
+        if name not in regions:
+            report.fail(f"regions: the settings have no region {name}")
+    names = list(regions)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            shared = sum(covered_area(box, regions[second]) for box in regions[first])
+            if shared > 0:
+                report.fail(f"regions: {first} and {second} share {shared:.0f} um2")
+    for name, boxes in regions.items():
+        outside = sum(box_area(box) - covered_area(box, floorplan["core_boxes"]) for box in boxes)
+        if outside > 0.01:
+            report.fail(f"regions: {name} reaches {outside:.0f} um2 outside the core")
+
+
+def west_column_top(design, sizes, settings):
+    west_x = numbers(settings["bank_columns_x"])[0]
+    tops = [placed_box(component, sizes)[3] for component in design["components"].values()
+            if component["master"] == BANK_MASTER and component["status"] and abs(component["x"] - west_x) < 0.01]
+    return max(tops, default=None)
+
+
+def check_pins(design, sizes, floorplan, settings, report):
     boxes = {}
     for name, pin in design["pins"].items():
         if name in ("VDD", "VSS") or name.startswith(("VDD.", "VSS.")):
@@ -398,7 +583,15 @@ def check_pins(design, report):
             report.fail(f"pins: {name} is not placed")
             continue
         boxes[name] = pin_box(pin)
+    west, _, east, _ = floorplan["die_bounds"]
+    corner_x, corner_y = floorplan["notch"][:2]
+    column_top = west_column_top(design, sizes, settings)
+    if column_top is None:
+        report.fail("pins: no bank stands in the west column, so the ports beside it cannot be checked")
+        column_top = float("inf")
+    clear_y = column_top + float(settings["macro_halo"])
     ingest_low = min((box[1] for name, box in boxes.items() if name.startswith(("s_axis_", "req_"))), default=None)
+
     for name, box in boxes.items():
         base = name.split("[")[0]
         side = next((side for pattern, side in PORT_SIDES if re.fullmatch(pattern, base)), None)
@@ -406,26 +599,31 @@ def check_pins(design, report):
             report.fail(f"pins: {name} belongs to no port group")
             continue
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        on_west = box[0] <= EDGE_TOLERANCE
-        on_east = box[2] >= BOX_WIDTH - EDGE_TOLERANCE
-        if side == "west_upper" and not (on_west and centre[1] >= BOX_HEIGHT / 2):
-            report.fail(f"pins: {name} at {centre} is not on the west edge's upper half")
+        on_west = box[0] <= west + EDGE_TOLERANCE
+        on_east = box[2] >= east - EDGE_TOLERANCE
+        if on_west and box[1] < clear_y:
+            report.fail(f"pins: {name} at {centre} stands beside the west bank column, "
+                        f"below y = {clear_y:.2f} um")
+        if side == "west_upper" and not (on_west and centre[1] >= corner_y):
+            report.fail(f"pins: {name} at {centre} is not on the west edge above y = {corner_y:.1f} um")
         elif side == "west_clock" and not (on_west and abs(centre[1] - CLOCK_ENTRY_Y) <= CLOCK_ENTRY_REACH):
-            report.fail(f"pins: {name} at {centre} is not on the west edge at y = {CLOCK_ENTRY_Y:.0f}")
+            report.fail(f"pins: {name} at {centre} is not on the west edge within {CLOCK_ENTRY_REACH:.0f} um "
+                        f"of y = {CLOCK_ENTRY_Y:.0f} um")
         elif side == "west_test" and not (on_west and ingest_low is not None and centre[1] < ingest_low):
             report.fail(f"pins: {name} at {centre} is not on the west edge below the ingest group")
-        elif side == "east_south" and not (on_east and centre[1] <= BOX_HEIGHT / 2):
+        elif side == "east_south" and not (on_east and centre[1] <= corner_y):
             report.fail(f"pins: {name} at {centre} is not on the east edge south of the notch")
         elif side == "notch":
-            on_notch_west = abs(box[2] - BOX_WIDTH / 2) <= EDGE_TOLERANCE and centre[1] >= BOX_HEIGHT / 2
-            on_notch_south = abs(box[3] - BOX_HEIGHT / 2) <= EDGE_TOLERANCE and centre[0] >= BOX_WIDTH / 2
-            reach = max(abs(centre[0] - BOX_WIDTH / 2), abs(centre[1] - BOX_HEIGHT / 2))
+            on_notch_west = abs(box[2] - corner_x) <= EDGE_TOLERANCE and centre[1] >= corner_y
+            on_notch_south = abs(box[3] - corner_y) <= EDGE_TOLERANCE and centre[0] >= corner_x
+            reach = max(abs(centre[0] - corner_x), abs(centre[1] - corner_y))
             if not (on_notch_west or on_notch_south) or reach > INNER_CORNER_REACH:
-                report.fail(f"pins: {name} at {centre} is not on the notch's inner edges near the corner")
-    report.note(f"pins: {len(boxes)} signal pins checked")
+                report.fail(f"pins: {name} at {centre} is not on the notch's inner edges within "
+                            f"{INNER_CORNER_REACH:.0f} um of the corner")
+    report.note(f"pins: {len(boxes)} signal pins checked, west ports clear above y = {clear_y:.2f} um")
 
 
-def check_macros(design, sizes, classes, settings, report):
+def check_macros(design, sizes, classes, floorplan, settings, report):
     macros = {name: component for name, component in design["components"].items()
               if classes.get(component["master"]) == "BLOCK"}
     by_master = defaultdict(list)
@@ -440,35 +638,82 @@ def check_macros(design, sizes, classes, settings, report):
             report.fail(f"macros: {name} is not placed")
             continue
         if component["orient"] not in ("N", "FS"):
-            report.fail(f"macros: {name} has orientation {component['orient']}, only R0 (N) and MX (FS) keep pins on a long edge")
+            report.fail(f"macros: {name} has orientation {component['orient']}, "
+                        f"only R0 (N) and MX (FS) keep pins on a long edge")
         boxes[name] = placed_box(component, sizes)
     names = sorted(boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             if overlap(boxes[first], boxes[second]) > 0:
                 report.fail(f"macros: {first} overlaps {second}")
-    banks = [name for name in by_master["RM_IHPSG13_1P_512x64_c2_bm_bist"] if name in boxes]
-    fifos = [name for name in by_master["RM_IHPSG13_2P_256x32_c2_bm_bist"] if name in boxes]
-    descriptors = [name for name in by_master["RM_IHPSG13_1P_64x64_c2_bm_bist"] if name in boxes]
+    notch = floorplan["notch"]
+    for name in names:
+        if overlap(boxes[name], notch) > 0:
+            report.fail(f"macros: {name} at {boxes[name]} reaches into the notch")
+    core_x1, core_y1, core_x2, core_y2 = floorplan["core_bounds"]
+
+    # Bank array
+    banks = [name for name in by_master[BANK_MASTER] if name in boxes]
     for name in banks:
-        if not inside(boxes[name], BANK_ARRAY):
-            report.fail(f"macros: bank {name} at {boxes[name]} leaves the bank array {BANK_ARRAY}")
-    columns = sorted({boxes[name][0] for name in banks})
-    bank_channels = numbers(settings["bank_pin_channels"])
-    if len(columns) != len(bank_channels):
-        report.fail(f"macros: {len(columns)} bank columns, but {len(bank_channels)} channel widths in the settings")
-    for column, channel in zip(columns, bank_channels):
-        check_facing([name for name in banks if boxes[name][0] == column], boxes, macros, channel, "bank", report)
+        if not within(boxes[name], floorplan["bank_array"]):
+            report.fail(f"macros: bank {name} at {boxes[name]} leaves the bank array (the core outside the regions)")
+    columns = sorted({round(boxes[name][0], 2) for name in banks})
+    columns_x = numbers(settings["bank_columns_x"])
+    counts = [int(value) for value in numbers(settings["bank_column_counts"])]
+    channels = numbers(settings["bank_pin_channels"])
+    if len(columns) != BANK_COLUMNS or len(columns_x) != BANK_COLUMNS:
+        report.fail(f"macros: banks in {len(columns)} columns, settings give {len(columns_x)}, "
+                    f"expected {BANK_COLUMNS}")
+    if any(abs(a - b) > 0.01 for a, b in zip(columns, columns_x)) or len(columns) != len(columns_x):
+        report.fail(f"macros: bank columns at x = {columns}, the settings' at {columns_x}")
+    back_gap = float(settings["bank_back_gap"])
+    for column, count, channel in zip(columns, counts, channels):
+        members = sorted((name for name in banks if abs(boxes[name][0] - column) < 0.01), key=lambda n: boxes[n][1])
+        if len(members) != count:
+            report.fail(f"macros: {len(members)} banks in the column at x = {column}, expected {count}")
+        if members and abs(boxes[members[0]][1] - core_y1) > 0.01:
+            report.fail(f"macros: the bank column at x = {column} starts at y = {boxes[members[0]][1]}, "
+                        f"not on the core's south edge at {core_y1}")
+        for upper, lower in zip(members[1::2], members[2::2]):
+            gap = boxes[lower][1] - boxes[upper][3]
+            if abs(gap - back_gap) > 0.5:
+                report.fail(f"macros: banks {upper} and {lower} stand {gap:.2f} um back to back, "
+                            f"expected {back_gap:.0f}")
+        check_facing(members, boxes, macros, channel, "bank", report)
+    if len(columns) == BANK_COLUMNS:
+        east_column = [name for name in banks if abs(boxes[name][0] - columns[-1]) < 0.01]
+        top = max(boxes[name][3] for name in east_column)
+        if top > EAST_COLUMN_TOP + 0.01:
+            report.fail(f"macros: the east bank column rises to y = {top:.2f} um, above {EAST_COLUMN_TOP} um")
+        if top >= notch[1]:
+            report.fail(f"macros: the east bank column rises to y = {top:.2f} um, not below the notch")
+
+    # Rate FIFOs
+    fifos = [name for name in by_master[FIFO_MASTER] if name in boxes]
+    fifo_x = float(settings["fifo_x"])
+    pair_y = numbers(settings["fifo_pair_y"])
     for name in fifos:
-        if not inside(boxes[name], LOWER_EAST) or BOX_WIDTH - boxes[name][2] > 30.0:
-            report.fail(f"macros: rate FIFO {name} at {boxes[name]} is not at the east edge of the lower east region")
+        box = boxes[name]
+        if not (0 <= core_x2 - box[2] <= EDGE_REACH) or not within(box, floorplan["regions"].get("lower_east", [])):
+            report.fail(f"macros: rate FIFO {name} at {box} is not at the east edge of the lower east region")
+        if abs(box[0] - fifo_x) > 0.01:
+            report.fail(f"macros: rate FIFO {name} at x = {box[0]}, the settings' at {fifo_x}")
+    bottoms = sorted(boxes[name][1] for name in fifos if macros[name]["orient"] == "FS")
+    if len(bottoms) != len(pair_y) or any(abs(a - b) > 0.01 for a, b in zip(bottoms, pair_y)):
+        report.fail(f"macros: rate FIFO pairs start at y = {bottoms}, the settings' at {pair_y}")
     check_facing(fifos, boxes, macros, float(settings["fifo_pin_channel"]), "rate FIFO", report)
-    for name in descriptors:
-        if not inside(boxes[name], UPPER_WEST) or BOX_HEIGHT - boxes[name][3] > 30.0:
-            report.fail(f"macros: descriptor SRAM {name} at {boxes[name]} is not on the north edge")
+
+    # Descriptor SRAM
+    place = tcl_words(settings["descriptor_place"])
+    for name in (name for name in by_master[DESCRIPTOR_MASTER] if name in boxes):
+        box = boxes[name]
+        if not (0 <= core_y2 - box[3] <= EDGE_REACH) or not within(box, floorplan["regions"].get("upper_west", [])):
+            report.fail(f"macros: descriptor SRAM {name} at {box} is not on the north edge of the upper west")
         if macros[name]["orient"] != "N":
             report.fail(f"macros: descriptor SRAM {name} is {macros[name]['orient']}, its pins must face south (R0)")
-    report.note(f"macros: {len(boxes)} placed")
+        if abs(box[0] - float(place[0])) > 0.01 or abs(box[1] - float(place[1])) > 0.01:
+            report.fail(f"macros: descriptor SRAM {name} at {box[:2]}, the settings' at {place[:2]}")
+    report.note(f"macros: {len(boxes)} placed, banks in columns of {counts} at x = {columns}")
 
 
 def check_facing(names, boxes, macros, channel, kind, report):
@@ -511,15 +756,15 @@ def check_keepouts(design, sizes, classes, settings, report):
         report.fail(f"keep-outs: {close} cells within {halo + 0.01:.1f} um of a macro")
 
 
-def check_utilization(design, sizes, classes, settings, report):
-    core = numbers(settings["core_outline"])
-    core_area = polygon_area(list(zip(core[0::2], core[1::2])))
+def check_utilization(design, sizes, classes, floorplan, after_tree, report):
+    """Utilization of the core less macros. Returns the placed cells as (x, y, area) at their centres."""
+    core_area = polygon_area(floorplan["core"])
     macro_area, cell_area, unplaced = 0.0, 0.0, 0
     cells = []
     for name, component in design["components"].items():
         if component["master"] not in sizes:
             report.fail(f"utilization: no LEF size for {component['master']}")
-            return
+            return []
         width, height = sizes[component["master"]]
         if classes.get(component["master"]) == "BLOCK":
             macro_area += width * height
@@ -534,25 +779,30 @@ def check_utilization(design, sizes, classes, settings, report):
         cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, width * height))
     if unplaced:
         report.fail(f"placement: {unplaced} cells are not placed")
-    utilization = cell_area / (core_area - macro_area)
-    report.note(f"utilization: {cell_area / 1e6:.3f} mm2 of cells over {(core_area - macro_area) / 1e6:.3f} mm2 "
-                f"(core less macros) = {utilization:.1%}, target {UTILIZATION_TARGET:.0%}")
-    if utilization > UTILIZATION_TARGET:
-        report.fail(f"utilization: {utilization:.1%} is over the target of {UTILIZATION_TARGET:.0%}")
+    free = core_area - macro_area
+    utilization = cell_area / free
+    stage = "after the tree" if after_tree else "at placement"
+    report.note(f"utilization: {cell_area:.0f} um2 of cells over {free:.0f} um2 (core less macros) "
+                f"= {utilization:.2%} {stage}, target {UTILIZATION_TARGET:.0%}")
+    low, high = UTILIZATION_BAND
+    if after_tree and not low <= utilization < high:
+        report.fail(f"utilization: {utilization:.2%} after the tree does not round to the target of "
+                    f"{UTILIZATION_TARGET:.0%}", key="utilization")
+    elif not after_tree and utilization >= high:
+        report.fail(f"utilization: {utilization:.2%} at placement is already above the target of "
+                    f"{UTILIZATION_TARGET:.0%}")
+    return cells
+
+
+def check_densities(design, sizes, floorplan, settings, cells, after_tree, report):
     for key in ("place_density", "region_density_limit"):
         if float(settings[key]) > REGION_LIMIT:
             report.fail(f"settings: {key} = {settings[key]} is above {REGION_LIMIT:.0%}")
     row_boxes = [box for box in (row_box(row, design["sites"], design["units"]) for row in design["rows"]) if box]
-    report.note(f"{'region':<18}{'cells mm2':>10}{'rows mm2':>10}{'density':>9}")
-    for region, area_box in REGIONS.items():
-        rows = sum(overlap(box, area_box) for box in row_boxes)
-        used = sum(area for x, y, area in cells if area_box[0] <= x < area_box[2] and area_box[1] <= y < area_box[3])
-        density = used / rows if rows else 0.0
-        report.note(f"{region:<18}{used / 1e6:>10.3f}{rows / 1e6:>10.3f}{density:>9.1%}")
-        if not rows:
-            report.fail(f"region {region}: no rows")
-        elif density > REGION_LIMIT and not settings.get("after_tree"):
-            report.fail(f"region {region}: density {density:.1%} is above {REGION_LIMIT:.0%}", key="region_density")
+    areas = {"region " + name.replace("_", " "): boxes for name, boxes in floorplan["regions"].items()}
+    areas["region bank array"] = floorplan["bank_array"]
+
+    # Channels of the bank pairs, between each MX bank and the bank above it
     banks = {name: placed_box(component, sizes) for name, component in design["components"].items()
              if component["master"] == BANK_MASTER and component["status"]}
     for name, component in sorted(design["components"].items()):
@@ -560,18 +810,18 @@ def check_utilization(design, sizes, classes, settings, report):
             continue
         bank = banks[name]
         partners = [box[1] for box in banks.values() if box[0] == bank[0] and box[1] > bank[3]]
-        if not partners:
-            continue
-        channel_box = (bank[0], bank[3], bank[2], min(partners))
-        rows = sum(overlap(box, channel_box) for box in row_boxes)
-        used = sum(area for x, y, area in cells
-                   if channel_box[0] <= x < channel_box[2] and channel_box[1] <= y < channel_box[3])
+        if partners:
+            areas["channel " + name.split(".")[0]] = [(bank[0], bank[3], bank[2], min(partners))]
+
+    report.note(f"{'area':<22}{'cells mm2':>10}{'rows mm2':>10}{'density':>9}")
+    for label, boxes in areas.items():
+        rows = sum(covered_area(row, boxes) for row in row_boxes)
+        used = sum(area for x, y, area in cells if any(holds(box, x, y) for box in boxes))
         density = used / rows if rows else 0.0
-        label = "channel " + name.split(".")[0]
-        report.note(f"{label:<18}{used / 1e6:>10.3f}{rows / 1e6:>10.3f}{density:>9.1%}")
+        report.note(f"{label:<22}{used / 1e6:>10.3f}{rows / 1e6:>10.3f}{density:>9.1%}")
         if not rows:
             report.fail(f"{label}: no rows")
-        elif density > REGION_LIMIT and not settings.get("after_tree"):
+        elif density > REGION_LIMIT and not after_tree:
             report.fail(f"{label}: density {density:.1%} is above {REGION_LIMIT:.0%}", key="region_density")
 
 
@@ -596,6 +846,8 @@ def check_output_registers(design, sizes, bank_pins, report):
         register = components[loads[0][0]]
         if register["status"] != "FIXED":
             report.fail(f"output registers: {loads[0][0]} at {bank}/{pin} is {register['status']}, not fixed")
+            if not register["status"]:
+                continue
         macro = components[bank]
         x, y = bank_pins[pin]
         if macro["orient"] == "FS":
@@ -687,18 +939,26 @@ def read_pending(path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Hold a placed or routed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--pending", help="open items list; a keyed miss that it names is reported as open")
     parser.add_argument("--after-tree", action="store_true",
-                        help="a layout after the tree: region densities are reported, not held to the placement limit")
+                        help="a layout after the tree and repair: utilization is held to the target, "
+                             "region densities are only reported")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
-    settings["after_tree"] = args.after_tree
+    try:
+        settings = read_settings(args.settings)
+        missing = [key for key in REQUIRED_SETTINGS if key not in settings]
+        if missing:
+            raise ValueError(f"{args.settings} does not set {', '.join(missing)}")
+        floorplan = read_floorplan(settings)
+    except ValueError as error:
+        print(f"FAIL settings: {error}")
+        sys.exit(1)
     sizes, classes, sites = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
     design["sites"] = sites
@@ -706,18 +966,20 @@ def main():
     if not design["components"]:
         report.fail("placement: the DEF has no components")
 
-    check_outline(design, settings, report)
-    check_notch(design, sizes, settings, report)
+    check_outline(design, floorplan, report)
+    check_notch(design, sizes, floorplan, report)
     check_layers(design, settings, report)
-    check_pins(design, report)
-    check_macros(design, sizes, classes, settings, report)
+    check_regions(floorplan, report)
+    check_pins(design, sizes, floorplan, settings, report)
+    check_macros(design, sizes, classes, floorplan, settings, report)
     check_keepouts(design, sizes, classes, settings, report)
-    check_utilization(design, sizes, classes, settings, report)
+    cells = check_utilization(design, sizes, classes, floorplan, args.after_tree, report)
+    check_densities(design, sizes, floorplan, settings, cells, args.after_tree, report)
     check_output_registers(design, sizes, read_lef_pins(args.lef, BANK_MASTER), report)
     check_chains(design, report, args.chains)
 
-    # A miss of a keyed check is open while the pending list names its key,
-    # and a listed key with nothing failing is a stale row.
+    # A miss of a keyed check is open while the pending list names its key.
+    # A listed key that this stage judges, with nothing failing under it, is a stale row.
     pending = read_pending(args.pending) if args.pending else {}
     for key, texts in report.keyed.items():
         for text in texts:
@@ -725,8 +987,9 @@ def main():
                 report.note(f"OPEN {text} (listed as {key})")
             else:
                 report.failures.append(text)
+    stage = "after tree" if args.after_tree else "placement"
     for key in pending:
-        if key in KEYED_CHECKS and key not in report.keyed and not args.after_tree:
+        if KEYED_CHECKS.get(key) == stage and key not in report.keyed:
             report.failures.append(f"pending: nothing fails under the row {key}, so the row must go")
 
     for line in report.lines:
