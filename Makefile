@@ -339,7 +339,7 @@ lef-readback:
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(READBACK_LEF) \
 	    $(call run_layout,scripts/lef_readback.tcl,$(READBACK_DIR)/lef)
 	python3 scripts/lef_readback.py --listing $(READBACK_DIR)/lef/abstract.txt --def $(READBACK_DEF) \
-	    $(if $(READBACK_SETTINGS),--settings $(READBACK_SETTINGS))
+	    $(if $(READBACK_SETTINGS),--settings $(READBACK_SETTINGS)) $(if $(READBACK_CLOCK_Y),--clock-entry-y $(READBACK_CLOCK_Y))
 
 # Each mode's hand-off SDC is read with the final netlist and the slow
 # Liberty files alone, and each file that the session opens is traced.
@@ -396,7 +396,7 @@ views-readback-bad:
 	@for lef in tests/cases/lef_readback/bad_*.lef; do \
 	    case=$$(basename $$lef .lef); \
 	    ! $(MAKE) --no-print-directory lef-readback READBACK_DIR=$(BAD_DIR)/$$case READBACK_LEF=$$lef \
-	        READBACK_DEF=tests/cases/lef_readback/block.def READBACK_SETTINGS= \
+	        READBACK_DEF=tests/cases/lef_readback/block.def READBACK_SETTINGS= READBACK_CLOCK_Y=100 \
 	        > $(BAD_DIR)/$$case.log 2>&1 || { echo "views-readback-bad: $$case passed"; exit 1; }; \
 	    grep "^FAIL" $(BAD_DIR)/$$case.log | head -3; \
 	done
@@ -507,7 +507,7 @@ switch-sim-final-bad: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) --sdf slow=$(SWITCH_SDF_SLOW) --seed 1 --cut-interlock --expect-fail narrowest \
 	    --out $(SWITCH_FINAL_DIR)_bad
 
-SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final xcheck-final scan-shift-final \
+SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final views-readback xcheck-final scan-shift-final \
                   switch-sim-final equivalence
 
 # The layout is built first. The views and every check then run on it, so

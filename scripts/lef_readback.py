@@ -14,6 +14,7 @@ import sys
 EDGE_TOLERANCE = 1.0
 BOX_RATIO = 1.5
 RATIO_TOLERANCE = 0.01
+CLOCK_ENTRY_Y = 1500.0
 CLOCK_ENTRY_REACH = 20.0
 INNER_CORNER_REACH = 400.0
 BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
@@ -24,13 +25,12 @@ OUTER_PIN_LAYER = "Metal3"
 NOTCH_SOUTH_PIN_LAYER = "Metal2"
 
 # Port groups and their edges, in the order of the block specification's
-# Pins table. The specification puts clk_mem, clk_cfg and rst_mem_n at
-# y = 1,000 um, the height of the notch's south edge on the first outline.
-# The check takes that edge from the DEF, so that it holds on a smaller L.
+# Pins table, which puts clk_scan, clk_cfg, clk_mem and rst_mem_n at
+# y = 1,500 um, above the west bank column.
 GROUPS = [
     ("ingest",    r"(s_axis_.*|req_.*)",                             "west, upper half"),
-    ("mem_clock", r"(clk_mem|clk_cfg|rst_mem_n)",                    "west, at the notch's height"),
-    ("test",      r"(test_mode|scan_en|scan_in|scan_out|clk_scan)",  "west, below the ingest group"),
+    ("mem_clock", r"(clk_mem|clk_cfg|rst_mem_n|clk_scan)",           "west, at y = 1,500 um"),
+    ("test",      r"(test_mode|scan_en|scan_in|scan_out)",           "west, below the ingest group"),
     ("bus",       r"(s_axil_.*|cfg_irq|rst_cfg_n)",                  "notch inner edges, near the corner"),
     ("modulator", r"mod.*",                                          "east, south of the notch"),
     ("mod_clock", r"(clk_hr|clk_lr|rst_mod_n)",                      "east, between the stream pairs"),
@@ -320,7 +320,7 @@ def pin_edge(box, width, height, notch):
     return "inside"
 
 
-def check_pins(pins, def_pins, outline, notch, report):
+def check_pins(pins, def_pins, outline, notch, clock_entry_y, report):
     failures = []
     width = max(x for x, _ in outline)
     height = max(y for _, y in outline)
@@ -372,7 +372,7 @@ def check_pins(pins, def_pins, outline, notch, report):
             if group == "ingest":
                 good = side == "west" and y >= height / 2
             elif group == "mem_clock":
-                good = side == "west" and abs(y - notch[1]) <= CLOCK_ENTRY_REACH
+                good = side == "west" and abs(y - clock_entry_y) <= CLOCK_ENTRY_REACH
             elif group == "test":
                 good = side == "west" and y < ingest_low
             elif group == "bus":
@@ -401,6 +401,8 @@ def main():
     parser.add_argument("--listing", required=True, help="abstract.txt of lef_readback.tcl")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", help="flow settings whose die_outline and notch_box the DEF must match")
+    parser.add_argument("--clock-entry-y", type=float, default=CLOCK_ENTRY_Y,
+                        help="height of the west clock group in um, the specification's 1,500 by default")
     args = parser.parse_args()
 
     try:
@@ -417,7 +419,7 @@ def main():
     check_notch(pins, obstructions, notch, report)
     check_chip_layers(pins, obstructions, report)
     check_obstructions(obstructions, outline, report)
-    check_pins(pins, def_pins, outline, notch, report)
+    check_pins(pins, def_pins, outline, notch, args.clock_entry_y, report)
 
     failed = 0
     for name, failures, passed in report.results:

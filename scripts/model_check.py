@@ -22,7 +22,7 @@ CHECKED = [
 
 
 # Figures whose misses a pending row can list, by its key
-KEYS = {"insertion_min": "model_min_insertion"}
+KEYS = {"insertion_min": "model_insertion", "insertion_max": "model_insertion"}
 
 
 def read_table(path):

@@ -15,7 +15,7 @@ def read_back(tmp_path, lef, settings="settings.tcl"):
     """The make target, which reads the abstract in a layout session and judges it."""
     command = ["make", "--no-print-directory", "lef-readback", f"READBACK_DIR={tmp_path}",
                f"READBACK_LEF={CASES / lef}", f"READBACK_DEF={CASES / 'block.def'}",
-               f"READBACK_SETTINGS={CASES / settings}", "THREADS=1"]
+               f"READBACK_SETTINGS={CASES / settings}", "READBACK_CLOCK_Y=100", "THREADS=1"]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
 
@@ -48,7 +48,7 @@ def test_unreadable_abstract_fails(tmp_path):
     broken = tmp_path / "broken.lef"
     broken.write_text((ROOT / CASES / "good.lef").read_text().replace("END ogallala_pbm", "END"))
     command = ["make", "--no-print-directory", "lef-readback", f"READBACK_DIR={tmp_path}/out",
-               f"READBACK_LEF={broken}", f"READBACK_DEF={CASES / 'block.def'}", "READBACK_SETTINGS=", "THREADS=1"]
+               f"READBACK_LEF={broken}", f"READBACK_DEF={CASES / 'block.def'}", "READBACK_SETTINGS=", "READBACK_CLOCK_Y=100", "THREADS=1"]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     assert result.returncode != 0, result.stdout
     assert "lef_readback: 5 passed" not in result.stdout

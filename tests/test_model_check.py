@@ -75,7 +75,7 @@ def test_empty_folder_fails(tmp_path):
 def test_listed_min_insertion_is_open(tmp_path):
     folder = case_with(tmp_path, "routed", "insertion_min_underated clk_hr 1.6489", "insertion_min_underated clk_hr 1.4474")
     pending = tmp_path / "pending"
-    pending.write_text("model_min_insertion     the model writer leaves the SRAM clock pins out\n")
+    pending.write_text("model_insertion     the model writer leaves the SRAM clock pins out\n")
     result = run_judge(folder, "--pending", str(pending))
     assert result.returncode == 0, result.stdout
     assert "OPEN " in result.stdout and "model_check: open" in result.stdout
@@ -83,7 +83,7 @@ def test_listed_min_insertion_is_open(tmp_path):
 
 def test_stale_pending_row_fails(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("model_min_insertion     the model writer leaves the SRAM clock pins out\n")
+    pending.write_text("model_insertion     the model writer leaves the SRAM clock pins out\n")
     result = run_judge(case_with(tmp_path, None, None, None), "--pending", str(pending))
     assert result.returncode == 1
     assert "nothing under it fails" in result.stdout
