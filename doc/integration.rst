@@ -6,115 +6,322 @@ Ogallala-PBM Integration Notes
    :suffix: .
 
 Ogallala-PBM is placed in the downlink ASIC as one hard block, once per chip,
-with the housekeeping processor in its notch. It is handed over as an
-abstract, a timing model and the views below, and it needs from the chip top
-its clocks, three resets, its supply straps and a modulator that keeps to the
-contract of the Ogallala-PBM Interface Specification. Items marked "not built
-yet" are planned but do not exist at this revision.
+with the housekeeping processor in its notch. The memory-controller ports
+are on its west edge, the modulator ports on its east edge south of the
+notch, and the AXI4-Lite port of the processor on the notch's west edge. The
+chip provides five clocks, three resets, the TopMetal2 supply straps over the
+block, and a modulator that keeps to the contract of the Ogallala-PBM
+Interface Specification. Coordinates are in um in the block's frame, with the
+origin at the southwest corner of the bounding box.
 
 Outline
 =======
 
 The block is an L with a 3:2 bounding box and its northeast quarter cut out.
-The first floorplan has a 3,000 x 2,000 um box with the notch at x above
-1,500 um and y above 1,000 um, in block coordinates with the origin at the
-southwest corner, 4.5 mm2 in all. This is the outline of the hand-off and of
-the LEF abstract. The 62% utilization target calls for a 2,840 x 1,893 um box,
-which the bank array does not fit (Ogallala-PBM Block Specification, section
-Utilization), so the outline stays at 4.5 mm2 until the array is replanned.
-It is never larger than 7 mm2.
+Its figures are listed below.
 
-The notch holds no cell, wire, supply strap or fill of the block, so the
-housekeeping processor and its wiring may use every layer there.
+=====================  ==============================================================
+Figure                 Value
+=====================  ==============================================================
+Bounding box           2,840 x 1,893 um
+Notch                  x above 1,420 um and y above 946.5 um (1,420 x 946.5 um)
+Vertices               (0, 0), (2,840, 0), (2,840, 946.5), (1,420, 946.5),
+                       (1,420, 1,893), (0, 1,893)
+Area                   2,840 x 1,893 - 1,420 x 946.5 um2 = 4.032 mm2
+Core, west half        10.08 to 1,410.24 by 11.34 to 1,882.44 um
+Core, lower arm        1,410.24 to 2,829.60 by 11.34 to 941.22 um
+=====================  ==============================================================
+
+The notch holds no cell, wire, supply strap or fill of the block on any
+layer, so the housekeeping processor and its wiring may use all layers
+there. The block has no TopMetal2 shape anywhere, and TopMetal2 over the
+block is free for the chip.
+
+The chip needs to keep no halo around the block. The cells of the block
+stay inside the core, which is inset from the outline by about 10 um (9.76 um
+along the notch's west edge and 5.28 um along its south edge), and only the
+signal pins and their wires reach the outline. The LEF abstract obstructs
+Metal1 to TopMetal1 over the L, so a chip router keeps the spacing of each
+layer from the block by itself, and its OVERLAP rectangles give the L to the
+placer.
 
 Pins
 ====
 
-The port groups sit on the edges given in the Ogallala-PBM Block
-Specification, section Floorplan. The memory-controller ports and clk_mem,
-clk_cfg and rst_mem_n are on the west edge, the bus ports on the inner edges
-of the notch, and the modulator ports with clk_hr, clk_lr and rst_mod_n on
-the east edge south of the notch. Pins on the west and east edges and on the
-notch's west edge are on Metal3, and pins on the notch's south edge are on
-Metal2. The bus pins on the notch's west edge end 0.21 um (one Metal3
-spacing) inside the notch edge, because the router takes the notch as an
-obstruction, so the chip's wires must reach that far into the block
-outline. The exact pin shapes are in the LEF abstract.
+Each signal pin is a Metal3 rectangle 0.72 um long and 0.20 um wide,
+normal to its edge. West pins span x = 0 to 0.72 um and east pins x = 2,839.28
+to 2,840.00 um. The notch pins span x = 1,419.07 to 1,419.79 um, so they end
+0.21 um (one Metal3 spacing) inside the notch edge, because the router takes
+the notch as an obstruction. Chip wires must therefore reach 0.21 um into the
+outline to meet them. Pin centres lie on the 0.42 um Metal3 track grid, so a
+nominal 2 um pitch gives gaps of 1.68 and 2.10 um, and 2.5 um gives 2.10 and
+2.52 um.
+
+The pin groups are listed below with the y of their first and last pins.
+Bits are placed lowest index first, in the order of the ports column. West
+groups run downward from the first pin, and the east and notch groups upward.
+
+=============  ==========  ======  ======  ========  ========  ====  ===================================================
+Group          Edge        Layer   Pitch   First y   Last y    Pins  Ports, from the first pin
+=============  ==========  ======  ======  ========  ========  ====  ===================================================
+Ingest         West        Metal3  2       1,860.18  1,716.12  73    s_axis_tdata, s_axis_tuser, s_axis_tlast,
+                                                                     s_axis_tvalid, s_axis_tready
+Request        West        Metal3  2       1,700.16  1,601.88  50    req_data, req_valid, req_ready
+Test           West        Metal3  2       1,590.12  1,524.18  34    test_mode, scan_en, scan_in, scan_out
+West clocks    West        Metal3  8       1,516.20  1,491.84  4     clk_scan, clk_cfg, clk_mem, rst_mem_n
+Carrier a      East        Metal3  2       181.02    251.16    36    mod0_data, mod0_start, mod1_data, mod1_start,
+                                                                     mod_a_strobe, mod_a_rate
+East clocks    East        Metal3  8       467.04    483.00    3     clk_lr, rst_mod_n, clk_hr
+Carrier b      East        Metal3  2       698.04    768.18    36    mod2_data, mod2_start, mod3_data, mod3_start,
+                                                                     mod_b_strobe, mod_b_rate
+AXI4-Lite      Notch west  Metal3  2.5     958.02    1,245.30  116   s_axil_awaddr, s_axil_awvalid, s_axil_awready,
+                                                                     s_axil_wdata, s_axil_wstrb, s_axil_wvalid,
+                                                                     s_axil_wready, s_axil_bresp, s_axil_bvalid,
+                                                                     s_axil_bready, s_axil_araddr, s_axil_arvalid,
+                                                                     s_axil_arready, s_axil_rdata, s_axil_rresp,
+                                                                     s_axil_rvalid, s_axil_rready, cfg_irq, rst_cfg_n
+=============  ==========  ======  ======  ========  ========  ====  ===================================================
+
+The 352 signal pins are all the ports of the Ogallala-PBM Interface
+Specification. No pin stands on the north edge, on the notch's south edge or
+beside the west bank column (y below 1,480 um on the west edge). The exact
+pin shapes are in the LEF abstract.
 
 Supply
 ======
 
-The block's supply pins are its vertical TopMetal1 straps, on the nets VDD
-and VSS. The block uses no TopMetal2, which belongs to chip power. The chip
-feeds the block through horizontal TopMetal2 straps that cross the TopMetal1
-straps, with vias at each crossing.
+The block's supply pins are its vertical TopMetal1 straps on the nets VDD
+and VSS, 4 um wide at a 100 um pitch for each net. The VSS straps are centred
+at x = 35.08 + 100k um and the VDD straps at x = 85.08 + 100k um, so the two
+nets alternate every 50 um. There are 28 VDD and 28 VSS straps. Those west of
+x = 1,410 um (14 of each net) run the height of the west half, and the others
+run the height of the lower arm. Metal5 straps, Metal1 rails and the SRAM
+grids lie below and are not pins.
 
-The IR analysis of the block assumes the chip straps below. The crossings of
-these straps with the block's TopMetal1 straps are the power sources of that
-analysis. A chip grid with a wider pitch or narrower straps must be checked
-again against the block.
+The chip feeds the block through horizontal TopMetal2 straps that cross the
+TopMetal1 straps, with TopVia2 vias at each crossing of the same net. The IR
+analysis of the block assumes the chip straps below, and takes each crossing
+of a chip strap with a block strap of the same net as an ideal source.
 
-======================  ============================================================
-Item                    Assumption
-======================  ============================================================
-Layer and direction     TopMetal2, horizontal, over the whole block except the notch
-Width                   10 um
-Pitch                   100 um per net, VDD and VSS alternating
-Centre lines            VDD at y = 100k + 25 um, VSS at y = 100k + 75 um
-======================  ============================================================
+=============================  =====================================================
+Item                           Assumption
+=============================  =====================================================
+Layer and direction            TopMetal2, horizontal, over the whole block except
+                               the notch
+Width                          10 um
+Pitch                          100 um per net, VDD and VSS alternating
+Centre lines                   VDD at y = 100k + 25 um, VSS at y = 100k + 75 um
+Crossings on the outline       406 on VDD and 392 on VSS
+=============================  =====================================================
 
-Adjacent straps are then 40 um apart. Because the straps are wider than 5 um
-and run side by side for more than 50 um, the PDK's TopMetal2 rule TM2.bR
-requires at least 5 um between them, which the 40 um spacing meets.
+Adjacent chip straps are then 40 um apart. The PDK's rule TM2.bR requires
+5 um between TopMetal2 lines where one of them is wider than 5 um and they
+run side by side for more than 50 um. The chip must keep that rule over the
+block, for its straps, rings and any other TopMetal2 line there. A chip grid
+with a wider pitch or narrower straps must be checked again against the block.
 
-The limit on static IR drop is 3% of the supply on each rail, shared between
-the two levels because their drops add. The split is listed below.
+The limit on static IR drop is 3% of the supply on each rail. The drops of
+the chip and the block add, so the limit is shared between them as listed
+below.
 
-=====================================================  ==========
-Part                                                   Share
-=====================================================  ==========
+=====================================================  ======  ==========================================
+Part                                                   Share   Measured
+=====================================================  ======  ==========================================
 Chip, from its supply to the TopMetal2 crossings       1%
-Block, from the crossings to every cell and SRAM pin   2%
+Block, from the crossings to the cell and SRAM pins    2%      0.08% on VDD, first outline (run 020)
 Total                                                  3%
-=====================================================  ==========
+Left for the chip, 3% less the block's measured drop           2.92%, first outline (run 020)
+=====================================================  ======  ==========================================
+
+The block's figure is a static analysis from the crossings above. The one
+listed is of the first outline (3,000 x 2,000 um, 450 crossings per net),
+from the sign-off run 020 at commit 6a4d8c3. The chip may use what is left
+only while its straps keep to the assumption.
 
 Clocks
 ======
 
 Each clock enters at its own port, and the block balances its trees from the
-port. The clocks, their entry edges and the latencies to expect are listed
-below.
+port. The clocks are listed below.
 
-=========  =====  =======  ==================================================================
-Clock      Edge   Period   Latency to expect
-=========  =====  =======  ==================================================================
-clk_mem    West   8 ns     At most 3.0 ns from the port to every sink
-clk_cfg    West   16 ns    At most 3.0 ns, and within 0.3 ns of clk_mem at the bridge
-clk_hr     East   10 ns    At most 3.0 ns from the port to every carrier sink, through the mux
-clk_lr     East   40 ns    As clk_hr
-clk_scan   West   50 ns    Scan shift only, the same 3.0 ns limit through the test clock muxes
-=========  =====  =======  ==================================================================
+=========  =====  ===========  ====================  ====================================================
+Clock      Edge   Period (ns)  Modes timed           Relation
+=========  =====  ===========  ====================  ====================================================
+clk_mem    West   8            high_rate, low_rate   Main clock
+clk_cfg    West   16           high_rate, low_rate   clk_mem divided by 2, rising edges aligned at the
+                                                     ports, timed both ways against clk_mem
+clk_hr     East   10           high_rate, low_rate   Modulator high-rate word clock, asynchronous
+clk_lr     East   40           high_rate, low_rate   Modulator low-rate word clock, asynchronous
+clk_scan   West   50           scan_shift            Test clock, shift only
+=========  =====  ===========  ====================  ====================================================
 
-The measured insertion delays come with the clock trees and the Liberty
-timing model (not built yet). The chip must deliver clk_cfg as clk_mem divided
-by two, with its rising edges aligned to those of clk_mem at the block's
-ports. The AXI4-Lite ports are timed against clk_cfg at the block boundary,
-and any offset between the two clock ports comes off the margin of the
-clk_mem-to-clk_cfg paths, which the chip's timing run sees through the timing
-model. clk_hr and clk_lr are asynchronous to clk_mem and to each other. Both
-must run whenever either carrier may switch rate.
+Insertion delay from each port to its sinks is at most 3.0 ns, measured
+through the glitch-free muxes for clk_hr and clk_lr, and skew within each
+domain is at most 0.6 ns in every mode. The insertion delays of the released
+layout are listed below, in ns, as its clock report gives them at each
+corner from the extracted parasitics of that corner.
+
+===========  =========  ==========  ==========  ==========  ==========
+Mode         Clock      Slow min    Slow max    Fast min    Fast max
+===========  =========  ==========  ==========  ==========  ==========
+high_rate    clk_mem    1.989       2.496       0.858       1.088
+high_rate    clk_cfg    2.355       2.374       1.005       1.015
+high_rate    clk_hr     1.601       2.004       0.670       0.821
+high_rate    clk_lr     1.646       1.715       0.689       0.725
+low_rate     clk_mem    1.989       2.496       0.858       1.088
+low_rate     clk_cfg    2.355       2.374       1.005       1.015
+low_rate     clk_hr     1.601       1.700       0.670       0.716
+low_rate     clk_lr     1.646       1.981       0.689       0.807
+scan_shift   clk_scan   2.254       2.834       0.969       1.236
+===========  =========  ==========  ==========  ==========  ==========
+
+The figures are those of the clock report of run 027 (commit 6baf990), at
+sign-off's slow and fast RC corners with the 5% late derate. In each
+functional mode the clock that no carrier follows reaches only the mux's own
+flops. The clk_cfg sinks at the bridge arrive within 0.085 ns (slow) and
+0.039 ns (fast) of the clk_mem sinks there.
+
+The modulator clocks, measured through the glitch-free muxes from the block
+port to the carrier sinks, are listed below in ns.
+
+===========  =======  =======  ==========  ==========  ==========  ==========
+Mode         Carrier  Clock    Slow min    Slow max    Slow skew   Fast max
+===========  =======  =======  ==========  ==========  ==========  ==========
+high_rate    a        clk_hr   1.914       1.994       0.080       0.821
+high_rate    b        clk_hr   1.859       2.004       0.145       0.814
+low_rate     a        clk_lr   1.869       1.950       0.080       0.807
+low_rate     b        clk_lr   1.836       1.981       0.145       0.806
+===========  =======  =======  ==========  ==========  ==========  ==========
+
+At the fast corner the carrier skews are 0.036 ns (a) and 0.052 ns (b) in
+both modes.
+
+The chip must deliver clk_cfg as clk_mem divided by two, with its rising
+edges aligned to those of clk_mem at the block's ports. Inside the block,
+clk_cfg is balanced against clk_mem at the bridge within 0.3 ns, where the
+clk_mem-to-clk_cfg paths end. The block's constraints generate clk_cfg from
+the clk_mem port with no offset, so its sign-off covers no offset between the
+two ports. The timing models hold no path between the two clocks either, so
+a chip timing run cannot see such an offset. Any offset that the chip's clock
+tree leaves between the two ports must be checked against the slack of the
+clk_mem-to-clk_cfg paths in the timing of the block.
+
+clk_hr and clk_lr are asynchronous to clk_mem and to each other. Both must
+run whenever either carrier may switch rate and while any reset is asserted.
+
+Port timing
+===========
+
+The external delays that the block is timed against are listed below, in ns.
+They count from the mean clock arrival at the block's registers, not from the
+clock port, so the insertion delay is not part of them. The minimum input
+and output delays are 0.0 ns.
+
+==================  ========  =====  ======  ===========================================================
+Group               Clock     Input  Output  Ports and modes
+==================  ========  =====  ======  ===========================================================
+Ingest inputs       clk_mem   4.0            s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,
+                                             req_ready
+Ingest outputs      clk_mem          3.6     s_axis_tready, req_data, req_valid
+AXI4-Lite           clk_cfg   6.4    6.4     s_axil_* and cfg_irq
+Modulator           clk_hr           4.5     mod* in high_rate
+Modulator           clk_lr           18.0    mod* in low_rate
+Scan in operation   clk_mem   4.0    3.6     scan_in and scan_out in high_rate and low_rate
+Scan shift          clk_scan  20.0   20.0    Inputs s_axis_*, req_*, s_axil_* and scan_in, and all
+                                             outputs, in scan_shift
+==================  ========  =====  ======  ===========================================================
+
+The resets are asynchronous and have no budget. The wire from each reset port
+to the first stages of its synchronizers is bounded to 8.0 ns with no hold
+check. test_mode and scan_en are held constant by case analysis in each
+mode.
+
+The block was signed off with its inputs driven by sg13g2_buf_2, its clock
+ports by sg13g2_buf_8, and 20 fF on each output. The timing models take the
+drivers and loads of the chip instead.
+
+Timing exceptions
+=================
+
+The exceptions in the constraints of the three modes are listed below, each
+with the reason written above it there. The clock crossings are bounded by
+set_max_delay, and the constraints hold no clock group, multicycle path or
+disabled timing arc.
+
+===  ============================================  ===========  ==========================================================
+No.  Exception                                     Modes        Reason
+===  ============================================  ===========  ==========================================================
+1    set_case_analysis 0 on test_mode and scan_en  high_rate,   In operation test_mode and scan_en are low, so every tree
+                                                   low_rate     root takes its functional clock and every scan flop takes D.
+2    set_case_analysis 0 on u_clock_mux_a.u_or/B   high_rate    Both glitch-free muxes run on clk_hr between rate
+     and u_clock_mux_b.u_or/B                                   switches, so the gated clk_lr that each one joins in is
+                                                                low. Holding that OR input, rather than the enables,
+                                                                keeps the enables and their synchronizers timed. A live
+                                                                switch is covered by the netlist simulation, not by this
+                                                                mode.
+3    set_case_analysis 0 on u_clock_mux_a.u_or/A   low_rate     Both glitch-free muxes run on clk_lr between rate
+     and u_clock_mux_b.u_or/A                                   switches, so the gated clk_hr that each one joins in is
+                                                                low. Holding that OR input, rather than the enables,
+                                                                keeps the enables and their synchronizers timed. A live
+                                                                switch is covered by the netlist simulation, not by this
+                                                                mode.
+4    set_case_analysis 0 on clk_scan               high_rate,   clk_scan reaches only the test clock muxes, which
+                                                   low_rate     test_mode 0 closes to it.
+5    set_case_analysis 1 on test_mode and scan_en  scan_shift   In shift mode every tree root takes clk_scan through its
+                                                                test clock mux and every scan flop takes SCD.
+6    set_case_analysis 0 on clk_mem, clk_cfg,      scan_shift   The functional clocks reach only the test clock muxes,
+     clk_hr and clk_lr                                          which test_mode 1 closes to them.
+7    set_max_delay -ignore_clock_latency 8.0 and   all          Each reset is asserted asynchronously and released
+     set_false_path -hold from rst_mem_n,                       through a reset synchronizer in its own clock. Only the
+     rst_cfg_n and rst_mod_n                                    wire to the first stages is bounded, and the synchronizer
+                                                                outputs are timed inside their domains.
+8    create_generated_clock clk_cfg, divided by    high_rate,   The chip divides clk_mem by two ahead of the block with
+     2 from the clk_mem port                       low_rate     rising edges aligned, so clk_cfg is generated from clk_mem
+                                                                on its own port and the paths between the two are timed
+                                                                as synchronous in both directions.
+9    set_max_delay -ignore_clock_latency 8.0 and   high_rate,   clk_hr and clk_lr come from the modulator and are
+     set_false_path -hold between clk_mem or       low_rate     asynchronous to clk_mem and clk_cfg. Every signal between
+     clk_cfg and clk_hr or clk_lr, both ways                    them passes a synchronizer, Gray pointers or held data
+                                                                qualified by one, so each crossing is bounded to one
+                                                                clk_mem period of wire and logic and has no hold check.
+10   set_max_delay -ignore_clock_latency 8.0 and   high_rate,   The glitch-free muxes hand each enable to the other
+     set_false_path -hold between clk_hr and       low_rate     modulator clock through a synchronizer. Those crossings
+     clk_lr, both ways                                          get the same bound, which is shorter than the clk_hr
+                                                                period.
+===  ============================================  ===========  ==========================================================
+
+The constraints that synthesis and the layout stages optimize against hold
+the case analysis of high_rate and leave scan_en free, timed within one
+clk_mem period. They are not part of the hand-off.
 
 Resets
 ======
 
-rst_mem_n, rst_cfg_n and rst_mod_n are asynchronous and active low. Each must
-be held low for at least 1.0 us, and they may be asserted and released in any
-order. The effect of each reset and what is seen at the ports afterwards are
-given in the Ogallala-PBM Interface Specification, section Resets. Three
-points matter at the chip level:
+rst_mem_n, rst_cfg_n and rst_mod_n are asynchronous and active low, and
+each is released inside the block through a reset synchronizer in each clock
+that it drives. Their domains and minimum lengths are listed below.
 
-* The memory controller need not be reset with rst_mem_n. The block discards
-  the answers that were owed at the reset.
+==========  ==================================================  ===============
+Reset       Logic                                               Minimum low
+==========  ==================================================  ===============
+rst_mem_n   clk_mem logic and the registers at 0x0100 and up    1.0 us
+rst_cfg_n   Registers below 0x0100, clk_cfg half of the bridge  1.0 us
+rst_mod_n   Both glitch-free muxes and both carrier domains     1.0 us
+==========  ==================================================  ===============
+
+The resets may be asserted and released in any order and at any time
+relative to each other. clk_mem, clk_cfg, clk_hr and clk_lr must run while
+any reset is asserted, because the synchronous resets and the handshake of
+the rate FIFO reset units need their edges. The longest chain that a reset
+must clear is a rate FIFO reset unit whose far side runs on clk_lr in the
+middle of a live rate switch, which takes 461 ns, and the minimum of 1.0 us
+is more than twice that. The effect of each reset and what is seen at the
+ports afterwards are given in the Ogallala-PBM Interface Specification,
+section Resets. Three points matter at the chip level:
+
+* The memory controller need not be reset with rst_mem_n. After its release
+  the block holds s_axis_tready high for a drain window of 8,192 clk_mem
+  cycles and discards the answers that were owed at the reset.
 * rst_mem_n returns RATE_SELECT to high rate on both carriers, so a carrier
   that ran at low rate switches to high rate until software selects the low
   rate again.
@@ -125,7 +332,8 @@ After power-up, software brings the block up in the order listed below.
 =====  ===================================================================
 Step   Action
 =====  ===================================================================
-1      Hold all three resets low for at least 1.0 us, then release them
+1      Hold all three resets low for at least 1.0 us with clk_mem, clk_cfg,
+       clk_hr and clk_lr running, then release them
 2      Wait until STATUS.drain_active reads 0
 3      Write DESC_CONTROL of every descriptor, with enable 0 where unused
 4      Write SPACECRAFT_ID, RATE_SELECT and the VC_CONFIG of every VC used
@@ -140,36 +348,93 @@ Each carrier's ports follow clk_hr while its rate output is 1 and clk_lr
 while it is 0. The modulator must sample on the clock that the rate output
 names, take a word only when the strobe changes, and change its sampling clock
 within the time that the Ogallala-PBM Interface Specification, section Live
-rate switch, gives. The output delays that the block meets are those of that
-document's Ports section.
+rate switch, gives. During a switch the carrier clock stops for up to about
+125 ns, and the strobe keeps the modulator from taking a held word twice.
 
 Test
 ====
 
 test_mode and scan_en must be held at 0 in operation. In scan shift, clk_scan
-drives every tree through the test clock muxes, and the block has 16 chains
-on scan_in and scan_out.
+drives all clock trees through the test clock muxes, and the block has 16
+chains on scan_in[15:0] and scan_out[15:0].
+
+Metal fill
+==========
+
+The block is handed over without metal fill. The final stage fills the empty
+row sites with filler cells alone (sg13g2_fill_1 to sg13g2_fill_8). It places
+no decap cells, because they break the Metal1 spacing rule M1.b next to some
+cells. The PDK's metal density rules are not run at block level. They must be
+run at chip assembly, after the chip's metal fill has been added over the
+block.
+
+Timing models and constraints
+=============================
+
+A Liberty model is written for each mode (high_rate, low_rate and
+scan_shift) at the slow corner (slow_1p08V_125C) and the fast corner
+(fast_1p32V_m40C), for example ogallala_pbm_high_rate_slow_1p08V_125C.lib.
+The chip's timing run loads the model of the mode that it times. The fast
+models use the SRAMs' fast_1p32V_m55C views, the nearest that the PDK gives.
+Each model is written in a session of its own with one corner loaded, so the
+fast model holds the fast corner's clock-to-output delays. It is timed from
+the mode's constraints without set_driving_cell, so no port driver is counted
+into its arcs. Each model also gives the insertion delay of each clock pin as
+its clock tree path arcs.
+
+The setup and hold arcs of each model carry the mode constraints' 5%
+derates (0.95 early, 1.05 late, on cells and nets). Its clock-to-output and
+clock tree path delays carry none, so the chip's timer must derate the
+block's delay arcs (set_timing_derate -cell_delay on the block's instance)
+and not its checks. The models must be timed with propagated clocks,
+because with ideal clocks the timer removes the model's insertion from every
+check. The minimum insertion of clk_hr, clk_lr and clk_scan in the models is
+later than the block's earliest clock pin (an SRAM clock pin, a mux-branch
+flop or a lockup latch) by 35 to 539 ps, and the clk_scan maximum by up to
+47 ps (run 029), so a chip hold check that counts on the earliest block
+clock pin must take it from the block's netlist and SPEF.
+The model writer leaves out exceptions given with -through or -to, so a
+model can be tighter than the block. The models hold no register-to-register path inside
+the block, so the clk_mem-to-clk_cfg paths are not in them (section Clocks).
+
+The hand-off SDC of each mode holds the mode's case analysis, clocks, port
+budgets and exceptions, each exception under its reason, with the clocks
+propagated and the register pin that each budget counts from written out. It
+reads no file outside the hand-off. It is meant for timing the block's
+netlist with its SPEF, alone or flat in the chip. In a flat chip run the
+chip's constraints must carry the block's case analysis on the glitch-free
+muxes and its crossing bounds, with the block's instance path in front of each
+pin name.
 
 Views
 =====
 
-The views handed over are listed below.
+The views handed over are listed below. make final writes its files into
+build/final and make views into build/views, where it also lists each file
+handed over with its SHA-256 in manifest.txt.
 
-===================  =============================================================  ==============
-View                 Content                                                        Made by
-===================  =============================================================  ==============
-GDS                  Layout of the block, merged with the SRAM macros               make final
-LEF abstract         Outline, notch, pins, TopMetal1 supply straps, obstructions    make views
-Liberty model        Port timing of the block, slow and fast corners, per mode      make views
-Netlist              Final Verilog netlist, with the SRAM macros as instances       make final
-SPEF                 Extracted parasitics of the routed block, one nominal corner   make final
-SDC                  Constraints of high_rate, low_rate and scan_shift              constraints/
-===================  =============================================================  ==============
+=============  ====================================  ===========================================================  ===========
+View           Files                                 Content                                                      Made by
+=============  ====================================  ===========================================================  ===========
+GDS            ogallala_pbm.gds                      Layout of the block, merged with the standard-cell and SRAM  make final
+                                                     layouts
+Netlist        ogallala_pbm.v                        Final Verilog netlist with the SRAMs as instances, without   make final
+                                                     filler cells or supply pins
+SPEF           ogallala_pbm_slow.spef,               Parasitics of the routed block at each corner                make final
+               ogallala_pbm_fast.spef
+SDF            ogallala_pbm_slow.sdf,                Delays of the routed block at each corner                    make final
+               ogallala_pbm_fast.sdf
+SDC            One file per mode                     Hand-off constraints of high_rate, low_rate and scan_shift   make views
+LEF abstract   ogallala_pbm.lef                      Outline, notch, pins, TopMetal1 supply straps, obstructions  make views
+Liberty        ogallala_pbm_MODE_CORNER.lib          Port timing model of each mode at each corner, six in all    make views
+=============  ====================================  ===========================================================  ===========
 
-Each Liberty model is written in a session of its own with one corner
-loaded, so the fast model holds the fast corner's clock to output, and from
-constraints without set_driving_cell, so no port driver is counted into the
-arcs. The models carry the mode constraints' 5% derates, so the chip's timer
-must not derate them again. The model writer leaves out exceptions given with
--through or -to, so a model can be tighter than the block. The block is not
-signed off, and the views come from the layout that its README names.
+The PDK's extraction rules hold one nominal model, so each corner's SPEF is
+the nominal extraction with its capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one, and its resistance nominal. The final stage also
+writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
+a hand-off constraint.
+
+The block is not signed off. The views come from the layout that the README
+names, and the figures marked as the first outline's are from the
+3,000 x 2,000 um layout of commit 6a4d8c3.

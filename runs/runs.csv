@@ -44,3 +44,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 021_clean_checkout,fb792d9,final,0.942,0.000,0.104,0,0,1.427
 022_switch_final,2c907a3,final,,,,,,
 023_make_signoff,3559f19,signoff,0.569,0.000,0.041,0,0,1.427
+024_switch_corners,6a4d8c3,final,,,,,,
+025_view_readback,6a4d8c3,views,,,,,,
+026_clock_corners,6a4d8c3,final,-0.291,-35.954,0.051,,,1.427
+027_outline_62,6baf990,final,0.914,0.000,0.098,0,0,1.434
+030_switch_outline_62,6baf990,final,,,,,,

@@ -276,16 +276,27 @@ module switch_tb;
         .armed  (armed)
     );
 
-    // Unknown outputs of the clk_mem and clk_cfg domains
+    // Unknown outputs of the clk_mem and clk_cfg domains. scan_out is left
+    // out: with scan_en low it shows the last register of each chain, and
+    // a chain may end on a read data register, which holds the SRAM model's
+    // X after a read of a word never written. Its first unknown is printed.
     always @(posedge clk_mem) begin
         if (armed && $isunknown({s_axis_tready, req_valid, req_data, s_axil_awready, s_axil_wready, s_axil_bresp,
                                  s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid,
-                                 cfg_irq, scan_out})) begin
+                                 cfg_irq})) begin
             fail(CHECK_UNKNOWN, $sformatf({"unknown output: tready %b, req %b/%h, aw %b, w %b, b %b/%b, ar %b, ",
-                                           "r %b/%h/%b, irq %b, scan %h"},
+                                           "r %b/%h/%b, irq %b"},
                                           s_axis_tready, req_valid, req_data, s_axil_awready, s_axil_wready,
                                           s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rdata,
-                                          s_axil_rresp, cfg_irq, scan_out));
+                                          s_axil_rresp, cfg_irq));
+        end
+    end
+
+    bit scan_unknown_seen = 0;
+    always @(posedge clk_mem) begin
+        if (armed && !scan_unknown_seen && $isunknown(scan_out)) begin
+            scan_unknown_seen = 1;
+            $display("SWITCH scan_out unknown from %0.3f ns: %b", $realtime, scan_out);
         end
     end
 
