@@ -229,18 +229,18 @@ P2    At the stated densities the regions      Medium    The specification gives
       average 73 to 75%, over the 72% limit.             only while global route shows no crowded    routed layout).
                                                          cell.
 P3    116 bus pins at a 3 um pitch from y =    Low       A 2.5 um pitch (958 to 1,245.5 um) and an   The floorplan check of pin edges and
-      958 um end at 1,306 um, above the inner            inner corner up to y = 1,250 um. West       reach (run 027).
-      corner; a 3 um pitch on the west groups            groups keep the 2 um pitch, now stated.
+      958 um end at 1,306 um, above the inner            inner corner up to y = 1,250 um. West       reach (run 027) and the abstract's
+      corner; a 3 um pitch on the west groups            groups keep the 2 um pitch, now stated.     read-back (run 029).
       would reach the bank column.
-P4    The IR sources were written as 81 a      Low       The configuration holds 406 (VDD) and 392   Sign-off ir with the written sources.
-      net, against about 400 crossings of the            (VSS) crossings from scripts/power_sources
+P4    The IR sources were written as 81 a      Low       The configuration holds 406 (VDD) and 392   Sign-off ir with the written sources:
+      net, against about 400 crossings of the            (VSS) crossings from scripts/power_sources  0.17% (VDD), 0.12% (VSS), run 028.
       assumed chip straps.                               .py, and the text now says so.
 P5    The clk_mem trunk is about 3.8 mm to     Low       The specification gives 3.8 mm and a 1.1    The clock report at sign-off's corners on
-      the FIFO clock pins, not 3.5, and may              ns trunk line, with 0.15 ns of margin.      the routed layout.
-      take up to 1.1 ns.
-P6    The read budget used a plain flop's      Low       The budget uses the scan flop's 0.33 ns     Sign-off setup on the routed layout.
-      setup of 0.19 ns; the scan flop needs              and the unshared clock path's derate, and
-      0.33 ns, which leaves 0.54 to 0.69 ns.             the bank clocks lead by useful skew.
+      the FIFO clock pins, not 3.5, and may              ns trunk line, with 0.15 ns of margin.      the routed layout: clk_mem at most
+      take up to 1.1 ns.                                                                             2.496 ns, skew 0.507 ns (run 027).
+P6    The read budget used a plain flop's      Low       The budget uses the scan flop's 0.33 ns     Sign-off setup on the routed layout, which
+      setup of 0.19 ns; the scan flop needs              and the unshared clock path's derate, and   passes in every mode and corner (run
+      0.33 ns, which leaves 0.54 to 0.69 ns.             the bank clocks lead by useful skew.        028).
 P7    Two 4 um TopMetal1 straps per 100 um     Low       None at block level. Metal fill and the     Listed as not run in the README and the
       give 8% density, under the layer's 25%             kit's density rules belong to chip          integration notes.
       minimum, and the block has no metal                assembly, which fills the block with the

@@ -128,15 +128,14 @@ below.
 Part                                                   Share   Measured
 =====================================================  ======  ==========================================
 Chip, from its supply to the TopMetal2 crossings       1%
-Block, from the crossings to the cell and SRAM pins    2%      0.08% on VDD, first outline (run 020)
+Block, from the crossings to the cell and SRAM pins    2%      0.17% on VDD, 0.12% on VSS (run 028)
 Total                                                  3%
-Left for the chip, 3% less the block's measured drop           2.92%, first outline (run 020)
+Left for the chip, 3% less the block's measured drop           2.83% on VDD, 2.88% on VSS (run 028)
 =====================================================  ======  ==========================================
 
-The block's figure is a static analysis from the crossings above. The one
-listed is of the first outline (3,000 x 2,000 um, 450 crossings per net),
-from the sign-off run 020 at commit 6a4d8c3. The chip may use what is left
-only while its straps keep to the assumption.
+The block's figure is sign-off's static analysis from the 406 (VDD) and 392
+(VSS) crossings above, on the final layout of commit 6baf990. The chip may
+use what is left only while its straps keep to the assumption.
 
 Clocks
 ======
@@ -435,6 +434,5 @@ and 0.88 at the fast one, and its resistance nominal. The final stage also
 writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
-The block is not signed off. The views come from the layout that the README
-names, and the figures marked as the first outline's are from the
-3,000 x 2,000 um layout of commit 6a4d8c3.
+The views come from the layout of commit 6baf990, which ended SIGNOFF PASS
+(run 028), and the figures in these notes are of that layout.

@@ -715,8 +715,9 @@ IR drop
 
 The limit is 3% static drop per rail. The chip's own TopMetal2 straps add
 their drop to the block's, so the block grid is designed for 2% from the
-TopMetal2 crossings, and the remaining 1% is left to the chip. The measured
-drop will be given in the runs record once the grid has been analysed.
+TopMetal2 crossings, and the remaining 1% is left to the chip. On the
+routed layout of the 62% outline sign-off measured 0.17% on VDD and 0.12% on
+VSS from the 406 and 392 crossings (run 028).
 
 Size parameter
 --------------
@@ -757,7 +758,9 @@ Routing        Global route with repair on its parasitics, a stop while any
 ECO            Hold in scan_shift, timed with the scan_shift constraints on
                extracted parasitics, mended by delay cells at the register
                inputs and an incremental route of the touched nets
-Final          Fill cells without decap cells, extraction, netlist, DEF, GDS
+Final          Fill cells without decap cells, extraction with sign-off's via
+               resistance and slow and fast capacitance scaling, SPEF and SDF
+               per corner, netlist, DEF, GDS
 =============  ==============================================================
 
 The stages time the flow's own constraints, in which scan_en and test_mode
@@ -765,7 +768,9 @@ are free, so hold in scan_shift between the rate FIFO pointers and their
 clk_mem synchronizers (a crossing in operation) is first seen on the routed
 layout and mended there. The global-route share of Metal3 is 0.25, because
 0.30 left one global-route cell one track over at the corner of the east
-rate FIFO pair.
+rate FIFO pair on the first outline. The router keeps the congestion markers
+of an earlier global route and reports them for a route that stores none, so
+the route stage clears them before each global route.
 
 RTL freeze
 ==========

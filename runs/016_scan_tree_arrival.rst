@@ -1,6 +1,6 @@
-==============================================
+===============================================
 016: clk_scan Insertion and the Mux Flop Branch
-==============================================
+===============================================
 
 .. sectnum::
    :suffix: .

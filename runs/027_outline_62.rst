@@ -1,6 +1,6 @@
-==========================================
+===========================================
 027: Replanned Floorplan on the 62% Outline
-==========================================
+===========================================
 
 .. sectnum::
    :suffix: .
@@ -86,7 +86,7 @@ Stage        Run time (s)  WNS (ns)   Hold (ns)  Crowded     Router
 Placement    72            +0.393     -0.718     2 (trial)   -
 Tree         264           -0.197     +0.100     -           -
 Route        43            -0.209     +0.065     0           0
-ECO          15            -         -           -           0
+ECO          15            -          -          -           0
 Final        29            -0.256     +0.060     -           -
 ===========  ============  =========  =========  ==========  ==========
 

@@ -1,6 +1,6 @@
-==============================================
+================================================
 029: Hand-off Views of the 62% Outline Read Back
-==============================================
+================================================
 
 .. sectnum::
    :suffix: .

@@ -1,6 +1,6 @@
-================================================
+=================================================
 030: Live Rate Switches on the 62% Outline Layout
-================================================
+=================================================
 
 .. sectnum::
    :suffix: .

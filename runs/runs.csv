@@ -49,3 +49,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 026_clock_corners,6a4d8c3,final,-0.291,-35.954,0.051,,,1.427
 027_outline_62,6baf990,final,0.914,0.000,0.098,0,0,1.434
 030_switch_outline_62,6baf990,final,,,,,,
+028_signoff_outline_62,6baf990,signoff,0.741,0.000,0.042,0,0,1.434
+029_views_outline_62,6baf990,views,,,,,,
