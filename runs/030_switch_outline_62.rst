@@ -77,4 +77,8 @@ again. Sign-off timing passes on the same layout (run 028).
 Not run
 =======
 
-Seeds beyond 1 to 3, resets during a switch, and scan shift with delays.
+Seeds beyond 1 to 3, resets during a switch, and scan shift with delays. The
+SDF writer sets the arcs that the flow constraints' case analysis blocks to
+zero, among them each mux OR cell's input from the low-rate gate, so in the
+low-rate runs the carrier trees start up to about 0.2 ns early. That was
+seen on the first outline (run 024) and not corrected here.
