@@ -507,6 +507,12 @@ switch-sim-final-bad: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) --sdf slow=$(SWITCH_SDF_SLOW) --seed 1 --cut-interlock --expect-fail narrowest \
 	    --out $(SWITCH_FINAL_DIR)_bad
 
+# A scan flop's data path and clock around a timing-check event, e.g.
+# make switch-probe PROBE_ARGS="--sdf slow=... --seed 1 --probe 'INSTANCE@TIME'"
+.PHONY: switch-probe
+switch-probe: $(HANDOFF_LAYOUT)
+	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
+
 SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final views-readback xcheck-final scan-shift-final \
                   switch-sim-final equivalence
 

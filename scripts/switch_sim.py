@@ -130,7 +130,7 @@ def carrier_nets(design, text):
     return nets
 
 
-def write_carrier_nets(path, nets):
+def write_carrier_nets(path, nets, extra_lines=()):
     lines = [
         "// ---------------------------------------------------------------",
         "// carrier_nets.sv : written by scripts/switch_sim.py, do not edit",
@@ -141,6 +141,7 @@ def write_carrier_nets(path, nets):
     ]
     for carrier, (reference, _) in nets.items():
         lines.append(f"    wire carrier_{carrier} = {reference};")
+    lines += list(extra_lines)
     lines += ["endmodule", ""]
     path.write_text("\n".join(lines))
 
@@ -270,6 +271,375 @@ def read_timing_checks(path, released_ns):
 
 
 # ===============================================================
+# Netlist tracing
+# ===============================================================
+
+# Cells that pass a net on unchanged or inverted, through pin A
+PASS_CELL = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)\w*$")
+INVERTING = re.compile(r"sg13g2_(clk)?inv\w*$")
+
+
+def cell_outputs(model_files):
+    """Output pins of every cell and macro model, by module name."""
+    outputs = {}
+    for path in model_files:
+        text = pathlib.Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            pins = set()
+            for declaration in re.findall(r"^\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([^;]+);",
+                                          match.group(2), re.M):
+                pins.update(name.strip() for name in declaration.split(","))
+            outputs[match.group(1)] = pins
+    return outputs
+
+
+def plain_net(text):
+    return text.strip().lstrip("\\").replace(" ", "")
+
+
+class Netlist:
+    def __init__(self, text, outputs):
+        self.cells   = {}
+        self.driver  = {}
+        instance = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
+        for cell, name, pin_text in instance.findall(text):
+            if cell not in outputs:
+                continue
+            name = name.lstrip("\\")
+            pins = {}
+            for pin, net in connection.findall(pin_text):
+                if net.startswith("{"):
+                    bits = [plain_net(bit) for bit in net[1:-1].split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                elif net:
+                    pins[pin] = plain_net(net)
+            self.cells[name] = (cell, pins)
+            for pin, net in pins.items():
+                if pin.split("[")[0] in outputs[cell]:
+                    self.driver[net] = (name, pin)
+        if not self.cells:
+            raise RunError("no cell instance found in the netlist")
+
+    def cell(self, name):
+        if name not in self.cells:
+            raise RunError(f"no netlist instance named {name}")
+        return self.cells[name]
+
+    def source(self, net):
+        """The first cell behind NET that is not a buffer or inverter, with the cells passed."""
+        passed = []
+        while net in self.driver:
+            name, pin = self.driver[net]
+            cell, pins = self.cells[name]
+            if not PASS_CELL.match(cell) or "A" not in pins:
+                return name, pin, passed
+            passed.append(name)
+            net = pins["A"]
+        return None, net, passed
+
+    def inversions(self, passed):
+        return sum(1 for name in passed if INVERTING.match(self.cells[name][0]))
+
+    def clock_root(self, net):
+        """The port or carrier mux behind a clock net, taking the functional input of each test clock mux."""
+        steps = []
+        for _ in range(100):
+            name, pin, passed = self.source(net)
+            steps += passed
+            if name is None:
+                return net, steps
+            cell, pins = self.cells[name]
+            if re.match(r"sg13g2_mux2", cell) and self.source(pins.get("S", ""))[1] == "test_mode":
+                steps.append(f"{name}.A0")
+                net = pins["A0"]
+            elif re.match(r"sg13g2_slgcp", cell):
+                steps.append(name)
+                net = pins["CLK"]
+            else:
+                return f"{name}.{pin}", steps
+        raise RunError(f"clock trace from {net} did not end")
+
+
+def sdf_setup_limits(sdf_path, instance, corner):
+    """Setup limits of INSTANCE in the SDF, by data edge."""
+    text = pathlib.Path(sdf_path).read_text(errors="replace")
+    key = "(INSTANCE " + re.sub(r"([^A-Za-z0-9_])", r"\\\1", instance) + ")"
+    start = text.find(key)
+    if start < 0:
+        raise RunError(f"SDF has no cell {instance}")
+    end = text.find("(CELL", start)
+    block = text[start:end if end > 0 else len(text)]
+    limits = {}
+    for edge, pin, values in re.findall(r"\(SETUP \((\w+) (\w+)\) \(posedge CLK\) \(([^)]*)\)\)", block):
+        triple = [float(value) for value in values.split(":") if value]
+        limits[f"{edge} {pin}"] = triple[0] if CORNER_TRIPLES[corner] == "min" else triple[-1]
+    return limits
+
+
+# ===============================================================
+# Probes
+# ===============================================================
+
+PROBE_LINE  = re.compile(r"^PROBE (\d+) ([\d.]+) (.*)$", re.M)
+FLOP_PINS   = ["CLK", "D", "SCD", "SCE", "Q"]
+LATCH_PINS  = ["D", "GATE_N", "Q"]
+PORT_PROBES = ["clk_mem", "clk_hr", "clk_lr", "scan_en"]
+
+
+def probe_spec(text):
+    instance, _, moment = text.rpartition("@")
+    try:
+        if instance:
+            return instance, float(moment)
+    except ValueError:
+        pass
+    raise argparse.ArgumentTypeError(f"probe {text} is not INSTANCE@TIME (ns)")
+
+
+def probe_window(text):
+    try:
+        before, after = (float(value) for value in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"window {text} is not BEFORE,AFTER (ns)")
+    return before, after
+
+
+class Probe:
+    def __init__(self, number, instance, moment, flip=None):
+        self.number     = number
+        self.instance   = instance
+        self.moment     = moment
+        self.flip       = flip
+        self.signals    = {}
+        self.notes      = {}
+        self.limits     = {}
+        self.clock_port = None
+
+
+def plan_probe(probe, netlist, design_scope):
+    """Signals to print for a scan flop: its pins, the scan data path back through a lockup latch to
+    the register that drives it, and the clock and scan enable ports."""
+    cell, pins = netlist.cell(probe.instance)
+    missing = [pin for pin in FLOP_PINS if pin not in pins]
+    if missing:
+        raise RunError(f"{probe.instance} ({cell}) has no pin {', '.join(missing)}; only scan flops are probed")
+    flop = f"{design_scope}.{escaped(probe.instance)}"
+    for pin in FLOP_PINS:
+        probe.signals[f"flop_{pin.lower()}"] = f"{flop}.{pin}"
+    probe.signals["flop_mux"] = f"{flop}.int_fwire_d"
+    probe.notes["cell"] = cell
+    root, steps = netlist.clock_root(pins["CLK"])
+    probe.notes["clock"] = f"{root} ({len(steps)} cells)"
+    probe.clock_port = root if root in PORT_PROBES else None
+
+    data_source, data_pin, passed = netlist.source(pins["D"])
+    probe.notes["d_source"] = f"{data_source}.{data_pin}" if data_source else f"port {data_pin}"
+
+    # Scan data path
+    source, source_pin, passed = netlist.source(pins["SCD"])
+    probe.notes["scd_path"] = f"{len(passed)} buffers, {netlist.inversions(passed)} inverting"
+    if source is None:
+        probe.notes["scd_source"] = f"port {source_pin}"
+        return
+    source_cell, source_pins = netlist.cells[source]
+    if "GATE_N" in source_pins or "GATE" in source_pins:
+        gate = "GATE_N" if "GATE_N" in source_pins else "GATE"
+        probe.notes["latch"] = f"{source} ({source_cell}, open while {gate} is {'low' if gate == 'GATE_N' else 'high'})"
+        latch = f"{design_scope}.{escaped(source)}"
+        for pin in LATCH_PINS:
+            pin = gate if pin == "GATE_N" else pin
+            probe.signals[f"latch_{pin.lower()}"] = f"{latch}.{pin}"
+        root, steps = netlist.clock_root(source_pins[gate])
+        probe.notes["latch_clock"] = root
+        source, source_pin, passed = netlist.source(source_pins["D"])
+        if source is None:
+            probe.notes["driver"] = f"port {source_pin}"
+            return
+        source_cell, source_pins = netlist.cells[source]
+    probe.notes["driver"] = f"{source}.{source_pin} ({source_cell})"
+    if "CLK" in source_pins:
+        driver = f"{design_scope}.{escaped(source)}"
+        probe.signals["driver_clk"] = f"{driver}.CLK"
+        probe.signals["driver_q"] = f"{driver}.{source_pin}"
+        probe.notes["driver_clock"] = netlist.clock_root(source_pins["CLK"])[0]
+
+
+def probe_lines(probes, window, design_scope):
+    """Verilog that prints every probed signal on each change inside the window, and forces the
+    flops under --flip."""
+    before, after = window
+    lines = []
+    for probe in probes:
+        prefix = f"probe{probe.number}_"
+        names = list(probe.signals) + [f"port_{port}" for port in PORT_PROBES]
+        lines.append("")
+        lines.append(f"    // probe {probe.number}: {probe.instance} at {probe.moment:.3f} ns")
+        for name, reference in probe.signals.items():
+            lines.append(f"    wire {prefix}{name} = {reference};")
+        for port in PORT_PROBES:
+            lines.append(f"    wire {prefix}port_{port} = {design_scope}.{port};")
+        values = ", ".join(prefix + name for name in names)
+        text = " ".join(f"{name}=%b" for name in names)
+        start, stop = probe.moment - before, probe.moment + after
+        lines.append(f"    always @({' or '.join(prefix + name for name in names)})")
+        lines.append(f"        if ($realtime >= {start:.3f} && $realtime <= {stop:.3f})")
+        lines.append(f"            $strobe(\"PROBE {probe.number} %0.3f {text}\", $realtime, {values});")
+        lines.append(f"    initial #({start:.3f}) $strobe(\"PROBE {probe.number} %0.3f {text}\", $realtime, {values});")
+        if probe.flip is not None:
+            # The flop takes the inverse of its D input at every edge in the span, as it
+            # would if a wrong scan value were captured.
+            mux = probe.signals["flop_mux"]
+            lines.append(f"    initial begin")
+            lines.append(f"        #({probe.moment - 1.0:.3f});")
+            lines.append(f"        $display(\"PROBE FLIP {probe.number} from %0.3f ns\", $realtime);")
+            lines.append(f"        force {mux} = ~{probe.signals['flop_d']};")
+            lines.append(f"        #({probe.flip + 2.0:.3f});")
+            lines.append(f"        release {mux};")
+            lines.append(f"        $display(\"PROBE FLIP {probe.number} released at %0.3f ns\", $realtime);")
+            lines.append(f"    end")
+    return lines
+
+
+def value_at(series, name, moment):
+    """The settled value of NAME at MOMENT (ns), from the sorted probe samples."""
+    value = None
+    for time_ns, values in series:
+        if time_ns > moment + 1e-6:
+            break
+        value = values.get(name, value)
+    return value
+
+
+def changes(series, name, start, stop):
+    found = []
+    previous = value_at(series, name, start)
+    for time_ns, values in series:
+        if time_ns <= start or time_ns > stop:
+            continue
+        if values.get(name) != previous:
+            found.append((time_ns, previous, values.get(name)))
+            previous = values.get(name)
+    return found
+
+
+def read_probe(probe, log_text, window):
+    start, stop = probe.moment - window[0], probe.moment + window[1]
+    series = []
+    for number, time_text, rest in PROBE_LINE.findall(log_text):
+        if int(number) != probe.number:
+            continue
+        try:
+            values = dict(item.split("=", 1) for item in rest.split())
+        except ValueError:
+            raise RunError(f"probe {probe.number} line not parsed: {rest}")
+        series.append((float(time_text), values))
+    if not series:
+        raise RunError(f"probe {probe.number} printed nothing")
+    series.sort(key=lambda sample: sample[0])
+    if abs(series[0][0] - start) > 0.0005 or series[-1][0] > stop + 0.0005:
+        raise RunError(f"probe {probe.number} printed {series[0][0]:.3f} to {series[-1][0]:.3f} ns, "
+                       f"not its window of {start:.3f} to {stop:.3f} ns")
+    missing = [name for name in probe.signals if name not in series[0][1]]
+    if missing:
+        raise RunError(f"probe {probe.number} lines lack {', '.join(missing)}")
+    return series
+
+
+def judge_probe(probe, series):
+    """The probed event as one row: edge, data pin, scan enable, driver and captured value."""
+    row = {"instance": probe.instance, "time": probe.moment, "clock": probe.notes["clock"]}
+
+    # The report's time is that of the data change, so the checked edge is the next rising one.
+    rises = [time_ns for time_ns, old, new in changes(series, "flop_clk", probe.moment - 0.001,
+                                                      probe.moment + 8.0) if old == "0" and new == "1"]
+    if not rises:
+        raise RunError(f"probe {probe.number}: no rising CLK within 8 ns after {probe.moment:.3f} ns")
+    edge = rises[0]
+    row["edge"] = edge
+    row["port_edge"] = None
+    if probe.clock_port:
+        port_rises = [time_ns for time_ns, old, new in changes(series, f"port_{probe.clock_port}", series[0][0], edge)
+                      if old == "0" and new == "1"]
+        row["port_edge"] = port_rises[-1] if port_rises else None
+
+    pins = []
+    for pin in ("d", "scd", "sce"):
+        for time_ns, old, new in changes(series, f"flop_{pin}", probe.moment - 0.0015, probe.moment + 0.0015):
+            pins.append(f"{pin.upper()} {'rises' if new == '1' else 'falls'}")
+            edge_name = f"{'posedge' if new == '1' else 'negedge'} {pin.upper()}"
+            if edge_name in probe.limits:
+                pins[-1] += f" (setup {probe.limits[edge_name]:.3f} ns)"
+    row["pin"] = ", ".join(pins) or "none"
+    row["margin"] = edge - probe.moment
+    sample = edge - 0.0005
+    for pin in ("d", "scd", "sce", "mux"):
+        row[pin] = value_at(series, f"flop_{pin}", sample)
+    row["scan_en"] = value_at(series, "port_scan_en", sample)
+
+    # Q is read just before the following rising edge, or at the window's end.
+    following = [time_ns for time_ns, old, new in changes(series, "flop_clk", edge + 0.001, series[-1][0])
+                 if old == "0" and new == "1"]
+    after = (following[0] - 0.0005) if following else series[-1][0]
+    row["q_before"] = value_at(series, "flop_q", sample)
+    row["q_after"] = value_at(series, "flop_q", after)
+
+    if "driver_q" in probe.signals:
+        driver_changes = changes(series, "driver_q", series[0][0], probe.moment)
+        row["driver_change"] = driver_changes[-1][0] if driver_changes else None
+        row["driver_before"] = driver_changes[-1][1] if driver_changes else value_at(series, "driver_q", probe.moment)
+        row["driver_after"] = value_at(series, "driver_q", probe.moment)
+        later = [time_ns for time_ns, old, new in changes(series, "driver_clk", probe.moment, series[-1][0])
+                 if old == "0" and new == "1"]
+        row["driver_following"] = "".join(value_at(series, "driver_q", time_ns + 2.0) or "-" for time_ns in later[:4])
+    if "latch_q" in probe.signals:
+        latch_changes = changes(series, "latch_q", series[0][0], probe.moment)
+        row["latch_change"] = latch_changes[-1][0] if latch_changes else None
+
+    scan_path = "latch" in probe.notes and "driver_q" in probe.signals
+    mechanism = row["pin"].startswith("SCD") and row["sce"] == "0" and scan_path
+    captured = row["q_after"] == row["d"]
+    if mechanism and captured:
+        verdict = "scan data input with SCE low, D taken"
+    elif mechanism:
+        verdict = "scan data input with SCE low, Q is not D"
+    else:
+        verdict = "not the scan chain crossing"
+    if row["scd"] == row["d"]:
+        verdict += " (SCD equal to D at the edge)"
+    row["verdict"] = verdict
+    row["expected"] = mechanism and captured
+    return row
+
+
+def probe_text(probe, row):
+    lines = [f"probe {probe.number}: {probe.instance} ({probe.notes['cell']}) at {probe.moment:.3f} ns"]
+    for key in ("clock", "d_source", "scd_path", "latch", "latch_clock", "driver", "driver_clock"):
+        if key in probe.notes:
+            lines.append(f"probe {probe.number}:   {key.replace('_', ' ')}: {probe.notes[key]}")
+    if probe.limits:
+        limits = ", ".join(f"{name} {value:.3f}" for name, value in sorted(probe.limits.items()))
+        lines.append(f"probe {probe.number}:   SDF setup limits (ns): {limits}")
+    port = ""
+    if row["port_edge"] is not None:
+        port = f", {row['edge'] - row['port_edge']:.3f} ns behind {probe.clock_port} at {row['port_edge']:.3f} ns"
+    lines.append(f"probe {probe.number}:   rising CLK at {row['edge']:.3f} ns{port}, {row['margin']:.3f} ns after "
+                 f"{row['pin']}")
+    lines.append(f"probe {probe.number}:   at the edge D={row['d']} SCD={row['scd']} SCE={row['sce']} "
+                 f"mux={row['mux']} scan_en={row['scan_en']}, Q {row['q_before']} -> {row['q_after']}")
+    if "driver_after" in row:
+        change = f"at {row['driver_change']:.3f} ns" if row["driver_change"] is not None else "not in the window"
+        latch = ""
+        if row.get("latch_change") is not None:
+            latch = f", latch Q follows at {row['latch_change']:.3f} ns"
+        lines.append(f"probe {probe.number}:   driver Q {row['driver_before']} -> {row['driver_after']} {change}"
+                     f"{latch}, then {row['driver_following'] or '-'} at its next rising edges")
+    lines.append(f"probe {probe.number}:   verdict: {row['verdict']}")
+    return lines
+
+
+# ===============================================================
 # Judging
 # ===============================================================
 
@@ -342,6 +712,8 @@ class Run:
         self.figures  = {}
         self.events   = None
         self.lines    = []
+        self.probes   = []
+        self.rows     = []
 
     @property
     def log_path(self):
@@ -350,6 +722,17 @@ class Run:
     @property
     def checks_path(self):
         return self.folder / "timing_checks.tsv"
+
+
+def plan_probes(args, run, netlist_text):
+    if not run.sdf:
+        raise RunError("a probe needs the SDF of the netlist")
+    netlist = Netlist(netlist_text, cell_outputs(kit_files()))
+    run.probes = [Probe(number, instance, moment, args.flip)
+                  for number, (instance, moment) in enumerate(args.probe, start=1)]
+    for probe in run.probes:
+        plan_probe(probe, netlist, DUT_SCOPE)
+        probe.limits = sdf_setup_limits(run.sdf, probe.instance, run.corner)
 
 
 def prepare(args, run):
@@ -376,8 +759,14 @@ def prepare(args, run):
         raise RunError(f"SDF missing: {run.sdf}")
 
     nets = carrier_nets(design, text)
+    probe_code = []
+    if args.probe:
+        if design != "netlist":
+            raise RunError("a probe needs a netlist")
+        plan_probes(args, run, text)
+        probe_code = probe_lines(run.probes, args.probe_window, DUT_SCOPE)
     nets_path = out_dir / "carrier_nets.sv"
-    write_carrier_nets(nets_path, nets)
+    write_carrier_nets(nets_path, nets, probe_code)
     for carrier, (_, description) in nets.items():
         run.lines.append(f"carrier {carrier} clock probed at {description}")
 
@@ -429,6 +818,21 @@ def evaluate(args, run):
             run.lines.append(line.strip())
     errors = [line for line in log_text.splitlines() if re.search(r"\berror\b", line, re.I)]
     run.lines += errors[:10]
+
+    for probe in run.probes:
+        try:
+            row = judge_probe(probe, read_probe(probe, log_text, args.probe_window))
+        except RunError as error:
+            run.problems.append(str(error))
+            continue
+        run.rows.append(row)
+        run.lines += probe_text(probe, row)
+    flips = re.findall(r"^PROBE FLIP .*$", log_text, re.M)
+    run.lines += flips
+    if run.probes and args.flip is not None and len(flips) != 2 * len(run.probes):
+        run.problems.append(f"{len(flips)} flip lines in the log, expected {2 * len(run.probes)}")
+    if run.probes:
+        (run.folder / "probes.txt").write_text("".join(f"{line}\n" for line in run.lines if line.startswith("probe")))
 
     if run.sdf:
         released = re.search(r"SWITCH resets released at ([\d.]+) ns", log_text)
@@ -565,10 +969,19 @@ def main():
                         help="bad input: run on a copy in which each mux enable ignores the other side")
     parser.add_argument("--changeover-ns", type=float,
                         help="bad input: the modulator model changes its sampling clock this long after the rate")
+    parser.add_argument("--probe", type=probe_spec, action="append", default=[], metavar="INSTANCE@TIME",
+                        help="print a scan flop, its scan data path and its clock around TIME (ns); repeatable")
+    parser.add_argument("--probe-window", type=probe_window, default=(60.0, 200.0), metavar="BEFORE,AFTER",
+                        help="probe window around each TIME in ns (default 60,200)")
+    parser.add_argument("--flip", type=float, metavar="NS",
+                        help="bad input: each probed flop takes the inverse of D at every edge for NS ns from "
+                             "its TIME (0 for the one edge)")
     args = parser.parse_args()
 
     if args.sdf and not args.netlist:
         parser.error("--sdf needs --netlist")
+    if args.flip is not None and not args.probe:
+        parser.error("--flip needs --probe")
     if len({corner for corner, _ in args.sdf}) != len(args.sdf):
         parser.error("a corner is named twice")
     seeds = args.seed or [1]
@@ -578,6 +991,8 @@ def main():
         name += "_cut"
     if args.changeover_ns is not None:
         name += "_late"
+    if args.flip is not None:
+        name += "_flip"
     base = pathlib.Path(args.out).resolve() if args.out else ROOT / "build" / "switch" / name
 
     runs = []
@@ -592,6 +1007,11 @@ def main():
         for run in runs:
             seconds = run.folder / "seconds"
             run.seconds = float(seconds.read_text()) if seconds.is_file() else 0.0
+            if args.probe:
+                try:
+                    plan_probes(args, run, pathlib.Path(args.netlist).read_text())
+                except RunError as error:
+                    run.problems.append(str(error))
             evaluate(args, run)
             report(run)
     else:
