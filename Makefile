@@ -374,7 +374,7 @@ model-check:
 # Every read-back runs, so one failure does not hide another.
 views-readback:
 	@failed=0; \
-	for step in lef-readback sdc-readback model-check; do \
+	for step in lef-readback sdc-readback model-check pin-access; do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "views-readback: $$step failed"; }; \
 	done; \
@@ -416,6 +416,42 @@ views-readback-bad:
 	! python3 scripts/model_check.py $(BAD_DIR)/model > $(BAD_DIR)/model.log 2>&1 \
 	    || { echo "views-readback-bad: the slow model passed at the fast corner"; exit 1; }; \
 	grep "^FAIL" $(BAD_DIR)/model.log | head -3
+
+# ===============================================================
+# Pin access
+# ===============================================================
+
+.PHONY: pin-access pin-access-bad
+
+PIN_ACCESS_DIR     ?= $(BUILD)/pin_access
+PIN_ACCESS_LEF     ?= $(VIEW_LEF)
+PIN_ACCESS_CASE    := tests/cases/pin_access
+PIN_ACCESS_BAD_DIR ?= $(PIN_ACCESS_DIR)_bad
+PIN_ACCESS_BAD_PIN ?= cfg_irq
+
+# The abstract is placed in a small chip with a buffer outside each signal
+# pin, and the router must reach every pin without a violation.
+pin-access:
+	mkdir -p $(PIN_ACCESS_DIR)
+	rm -f $(PIN_ACCESS_DIR)/reports/pins.txt $(PIN_ACCESS_DIR)/reports/route_drc.rpt
+	ABSTRACT_LEF=$(PIN_ACCESS_LEF) PIN_ACCESS_FLOORPLAN=$(PIN_ACCESS_CASE)/floorplan.tcl \
+	    $(call run_layout,scripts/pin_access.tcl,$(PIN_ACCESS_DIR))
+	python3 scripts/pin_access.py judge --lef $(PIN_ACCESS_LEF) --pins $(PIN_ACCESS_DIR)/reports/pins.txt \
+	    --drc $(PIN_ACCESS_DIR)/reports/route_drc.rpt
+	@echo "pin-access: layout session of $$(cat $(PIN_ACCESS_DIR)/seconds) s"
+
+# The trial must fail on a copy of the abstract with one pin obstructed,
+# and name that pin.
+pin-access-bad:
+	mkdir -p $(PIN_ACCESS_BAD_DIR)
+	python3 scripts/pin_access.py close --lef $(PIN_ACCESS_LEF) --pin $(PIN_ACCESS_BAD_PIN) \
+	    --out $(PIN_ACCESS_BAD_DIR)/closed.lef
+	@! $(MAKE) --no-print-directory pin-access PIN_ACCESS_DIR=$(PIN_ACCESS_BAD_DIR)/route \
+	    PIN_ACCESS_LEF=$(PIN_ACCESS_BAD_DIR)/closed.lef > $(PIN_ACCESS_BAD_DIR)/pin_access.log 2>&1 \
+	    || { echo "pin-access-bad: the abstract with $(PIN_ACCESS_BAD_PIN) obstructed passed"; exit 1; }
+	@grep -E "^(FAIL|pin_access:)" $(PIN_ACCESS_BAD_DIR)/pin_access.log | head -4
+	@grep -qF "FAIL pin_access: pin $(PIN_ACCESS_BAD_PIN):" $(PIN_ACCESS_BAD_DIR)/pin_access.log \
+	    || { echo "pin-access-bad: no failure names $(PIN_ACCESS_BAD_PIN)"; exit 1; }
 
 # ===============================================================
 # Route check

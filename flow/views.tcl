@@ -66,23 +66,20 @@ write_timing_model -library_name $model_name -cell_name $design_top $::env(VIEW_
 # LEF abstract
 # ===============================================================
 
-# The abstract is the same at both corners, so only one session writes it.
-if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
-    set abstract $::env(ABSTRACT_LEF)
-    write_abstract_lef -bloat_occupied_layers $abstract
-
-    # The writer obstructs every layer over the bounding box, the notch and
-    # TopMetal2 included. Its obstructions are replaced by rectangles of the L
-    # on the layers that the block uses, so that the chip keeps the notch and
-    # runs its TopMetal2 straps across the block.
-    set block    [ord::get_db_block]
-    set units    [$block getDefUnits]
-    set outline  [[$block getDieAreaPolygon] getPoints]
+# Rectangles of the outline less a list of openings, in horizontal slices.
+# A slice that repeats the one below it extends that rectangle.
+proc outline_rects {outline openings} {
     set following [concat [lrange $outline 1 end] [lrange $outline 0 0]]
-    set heights  [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
+    set heights [lmap point $outline {lindex $point 1}]
+    foreach opening $openings {
+        lappend heights [lindex $opening 1] [lindex $opening 3]
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap point $outline {lindex $point 1}]]
+    set top    [tcl::mathfunc::max {*}[lmap point $outline {lindex $point 1}]]
+    set heights [lsort -integer -unique [lmap height $heights {expr {min(max($height, $bottom), $top)}}]]
 
-    # Horizontal slices of the outline
     set rects {}
+    set open [dict create]
     foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
         set middle [expr {($low + $high) / 2.0}]
         set crossings {}
@@ -93,19 +90,135 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
                 lappend crossings $x1
             }
         }
+        set cuts {}
+        foreach opening $openings {
+            lassign $opening x1 y1 x2 y2
+            if {$y1 <= $low && $y2 >= $high} {
+                lappend cuts [list $x1 $x2]
+            }
+        }
+        set cuts [lsort -integer -index 0 $cuts]
+
+        set pieces {}
         foreach {left right} [lsort -integer $crossings] {
-            lappend rects [format "RECT %.3f %.3f %.3f %.3f ;" \
-                [expr {double($left) / $units}] [expr {double($low) / $units}] \
-                [expr {double($right) / $units}] [expr {double($high) / $units}]]
+            set cursor $left
+            foreach cut $cuts {
+                lassign $cut x1 x2
+                if {$x2 <= $cursor || $x1 >= $right} {
+                    continue
+                }
+                if {$x1 > $cursor} {
+                    lappend pieces "$cursor $x1"
+                }
+                set cursor [expr {max($cursor, $x2)}]
+            }
+            if {$cursor < $right} {
+                lappend pieces "$cursor $right"
+            }
+        }
+
+        set next [dict create]
+        foreach piece $pieces {
+            dict set next $piece [expr {[dict exists $open $piece] ? [dict get $open $piece] : $low}]
+        }
+        dict for {piece start} $open {
+            if {![dict exists $next $piece]} {
+                lappend rects [list [lindex $piece 0] $start [lindex $piece 1] $low]
+            }
+        }
+        set open $next
+    }
+    dict for {piece start} $open {
+        lappend rects [list [lindex $piece 0] $start [lindex $piece 1] [lindex $heights end]]
+    }
+    return $rects
+}
+
+# The abstract is the same at both corners, so only one session writes it.
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+    set abstract $::env(ABSTRACT_LEF)
+    write_abstract_lef -bloat_occupied_layers $abstract
+
+    # The writer obstructs every layer over the bounding box, the notch and
+    # TopMetal2 included. Its obstructions are replaced by rectangles of the L
+    # on the layers that the block uses, so that the chip keeps the notch and
+    # runs its TopMetal2 straps across the block.
+    set block   [ord::get_db_block]
+    set units   [$block getDefUnits]
+    set outline [[$block getDieAreaPolygon] getPoints]
+    set following [concat [lrange $outline 1 end] [lrange $outline 0 0]]
+    set span    [expr {max([[$block getDieArea] dx], [[$block getDieArea] dy])}]
+
+    # Pin openings
+    # An obstruction that covers a pin, or leaves less than the layer's
+    # spacing beside it, shorts the chip's wire into the pin. Each signal
+    # pin is therefore cleared on its own layer by the spacing that the layer
+    # keeps to a shape as wide as the block, and the clearing runs out to the
+    # edge that the pin faces, where the chip's wire comes in.
+    set openings [dict create]
+    set cleared 0
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [$box getTechLayer]
+                set space [$layer getSpacing $span $span]
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                set cx [expr {($x1 + $x2) / 2.0}]
+                set cy [expr {($y1 + $y2) / 2.0}]
+
+                # Nearest edge of the outline from the pin, in each direction
+                set reach [dict create]
+                foreach start $outline end $following {
+                    lassign $start ax ay
+                    lassign $end bx by
+                    if {$ax == $bx && ($ay - $cy) * ($by - $cy) <= 0} {
+                        if {$ax >= $x2} { dict lappend reach east [list [expr {$ax - $x2}] $ax] }
+                        if {$ax <= $x1} { dict lappend reach west [list [expr {$x1 - $ax}] $ax] }
+                    }
+                    if {$ay == $by && ($ax - $cx) * ($bx - $cx) <= 0} {
+                        if {$ay >= $y2} { dict lappend reach north [list [expr {$ay - $y2}] $ay] }
+                        if {$ay <= $y1} { dict lappend reach south [list [expr {$y1 - $ay}] $ay] }
+                    }
+                }
+                set nearest {}
+                dict for {side edges} $reach {
+                    lassign [lindex [lsort -real -index 0 $edges] 0] distance edge
+                    lappend nearest [list $distance $side $edge]
+                }
+                lassign [lindex [lsort -real -index 0 $nearest] 0] distance side edge
+
+                set x1 [expr {$x1 - $space}]
+                set y1 [expr {$y1 - $space}]
+                set x2 [expr {$x2 + $space}]
+                set y2 [expr {$y2 + $space}]
+                switch $side {
+                    east  { set x2 [expr {max($x2, $edge)}] }
+                    west  { set x1 [expr {min($x1, $edge)}] }
+                    north { set y2 [expr {max($y2, $edge)}] }
+                    south { set y1 [expr {min($y1, $edge)}] }
+                }
+                dict lappend openings [$layer getName] [list $x1 $y1 $x2 $y2]
+                incr cleared
+            }
         }
     }
 
     # OVERLAP gives the outline of the L to the chip's placer.
     set obstruction [list "  OBS"]
+    set count 0
     foreach layer {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set cuts [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
         lappend obstruction "    LAYER $layer ;"
-        foreach rect $rects {
-            lappend obstruction "      $rect"
+        foreach rect [outline_rects $outline $cuts] {
+            lappend obstruction [format "      RECT %.3f %.3f %.3f %.3f ;" \
+                {*}[lmap value $rect {expr {double($value) / $units}}]]
+            incr count
         }
     }
     lappend obstruction "  END"
@@ -122,5 +235,5 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
     set file [open $abstract w]
     puts -nonewline $file $text
     close $file
-    puts "views.tcl: $abstract obstructs [llength $rects] rectangles of the outline on Metal1 to TopMetal1"
+    puts "views.tcl: $abstract obstructs the outline on Metal1 to TopMetal1 in $count rectangles, with $cleared pins cleared"
 }

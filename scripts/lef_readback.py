@@ -24,6 +24,10 @@ SUPPLY_LAYER = "TopMetal1"
 OUTER_PIN_LAYER = "Metal3"
 NOTCH_SOUTH_PIN_LAYER = "Metal2"
 
+# An obstruction may leave a signal pin open on the pin's layer, so that
+# the chip's wire can reach it, but no further than this from its shape.
+PIN_OPENING_REACH = 1.0
+
 # Port groups and their edges, in the order of the block specification's
 # Pins table, which puts clk_scan, clk_cfg, clk_mem and rst_mem_n at
 # y = 1,500 um, above the west bank column.
@@ -290,18 +294,31 @@ def check_chip_layers(pins, obstructions, report):
     report.check("topmetal2", failures, f"no shape on {' or '.join(CHIP_LAYERS)}")
 
 
-def check_obstructions(obstructions, outline, report):
+def check_obstructions(obstructions, pins, outline, report):
     failures = []
     pieces = slices(outline)
     total = sum(area(piece) for piece in pieces)
+    opened = {}
     for layer in BLOCK_LAYERS:
         boxes = [box for name, box in obstructions if name == layer]
-        covered = union_area([(max(box[0], piece[0]), max(box[1], piece[1]), min(box[2], piece[2]),
-                               min(box[3], piece[3])) for box in boxes for piece in pieces
-                              if overlap(box, piece) > 0])
-        if abs(covered - total) > 1.0:
-            failures.append(f"{layer} is obstructed over {covered:.0f} um2 of the L's {total:.0f} um2")
-    report.check("obstructions", failures, f"{', '.join(BLOCK_LAYERS)} obstructed over the whole L")
+        windows = [(box[0] - PIN_OPENING_REACH, box[1] - PIN_OPENING_REACH,
+                    box[2] + PIN_OPENING_REACH, box[3] + PIN_OPENING_REACH)
+                   for name, pin in pins.items() if name not in SUPPLY_NETS
+                   for shape_layer, box in pin["shapes"] if shape_layer == layer]
+
+        def clipped(group):
+            return [(max(box[0], piece[0]), max(box[1], piece[1]), min(box[2], piece[2]), min(box[3], piece[3]))
+                    for box in group for piece in pieces if overlap(box, piece) > 0]
+
+        covered = union_area(clipped(boxes))
+        if abs(union_area(clipped(boxes) + clipped(windows)) - total) > 1.0:
+            failures.append(f"{layer} is obstructed over {covered:.0f} um2 of the L's {total:.0f} um2, "
+                            f"and not only within {PIN_OPENING_REACH} um of its signal pins")
+        elif total - covered > 1e-3:
+            opened[layer] = total - covered
+    openings = ", ".join(f"{layer} {value:.0f} um2" for layer, value in opened.items())
+    report.check("obstructions", failures, f"{', '.join(BLOCK_LAYERS)} obstructed over the whole L"
+                 + (f", open only at signal pins ({openings})" if openings else ""))
 
 
 def pin_edge(box, width, height, notch):
@@ -418,7 +435,7 @@ def main():
     check_outline(macro, obstructions, outline, notch, settings, report)
     check_notch(pins, obstructions, notch, report)
     check_chip_layers(pins, obstructions, report)
-    check_obstructions(obstructions, outline, report)
+    check_obstructions(obstructions, pins, outline, report)
     check_pins(pins, def_pins, outline, notch, args.clock_entry_y, report)
 
     failed = 0

@@ -26,11 +26,18 @@ def test_good_abstract_passes(tmp_path):
     assert "14 signal pins on their edges" in result.stdout
 
 
+def test_opening_at_a_pin_passes(tmp_path):
+    result = read_back(tmp_path, "good_pin_opening.lef")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "open only at signal pins (Metal3 2 um2)" in result.stdout
+
+
 @pytest.mark.parametrize("lef, message", [
     ("bad_notch_obstruction.lef", "FAIL notch: obstruction on Metal4 reaches 1000.000 um2 into the notch"),
     ("bad_topmetal2.lef",         "FAIL topmetal2: obstruction on TopMetal2 at (0.0, 0.0, 300.0, 100.0)"),
     ("bad_box_outline.lef",       "FAIL outline: 1 OVERLAP rectangles leave the L"),
     ("bad_pin_edge.lef",          "FAIL pins: pin clk_hr (mod_clock) at (0.36, 60.10) on the west edge is not east"),
+    ("bad_open_obstruction.lef",  "FAIL obstructions: Metal3 is obstructed over 44900 um2 of the L's 45000 um2"),
 ])
 def test_bad_abstract_fails(tmp_path, lef, message):
     result = read_back(tmp_path, lef)
