@@ -286,9 +286,9 @@ HANDOFF_FILES = gds:$(HANDOFF_DIR)/$(DESIGN_TOP).gds netlist:$(HANDOFF_DIR)/$(DE
                 $(foreach mode,$(VIEW_MODES),sdc_$(mode):$(call view_sdc,$(mode)))
 
 # The models are timed from copies of the mode constraints without
-# set_driving_cell, since the timing model would count the port driver
-# into every arc. Each mode and corner has a session of its own, and so
-# has each mode's hand-off SDC.
+# set_driving_cell, since a driving cell would hold the port transitions
+# that the model steps through. Each mode and corner has a session of its
+# own, and so has each mode's hand-off SDC.
 views: $(HANDOFF_LAYOUT)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/sdc

@@ -59,8 +59,7 @@ report_worst_slack -min -digits 3 >> $::env(STAGE_DIR)/slack.txt
 # Timing model
 # ===============================================================
 
-set model_name ${design_top}_$::env(VIEW_MODE)_$cell_corner
-write_timing_model -library_name $model_name -cell_name $design_top $::env(VIEW_DIR)/$model_name.lib
+source [file join [file dirname [info script]] timing_model.tcl]
 
 # ===============================================================
 # LEF abstract
