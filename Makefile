@@ -359,17 +359,32 @@ sdc-readback:
 	done
 	python3 scripts/sdc_readback.py $(READBACK_DIR)/sdc --modes $(VIEW_MODES) $(SDC_HANDOFF_FILES)
 
-# Port arcs of each model against the routed block, one session each.
+# Port arcs of each model against the routed block. The routed and the
+# model session of a mode and corner run side by side, at four threads
+# each, and a session that stops is counted by the judge as a failure.
 MODEL_CHECK = LAYOUT_DIR=$(HANDOFF_DIR) NETLIST=$(HANDOFF_NETLIST) VIEW_DIR=$(VIEWS_DIR) \
-              VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/sdc/$$mode.sdc
+              VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=constraints/$$mode.sdc
+
+# $(call model_sessions,FOLDER,MODEL_LIB)
+model_sessions = pids=; \
+    for form in routed model; do \
+        dir=$(1)/$$mode/$$corner/$$form; rm -rf $$dir; mkdir -p $$dir; \
+        ( $(MODEL_CHECK) MODEL_FORM=$$form MODEL_LIB=$(2) $(call run_layout,scripts/model_check.tcl,$$dir) ) & \
+        pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done
+
+model-check views-readback-bad: THREADS = 4
 
 model-check:
-	@for mode in $(VIEW_MODES); do for corner in slow fast; do for form in routed model; do \
-	    dir=$(READBACK_DIR)/model/$$mode/$$corner/$$form; mkdir -p $$dir; \
-	    $(MODEL_CHECK) MODEL_FORM=$$form ROUTED_TABLE=$(READBACK_DIR)/model/$$mode/$$corner/routed/arcs.txt \
-	    $(call run_layout,scripts/model_check.tcl,$$dir) || exit 1; \
-	done; done; done
-	python3 scripts/model_check.py $(READBACK_DIR)/model --pending signoff/pending --out $(READBACK_DIR)/model_check.txt
+	@failed=0; \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	    $(call model_sessions,$(READBACK_DIR)/model,); \
+	    echo "model-check: $$mode $$corner in $$(cat $(READBACK_DIR)/model/$$mode/$$corner/routed/seconds) s routed," \
+	         "$$(cat $(READBACK_DIR)/model/$$mode/$$corner/model/seconds) s model"; \
+	done; done; \
+	python3 scripts/model_check.py $(READBACK_DIR)/model --pending signoff/pending --sessions-failed $$failed \
+	    --expect $(foreach mode,$(VIEW_MODES),$(mode)/slow $(mode)/fast) --out $(READBACK_DIR)/model_check.txt
 
 # Every read-back runs, so one failure does not hide another.
 views-readback:
@@ -382,9 +397,12 @@ views-readback:
 
 # Each read-back must fail on its own bad input: the abstracts in
 # tests/cases/lef_readback, a mode's source constraints in place of the
-# hand-off SDC, and the slow model timed against the fast corner. The SDC
+# hand-off SDC, the slow model timed against the fast corner, and a copy of
+# a model with the clock to output of one port moved by 50 ps. The SDC
 # writer must refuse a case analysis whose reason is taken out.
-BAD_DIR := $(READBACK_DIR)/bad
+BAD_DIR       := $(READBACK_DIR)/bad
+SHIFTED_PIN   := s_axis_tready
+SHIFTED_CLOCK := clk_mem
 views-readback-bad:
 	@mkdir -p $(BAD_DIR)/constraints $(BAD_DIR)/writer
 	@sed '/^# In operation test_mode/,/^# its functional clock/d' constraints/high_rate.sdc > $(BAD_DIR)/constraints/high_rate.sdc
@@ -406,16 +424,21 @@ views-readback-bad:
 	! python3 scripts/sdc_readback.py $(BAD_DIR)/sdc --modes $$mode $(SDC_HANDOFF_FILES) \
 	    > $(BAD_DIR)/sdc.log 2>&1 || { echo "views-readback-bad: the source SDC passed as a hand-off SDC"; exit 1; }; \
 	grep "^FAIL" $(BAD_DIR)/sdc.log | head -3
-	@mode=high_rate; corner=fast; \
-	for form in routed model; do \
-	    dir=$(BAD_DIR)/model/$$mode/$$corner/$$form; mkdir -p $$dir; \
-	    $(MODEL_CHECK) MODEL_FORM=$$form ROUTED_TABLE=$(BAD_DIR)/model/$$mode/$$corner/routed/arcs.txt \
-	    MODEL_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_slow_1p08V_125C.lib \
-	    $(call run_layout,scripts/model_check.tcl,$$dir) || exit 1; \
-	done; \
-	! python3 scripts/model_check.py $(BAD_DIR)/model > $(BAD_DIR)/model.log 2>&1 \
+	@mode=high_rate; corner=fast; failed=0; \
+	$(call model_sessions,$(BAD_DIR)/model,$(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_slow_1p08V_125C.lib); \
+	! python3 scripts/model_check.py $(BAD_DIR)/model --sessions-failed $$failed > $(BAD_DIR)/model.log 2>&1 \
 	    || { echo "views-readback-bad: the slow model passed at the fast corner"; exit 1; }; \
 	grep "^FAIL" $(BAD_DIR)/model.log | head -3
+	@mode=high_rate; corner=slow; failed=0; shifted=$(BAD_DIR)/shifted/$(DESIGN_TOP)_$${mode}_slow_1p08V_125C.lib; \
+	mkdir -p $(BAD_DIR)/shifted; \
+	python3 scripts/shift_arc.py $(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_slow_1p08V_125C.lib $$shifted \
+	    --pin $(SHIFTED_PIN) --related-pin $(SHIFTED_CLOCK) --timing-type rising_edge --shift 0.050 || exit 1; \
+	$(call model_sessions,$(BAD_DIR)/model_shifted,$$shifted); \
+	! python3 scripts/model_check.py $(BAD_DIR)/model_shifted --sessions-failed $$failed \
+	    --out $(BAD_DIR)/model_shifted.txt > $(BAD_DIR)/model_shifted.log 2>&1 \
+	    || { echo "views-readback-bad: the model with $(SHIFTED_PIN) moved by 50 ps passed"; exit 1; }; \
+	grep "^FAIL.* clock_to_output_m.. $(SHIFTED_PIN) $(SHIFTED_CLOCK) " $(BAD_DIR)/model_shifted.txt \
+	    || { echo "views-readback-bad: no failure names the moved arc of $(SHIFTED_PIN)"; exit 1; }
 
 # ===============================================================
 # Pin access

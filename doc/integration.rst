@@ -236,8 +236,9 @@ check. test_mode and scan_en are held constant by case analysis in each
 mode.
 
 The block was signed off with its inputs driven by sg13g2_buf_2, its clock
-ports by sg13g2_buf_8, and 20 fF on each output. The timing models take the
-drivers and loads of the chip instead.
+ports by sg13g2_buf_8, and 20 fF on each output. The timing models are tables
+of port transition and load, so they take the drivers and loads of the chip
+instead.
 
 Timing exceptions
 =================
@@ -375,26 +376,112 @@ scan_shift) at the slow corner (slow_1p08V_125C) and the fast corner
 (fast_1p32V_m40C), for example ogallala_pbm_high_rate_slow_1p08V_125C.lib.
 The chip's timing run loads the model of the mode that it times. The fast
 models use the SRAMs' fast_1p32V_m55C views, the nearest that the PDK gives.
-Each model is written in a session of its own with one corner loaded, so the
-fast model holds the fast corner's clock-to-output delays. It is timed from
-the mode's constraints without set_driving_cell, so no port driver is counted
-into its arcs. Each model also gives the insertion delay of each clock pin as
-its clock tree path arcs.
+Each model is measured by the timer on the routed layout in a session that
+holds its own corner alone, with that corner's extracted SPEF, propagated
+clocks, the mode's constraints and zero clock uncertainty, since the
+uncertainty belongs to whoever times the block. The library is named after
+the file, and its cell ogallala_pbm has the area of the L outline
+(4,032,090 um2) and every one of the 352 signal ports.
 
-The setup and hold arcs of each model carry the mode constraints' 5%
-derates (0.95 early, 1.05 late, on cells and nets). Its clock-to-output and
-clock tree path delays carry none, so the chip's timer must derate the
-block's delay arcs (set_timing_derate -cell_delay on the block's instance)
-and not its checks. The models must be timed with propagated clocks,
-because with ideal clocks the timer removes the model's insertion from every
-check. The minimum insertion of clk_hr, clk_lr and clk_scan in the models is
-later than the block's earliest clock pin (an SRAM clock pin, a mux-branch
-flop or a lockup latch) by 35 to 539 ps, and the clk_scan maximum by up to
-47 ps (run 029), so a chip hold check that counts on the earliest block
-clock pin must take it from the block's netlist and SPEF.
-The model writer leaves out exceptions given with -through or -to, so a
-model can be tighter than the block. The models hold no register-to-register path inside
-the block, so the clk_mem-to-clk_cfg paths are not in them (section Clocks).
+The model holds the arcs listed below. Setup and hold are given for a
+rising and a falling input, and every delay for a rising and a falling
+output or clock.
+
+=====================  =============  ===========================  ================================================
+Arc                    Pins           Index                        Content
+=====================  =============  ===========================  ================================================
+min_clock_tree_path,   Clock ports    Clock transition             Earliest and latest insertion from the port over
+max_clock_tree_path                                                every sink that takes the clock upright: register,
+                                                                   latch and SRAM clock pins, the glitch-free muxes'
+                                                                   synchronizers and the lockup latches
+setup_rising,          Data inputs    Clock and input transition   Time before and after the clock edge at its port
+hold_rising                                                        by which the input must be stable, from the
+                                                                   worst path with the input switching at the edge
+rising_edge            Data outputs   Clock transition and load    Early and late delay from the clock edge at its
+                                                                   port, and the output transition by load
+=====================  =============  ===========================  ================================================
+
+The clock tree paths are positive unate, from a rise at the port to a rise
+at the sinks and from a fall to a fall. The glitch-free muxes' enable flops
+take their clock inverted, so their active edge comes from the falling edge
+at the port, and each model lists their latencies in its comment instead.
+For that reason the models' maximum insertion of clk_scan, and of the clock
+that no carrier follows in each functional mode, can lie up to 40 ps below
+the clock report's figures in section Clocks, which count those flops.
+Each clock-to-output arc is given as two timing groups, and the group with
+an sdf_cond holds the early delays. The chip's timer takes the larger group
+for late paths and the smaller for early ones. The transitions of the
+tables are 0.005, 0.015, 0.035, 0.08, 0.25 and 1.0 ns, and the largest is
+each input's max_transition. The loads are 0, 5, 10, 20, 80 and 280 fF outside the
+block plus the output pin's own capacitance, because the chip's timer adds
+that capacitance to the net. An output's max_capacitance is the largest load,
+and its max_transition its own transition at that load. Each pin's
+capacitance is the total of its port net at the corner, pins and wire.
+
+Every delay and check of a model carries the block's on-chip variation, as
+sign-off times it with the mode's derates (0.95 early and 1.05 late on cells
+and nets). Late delays and setup checks take late-derated data against an
+early-derated clock, and early delays and hold checks the opposite. The chip
+must therefore time the block's instance with no derate of its own, for
+example with set_timing_derate -early 1.0 -cell_delay and
+set_timing_derate -late 1.0 -cell_delay on the instance, while its global
+derates stay on its own cells and nets. The models must be timed with
+propagated clocks, because with ideal clocks the timer takes the model's
+insertion off every check.
+
+clk_cfg is generated from clk_mem on its own port, divided by two with rising
+edges aligned. The model holds no path between the two clocks, so the chip
+must keep the offset between the edges at the two ports within the slack of
+the block's register paths between them. Those slacks and the offset that
+they allow are listed below, in ns, at the mode's own uncertainty. They are
+the same in high_rate and low_rate, were measured on the routed block by
+make views in run 033, and also stand in each functional model's comment.
+A negative offset means that the clk_cfg edge comes first.
+
+======  ==================  =====  =====  ============================
+Corner  Paths               Setup  Hold   clk_cfg edge after clk_mem
+======  ==================  =====  =====  ============================
+Slow    clk_mem to clk_cfg  6.199  0.526  -0.533 to 0.526
+Slow    clk_cfg to clk_mem  5.885  0.533
+Fast    clk_mem to clk_cfg  6.988  0.184  -0.185 to 0.184
+Fast    clk_cfg to clk_mem  7.016  0.185
+======  ==================  =====  =====  ============================
+
+Some port paths have no form in Liberty, and the models list them in a
+comment with their figures. They are listed below, with the time from the
+port in ns at zero port transition (slow and fast corner).
+
+==================  =====================  =========================================  ============  ============
+Ports               Modes                  Constraint                                 Slow          Fast
+==================  =====================  =========================================  ============  ============
+rst_mem_n           All                    set_max_delay 8.0 ns to its synchronizers  2.502         1.029
+rst_cfg_n           All                    set_max_delay 8.0 ns to its synchronizers  0.121         0.056
+rst_mod_n           All                    set_max_delay 8.0 ns to its synchronizers  0.645         0.276
+scan_in[1]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.348         0.186
+                                           the carrier clock
+scan_in[2]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.391         0.201
+                                           the carrier clock
+==================  =====================  =========================================  ============  ============
+
+The model also carries no arc for s_axil_awaddr[1:0] and s_axil_araddr[1:0],
+which the block does not read, and none for a port that the mode holds
+constant (test_mode, scan_en, clk_scan outside scan_shift, and the functional
+clocks in scan_shift). In the functional modes scan_in[0] is captured by a
+clk_cfg flop, so its arcs are against clk_cfg. The models have no
+min_pulse_width or minimum_period arcs. The clk_lr pin in high_rate and the
+clk_hr pin in low_rate reach only the muxes' own flops and have no arc but
+their clock tree paths, which the timer then does not report as latency. The
+chip's driver sees each input as one lumped capacitance, while the routed
+port net is a wire, so a chip driver's delay into the model differs slightly
+from its delay into the block. At the sign-off port drivers the models' hold
+times were up to 3.5 ps below the routed block's and their setup times up
+to 4.1 ps above.
+
+make views-readback compares every arc of the six models with the routed
+block at the same mode and corner, at the sign-off port drivers and loads,
+with the models timed as stated above. In run 033 it compared 8,116 figures
+(setup, hold, clock to output and insertion), all within 4.1 ps, and listed
+the 54 figures of the ports above as not carried.
 
 The hand-off SDC of each mode holds the mode's case analysis, clocks, port
 budgets and exceptions, each exception under its reason, with the clocks

@@ -10,25 +10,8 @@ set sram_dir     $::env(SRAM_DIR)
 set mode         $::env(VIEW_MODE)
 set corner       $::env(VIEW_CORNER)
 set form         $::env(MODEL_FORM)
+set mode_sdc     $::env(MODE_SDC)
 set table        $::env(STAGE_DIR)/arcs.txt
-
-# ===============================================================
-# Arcs
-# ===============================================================
-
-# One input and one output of each mode, each with the clock that the
-# model relates it to. The clocks' insertion is compared too.
-set arcs [dict create \
-    high_rate  {input {s_axis_tdata[0]} clk_mem  output {mod0_data[0]} clk_hr} \
-    low_rate   {input {s_axis_tdata[0]} clk_mem  output {mod0_data[0]} clk_lr} \
-    scan_shift {input {scan_in[0]}      clk_scan output {scan_out[0]}  clk_scan}]
-if {![dict exists $arcs $mode]} {
-    error "model_check.tcl: no arcs for mode '$mode'"
-}
-lassign [dict get $arcs $mode] - input_port input_clock - output_port output_clock
-
-# Both sessions drive the ports with no slew and load the output alike.
-set output_load 0.020
 
 switch $corner {
     slow    { set cell_corner slow_1p08V_125C ; set macro_corner slow_1p08V_125C }
@@ -36,12 +19,18 @@ switch $corner {
     default { error "model_check.tcl: corner '$corner' is neither slow nor fast" }
 }
 
+file delete -force $table $table.partial
+set start_time [clock milliseconds]
+
 # ===============================================================
 # Routed block
 # ===============================================================
 
+# Timed as sign-off times it: the mode's own constraints with their
+# drivers, loads and derates, the corner's SPEF and propagated clocks. The
+# SPEF is read after the constraints, since a load set later is not seen.
 proc read_routed {} {
-    global platform_dir sram_dir cell_corner macro_corner corner design_top
+    global platform_dir sram_dir cell_corner macro_corner corner design_top mode_sdc
     global bank_master descriptor_master fifo_master
 
     read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -60,15 +49,12 @@ proc read_routed {} {
 
     set layout_dir $::env(LAYOUT_DIR)
     read_db $layout_dir/$design_top.odb
+    read_sdc $mode_sdc
     if {[info exists ::env(PLAIN_TIMING_TCL)]} {
         source $::env(PLAIN_TIMING_TCL)
     }
     source $platform_dir/setRC.tcl
     read_spef $layout_dir/${design_top}_$corner.spef
-
-    # The tree flag stays unset, so the port budgets count from the clock
-    # ports as the model's arcs do.
-    read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
 }
 
@@ -77,9 +63,11 @@ proc read_routed {} {
 # ===============================================================
 
 # The model is placed in a top whose ports are the block's own, taken
-# from the final netlist's port declarations.
+# from the final netlist's port declarations, and is timed as the chip
+# times it: the same constraints on the top's ports, the 5% derates set
+# globally and none on the block's instance.
 proc read_model {} {
-    global design_top mode cell_corner
+    global design_top mode cell_corner platform_dir mode_sdc model_lib
 
     set file [open $::env(NETLIST)]
     set header {}
@@ -106,32 +94,34 @@ proc read_model {} {
     puts $file "endmodule"
     close $file
 
-    set model_lib $::env(VIEW_DIR)/${design_top}_${mode}_$cell_corner.lib
-    if {[info exists ::env(MODEL_LIB)] && $::env(MODEL_LIB) ne ""} {
-        set model_lib $::env(MODEL_LIB)
-    }
+    # The drivers of the constraints come from the cell library.
+    read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
     read_liberty $model_lib
     read_verilog $wrapper
     link_design model_top
 
-    # Clocks as the routed session found them, on the ports of the same name.
-    set file [open $::env(ROUTED_TABLE)]
-    while {[gets $file line] >= 0} {
-        if {[lindex $line 0] eq "clock"} {
-            lassign $line - name period source
-            create_clock -name $name -period $period [get_ports $source]
-        }
-    }
-    close $file
-
-    # With ideal clocks the timer takes the model's insertion off its
-    # checks, as if the block's registers were clocked at the port.
+    # Constraints on the block's inner pins match nothing here and are
+    # only warned of.
+    read_sdc $mode_sdc
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+    set_timing_derate -late  1.0 -cell_delay [get_cells u_block]
     set_propagated_clock [all_clocks]
 }
 
 # ===============================================================
 # Session
 # ===============================================================
+
+set model_lib {}
+if {$form eq "model"} {
+    set model_lib $::env(VIEW_DIR)/${design_top}_${mode}_$cell_corner.lib
+    if {[info exists ::env(MODEL_LIB)] && $::env(MODEL_LIB) ne ""} {
+        set model_lib $::env(MODEL_LIB)
+    }
+    if {![file readable $model_lib]} {
+        error "model_check.tcl: no model $model_lib"
+    }
+}
 
 switch $form {
     routed  { read_routed }
@@ -141,78 +131,158 @@ switch $form {
 
 # Uncertainty belongs to whoever times the block, and the model leaves it out.
 set_clock_uncertainty 0 [all_clocks]
-set_input_transition 0 [get_ports [list $input_port $input_clock $output_clock]]
-set_load $output_load [get_ports $output_port]
-set_input_delay 0 -clock $input_clock [get_ports $input_port]
-set_output_delay 0 -clock $output_clock [get_ports $output_port]
 
-# ===============================================================
-# Table
-# ===============================================================
-
-proc worst_path {side args} {
-    set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] != 1} {
-        error "model_check.tcl: [llength $ends] $side paths for $args"
-    }
-    return [lindex $ends 0]
-}
-
-set file [open $table w]
+set file [open $table.partial w]
 puts $file "form $form"
 puts $file "mode $mode"
 puts $file "corner $corner"
+if {$model_lib ne {}} {
+    puts $file "liberty [file normalize $model_lib]"
+}
+
+# ===============================================================
+# Clocks and ports
+# ===============================================================
+
+set clock_ports {}
 foreach clock [all_clocks] {
     set sources [get_property $clock sources]
-    puts $file [format "clock %s %.4f %s" [get_name $clock] [get_property $clock period] \
-        [get_full_name [lindex $sources 0]]]
+    set source [get_full_name [lindex $sources 0]]
+    lappend clock_ports $source
+    puts $file [format "clock %s %.4f %s" [get_name $clock] [get_property $clock period] $source]
 }
 
-# Setup and hold at the input, as the time before and after the clock
-# edge at its port, from paths that start at the port with no delay.
-set period [get_property [get_clocks $input_clock] period]
-set setup_end [worst_path max -from [get_ports $input_port]]
-set hold_end  [worst_path min -from [get_ports $input_port]]
-puts $file [format "setup %s %s %.4f" $input_port $input_clock \
-    [expr {$period - [sta::time_sta_ui [$setup_end slack]]}]]
-puts $file [format "hold %s %s %.4f" $input_port $input_clock [expr {-[sta::time_sta_ui [$hold_end slack]]}]]
-
-# Clock to output, from the clock edge at its port.
-proc output_arcs {file suffix} {
-    global output_port output_clock
-    set late  [worst_path max -to [get_ports $output_port]]
-    set early [worst_path min -to [get_ports $output_port]]
-    puts $file [format "clock_to_output_max%s %s %s %.4f" $suffix $output_port $output_clock \
-        [sta::time_sta_ui [$late data_arrival_time]]]
-    puts $file [format "clock_to_output_min%s %s %s %.4f" $suffix $output_port $output_clock \
-        [sta::time_sta_ui [$early data_arrival_time]]]
+set data_inputs {}
+foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    puts $file "port input $port"
+    if {$port ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+set outputs [lsort [lmap port [all_outputs] {get_full_name $port}]]
+foreach port $outputs {
+    puts $file "port output $port"
 }
 
-# Insertion, rising edge to rising edge, over every sink of the clock. In
-# the model it is the clock tree path of the clock pin.
-proc insertion {file suffix} {
-    global input_clock output_clock
-    foreach clock [lsort -unique [list $input_clock $output_clock]] {
-        with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency -digits 4}
-        set pattern {rise -> rise.*?\n\s*(-?[\d.]+)\s+network latency (\S+)\n\s*(-?[\d.]+)\s+network latency (\S+)\n}
-        if {![regexp $pattern $text -> low low_sink high high_sink]} {
-            error "model_check.tcl: no rise to rise latency of $clock"
+# ===============================================================
+# Port arcs
+# ===============================================================
+
+# Worst path end of a search, or nothing
+proc worst_end {args} {
+    set worst {}
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq {} || [$end slack] < [$worst slack]} {
+            set worst $end
         }
-        puts $file [format "insertion_min%s %s %.4f %s" $suffix $clock $low $low_sink]
-        puts $file [format "insertion_max%s %s %.4f %s" $suffix $clock $high $high_sink]
+    }
+    return $worst
+}
+
+proc nanoseconds {seconds} {
+    expr {$seconds * 1e9}
+}
+
+# Each clock in turn is the reference of every input, which switches at 0,
+# and of every output, with one timing update for each. Setup and hold
+# count from the clock edge at its port, and the exceptions of the
+# constraints act alike on both forms.
+set arc_count 0
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    if {$data_inputs ne {}} {
+        set_input_delay 0 -clock $clock [get_ports $data_inputs]
+    }
+    set_output_delay 0 -clock $clock [get_ports $outputs]
+
+    foreach port $data_inputs {
+        foreach edge {rise fall} {
+            set setup [worst_end -${edge}_from [get_ports $port] -to $clock -path_delay max]
+            if {$setup ne {}} {
+                puts $file [format "setup %s %s %s %.5f %s %s" $port $name $edge \
+                    [expr {$period - [nanoseconds [$setup slack]]}] [$setup check_role] [get_full_name [$setup pin]]]
+                incr arc_count
+            }
+            set hold [worst_end -${edge}_from [get_ports $port] -to $clock -path_delay min]
+            if {$hold ne {}} {
+                puts $file [format "hold %s %s %s %.5f %s %s" $port $name $edge \
+                    [expr {-[nanoseconds [$hold slack]]}] [$hold check_role] [get_full_name [$hold pin]]]
+                incr arc_count
+            }
+        }
+    }
+
+    # A path that starts at an input port is a path through the block,
+    # and is kept apart from the clock to output.
+    foreach port $outputs {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set ends [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $side \
+                              -group_path_count 8 -endpoint_path_count 8]
+                set register {}
+                set through {}
+                foreach end $ends {
+                    set start [get_full_name [$end startpoint]]
+                    set kind [expr {[string first / $start] < 0 ? "through" : "register"}]
+                    if {[set $kind] eq {} || [$end slack] < [[set $kind] slack]} {
+                        set $kind $end
+                    }
+                }
+                foreach {kind figure} [list register clock_to_output_$side through through_$side] {
+                    set end [set $kind]
+                    if {$end ne {}} {
+                        puts $file [format "%s %s %s %s %.5f %s" $figure $port $name $edge \
+                            [nanoseconds [$end data_arrival_time]] [get_full_name [$end startpoint]]]
+                        incr arc_count
+                    }
+                }
+            }
+        }
     }
 }
 
-output_arcs $file {}
-insertion $file {}
+# ===============================================================
+# Insertion
+# ===============================================================
 
-# The model holds its delays without the derates of the constraints, so
-# the routed block gives them a second time with the derates set to one.
-if {$form eq "routed"} {
-    set_timing_derate -early 1.0
-    set_timing_derate -late 1.0
-    output_arcs $file _underated
-    insertion $file _underated
+# Rising edge at the port to rising edge at every sink, derates included,
+# with the clock tree delay inside the SRAMs and the model. The other edge
+# pairs go into the table for the record only.
+set section {%s -> %s\n.*?\n\s*(-?[\d.]+)\s+network latency (\S+)\n\s*(-?[\d.]+)\s+network latency (\S+)\n}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency -digits 5}
+    foreach {from to} {rise rise rise fall fall rise fall fall} {
+        if {[regexp [format $section $from $to] $text -> low low_sink high high_sink]} {
+            if {$from eq "rise" && $to eq "rise"} {
+                puts $file [format "insertion_min %s rise %.5f %s" $name $low $low_sink]
+                puts $file [format "insertion_max %s rise %.5f %s" $name $high $high_sink]
+                incr arc_count 2
+            } else {
+                puts $file [format "latency_min %s %s %s %.5f %s" $name $from $to $low $low_sink]
+                puts $file [format "latency_max %s %s %s %.5f %s" $name $from $to $high $high_sink]
+            }
+        } elseif {[string match "*$from -> $to*" $text]} {
+            error "model_check.tcl: unparsed $from to $to latency of $name:\n$text"
+        }
+    }
 }
+
+# The timer counts the model's clock tree arcs only at a clock pin that
+# also launches an output. The arrival and slew at each clock pin let the
+# judge take those arcs from the model's tables for every clock.
+if {$form eq "model"} {
+    foreach clock [all_clocks] {
+        set source [get_full_name [lindex [get_property $clock sources] 0]]
+        set pin [get_pins u_block/$source]
+        puts $file [format "clock_pin %s %s %.6f %.6f %.6f %.6f" [get_name $clock] [get_full_name $pin] \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+            [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
+    }
+}
+
+puts $file [format "end %d arcs in %.1f s" $arc_count [expr {([clock milliseconds] - $start_time) / 1000.0}]]
 close $file
-puts "model_check.tcl: $form arcs of $mode at the $corner corner in $table"
+file rename -force $table.partial $table
+puts "model_check.tcl: $arc_count $form arcs of $mode at the $corner corner in $table"
