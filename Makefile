@@ -262,7 +262,7 @@ FORCE:
 # Hand-off views
 # ===============================================================
 
-.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final switch-sim-final equivalence signoff-run signoff
+.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final switch-sim-final equivalence signoff-run signoff-record signoff
 
 # The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
 # can name another routed layout with the same files and reports.
@@ -532,10 +532,16 @@ FINAL_SIM     := SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v SIM_DIR=$(FINAL_SIM_
 # The checks read the layout as it stands and never rebuild it.
 HELD_LAYOUTS  := -o $(HANDOFF_LAYOUT) -o $(PLACE_DIR)/$(DESIGN_TOP).odb
 
-# SIGNOFF OPEN also exits 0, so the verdict line itself is read.
+# The release bars leave nothing open, and the figures are held to
+# runs/signoff.csv. SIGNOFF OPEN also exits 0, so the verdict line itself
+# is read. signoff-record writes the figures of a new layout to the record.
 signoff-run: $(HANDOFF_LAYOUT)
-	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --record --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
+	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q "SIGNOFF PASS"
+
+signoff-record: $(HANDOFF_LAYOUT)
+	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --record --out $(BUILD)/signoff_record 2>&1 | tee $(BUILD)/signoff_record.log
+	tail -1 $(BUILD)/signoff_record.log | grep -q "SIGNOFF PASS"
 
 check-floorplan-final: $(HANDOFF_LAYOUT)
 	python3 scripts/check_floorplan.py --def $(HANDOFF_DIR)/$(DESIGN_TOP).def --settings flow/settings.tcl \
@@ -572,8 +578,8 @@ switch-sim-final-bad: $(HANDOFF_LAYOUT)
 switch-probe: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
 
-SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final views-readback xcheck-final scan-shift-final \
-                  switch-sim-final equivalence
+SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final views-readback views-readback-bad \
+                  pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence
 
 # The layout is built first. The views and every check then run on it, so
 # that one failure does not hide another, and none runs on a layout left
