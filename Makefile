@@ -262,7 +262,7 @@ FORCE:
 # Hand-off views
 # ===============================================================
 
-.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final switch-sim-final equivalence signoff-run signoff-record signoff
+.PHONY: views route-check check-floorplan-final xcheck-final scan-shift-final switch-sim-final equivalence signoff-run signoff-drc-extra signoff-record signoff
 
 # The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
 # can name another routed layout with the same files and reports.
@@ -539,6 +539,13 @@ signoff-run: $(HANDOFF_LAYOUT)
 	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q "SIGNOFF PASS"
 
+# A release of over 10,000 cells leaves the kit's extra DRC rules out, so
+# they run in a DRC-only run of their own.
+signoff-drc-extra: $(HANDOFF_LAYOUT)
+	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --only drc --out $(BUILD)/signoff_drc 2>&1 | tee $(BUILD)/signoff_drc.log
+	grep -q "^PASS  drc " $(BUILD)/signoff_drc.log
+	! grep -q "extra rules were not run" $(BUILD)/signoff_drc.log
+
 signoff-record: $(HANDOFF_LAYOUT)
 	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --record --out $(BUILD)/signoff_record 2>&1 | tee $(BUILD)/signoff_record.log
 	tail -1 $(BUILD)/signoff_record.log | grep -q "SIGNOFF PASS"
@@ -578,7 +585,7 @@ switch-sim-final-bad: $(HANDOFF_LAYOUT)
 switch-probe: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
 
-SIGNOFF_CHECKS := signoff-run clock-report route-check check-floorplan-final views-readback views-readback-bad \
+SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final views-readback views-readback-bad \
                   pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence
 
 # The layout is built first. The views and every check then run on it, so

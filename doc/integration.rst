@@ -43,7 +43,12 @@ along the notch's west edge and 5.28 um along its south edge), and only the
 signal pins and their wires reach the outline. The LEF abstract obstructs
 Metal1 to TopMetal1 over the L, so a chip router keeps the spacing of each
 layer from the block by itself, and its OVERLAP rectangles give the L to the
-placer.
+placer. On Metal3 each signal pin is cleared of the obstruction by 0.60 um
+(the layer's spacing to a shape as wide as the block), and the opening runs
+out to the edge that the pin faces. In a test chip floorplan with a buffer
+outside each pin, the router reached all 352 signal pins along Metal3 with
+no violation (run 034). Access by a via from Metal2 or Metal4 over a pin was
+not tried, and those layers stay obstructed there.
 
 Pins
 ====
@@ -522,4 +527,6 @@ writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
 The views come from the layout of commit 6baf990, which ended SIGNOFF PASS
-(run 028), and the figures in these notes are of that layout.
+(run 028), and the figures in these notes are of that layout. The abstract
+and the timing models of release 1.1 are written by the scripts of runs 033
+and 034 from the same layout.

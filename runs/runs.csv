@@ -53,3 +53,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 029_views_outline_62,6baf990,views,,,,,,
 031_ci_outline_62,359d62b,final,0.914,0.000,0.098,0,0,1.434
 032_release,359d62b,signoff,0.741,0.000,0.042,0,0,1.434
+033_port_models,65f258f,views,,,,,,
+034_pin_access,76a1eb6,views,,,,,,
+035_switch_events,4508cfe,final,,,,,,
+036_release_1_1,6baf990,signoff,0.741,0.000,0.042,0,0,1.434
