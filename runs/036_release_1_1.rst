@@ -9,7 +9,8 @@ Release 1.1 changes no RTL, constraint or layout script, so its final layout
 is that of release 1.0 and run 028. ``make signoff`` now runs the
 ``signoff`` command with ``--release``, which holds the release bars and lets
 nothing stay open. This record keeps the first run of the command with those
-bars, on a copy of the released layout, and the worst paths of its reports.
+bars, on a copy of the released layout, the worst paths of its reports,
+and the release run of ``make signoff`` on a clean checkout.
 
 Release bars
 ============
@@ -177,9 +178,55 @@ reconvergence credit applies. If the margin were needed, the scan-shift
 hold ECO would first put a delay cell on the synchronizers' D inputs, as it
 does on the shift paths today.
 
-Not run here
-============
+Extra DRC rules
+===============
 
-This run read the released layout, not a rebuild of it. The rebuild from a
-clean checkout with ``make signoff`` is the release run, recorded below
-once it has run.
+``make signoff-drc-extra`` ran first on the same copy of the released
+layout, beside the runs below. It ended ``PASS  drc  3 of 3 items passed``
+after 55 minutes with no note that the extra rules were left out, then
+``SIGNOFF PARTIAL``, as every ``--only`` run does.
+
+Release run
+===========
+
+``make signoff`` ran on a clean clone of commit 3e82300 with an empty home
+folder, and rebuilt the block from synthesis to the final layout (10
+minutes), the hand-off views and every check. It took 99 minutes, of which
+the release run of the command took 23 and the DRC-only run with the extra
+rules 50, and shared the machine with the landing checks below for the
+first 27. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ogallala_pbm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3005 s
+   CLOCKS PASS
+   route_check: 4 passed, 0 failed
+   check_floorplan: pass, build/final/ogallala_pbm.def
+   lef_readback: 5 passed, 0 failed, build/views_readback/lef/abstract.txt
+   sdc_readback: pass, 3 modes, 0 failures
+   model_check: pass, 8,116 arcs compared, 0 failed, 0 open and listed, 54 not carried by the model (tolerance 10 ps)
+   pin_access: 352 of 352 signal pins reached without a violation, 0 router violations, 0 open nets, ...
+   xcheck: PASS, 16 control outputs, 83899 samples, 4 reset phases
+   scan shift: PASS, 16 chains, 4010 bits each
+   equivalence: build/final/ogallala_pbm.v against the RTL in 10.66 s
+   signoff: 14 passed, 0 failed
+
+The second line is the DRC-only run with the kit's extra rules. The failing
+cases of the view read-back and of the pin access trial failed as they must
+(the model with s_axis_tready moved by 50 ps on its four figures, each by
++50.1 ps, and the abstract with cfg_irq closed on that pin). The final DEF
+is byte for byte that of run 028 (sha256 ab9a3c03...), and the six models
+and the abstract are byte for byte those of run 033 and 034's final set, so
+the figures of runs 028, 033 and 034 are those of this release. The six
+live rate switch runs repeat run 030 exactly (narrowest carrier pulse 4.893
+ns slow, 4.958 ns fast, every run passing).
+
+Landing checks
+==============
+
+``.ci/run`` ran on another clean clone of commit 3e82300 with an empty home
+folder and ended "ci: 14 passed, 0 failed" in 27 minutes.
+
+Commit 3e82300 is release 1.1 of Ogallala-PBM. The commits after it record
+these runs and change no file that the flow or the checks read.

@@ -56,4 +56,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 033_port_models,65f258f,views,,,,,,
 034_pin_access,76a1eb6,views,,,,,,
 035_switch_events,4508cfe,final,,,,,,
-036_release_1_1,6baf990,signoff,0.741,0.000,0.042,0,0,1.434
+036_release_1_1,3e82300,signoff,0.741,0.000,0.042,0,0,1.434
+036_ci_release_1_1,3e82300,final,0.914,0.000,0.098,0,0,1.434
