@@ -79,7 +79,7 @@ Wrapper              Inside                            Used by
 sram_512x64          RM_IHPSG13_1P_512x64_c2_bm_bist   Each queue bank (u_bank[i].u_sram.u_macro)
 sram_64x64           RM_IHPSG13_1P_64x64_c2_bm_bist    Descriptor store (u_descriptors.u_sram.u_macro)
 sram_256x32_2p       RM_IHPSG13_2P_256x32_c2_bm_bist   Each rate FIFO (u_rate_fifo[i].u_sram.u_macro)
-clock_gate           sg13g2_slgcp_1 (u_icg)            Glitch-free muxes
+clock_gate           sg13g2_slgcp_1 (u_icg)            Glitch-free muxes and the gated clk_mem groups
 test_clock_mux       sg13g2_mux2_2 (u_mux)             Each clock tree root
 synchronizer         two or more flops                 Every crossing between asynchronous clocks
 reset_synchronizer   two flops                         Every reset in every clock
@@ -597,6 +597,131 @@ the west test muxes through one tap buffer, with no root buffer in front,
 and the other branches are padded to it. The clk_scan insertion is then
 about that of clk_mem plus one buffer.
 
+Clock gating
+============
+
+Most clk_mem registers hold their value under an enable, and in the high_rate
+workload most of them load in only a few cycles of every hundred. Every group
+of clk_mem registers that share one load condition and hold at least 8 flops
+is clocked through a clock gate of its own, which takes the place of the
+group's hold muxes. The registers that stay clocked every cycle are listed
+below with the reason.
+
+* The carrier registers (the rate FIFO read side, the stream outputs and the
+  glitch-free muxes' sequencers), because gating them would save about 1.2 mW
+  in all, and each carrier tree must meet the skew window in both rates with
+  one set of buffers behind its mux.
+* The clk_cfg registers, because they would save about 0.8 mW and the clk_cfg
+  tree is matched to clk_mem at the bridge.
+* Every synchronizer and reset synchronizer stage.
+* Groups of fewer than 8 flops, and registers that load in most cycles or in
+  every cycle (data staging registers such as the lane and write data).
+
+The gated groups are listed below by unit. Gates and flops are those of the
+RTL. The load fraction (the share of cycles in which a group loads, weighted
+by flops) and the saving are those of the estimate of run 037, which groups
+the registers of the released netlist by their enable nets, so its groups
+match the RTL's by unit but not one for one.
+
+==================  ======  =====  ========  ==========  ==============================================
+Unit                Gates   Flops  Load      Estimated   Registers gated
+                                   fraction  saving
+                                             (mW)
+==================  ======  =====  ========  ==========  ==============================================
+u_builder[0..3]     68      3,148  0.060     18.96       Input buffer entries, header shadow and fields,
+                                                         idle count, pad length, raw word, hold,
+                                                         leftover, FIFO word, CRC and randomizer
+u_vc_table[0..3]    64      1,536  0.0001    12.15       Frame count of each VC
+u_ingest            35      755    0.0003    5.09        Outstanding request records and head, drain
+                                                         and drop counts
+u_reader[0..3]      16      300    0.022     2.01        Header beats, chosen VC, block and word count,
+                                                         offset
+u_playback          5       314    0.221     1.81        Request and record, evaluation stage, pause
+u_crossbar          4       256    0.113     1.64        Lane registers
+u_bridge            3       90     0.009     0.68        clk_mem bus command, answer, SPACECRAFT_ID
+u_descriptors       2       71     0.004     0.56        Bus staging registers
+u_block_pool        4       32     -         -           Free block mask of each stream
+u_rate_fifo[0..3]   4       72     0.403     0.28        Write pointer and its Gray copy
+u_scheduler         1       12     0.116     0.05        Reader priority
+Total               206     6,586  0.049     43.21
+==================  ======  =====  ========  ==========  ==============================================
+
+Gate cell and enables
+---------------------
+
+Each gate is the kit's sg13g2_slgcp_1 behind the clock_gate wrapper. Its
+enable is the group's load condition, written once in the unit, and the
+registers behind it load their next value on every edge that the gate passes,
+so they have no hold mux. The test enable is test_mode or scan_en, so the
+gate passes every edge in shift and in capture. In capture the functional
+enables therefore have no effect, and a fault in logic that feeds only an
+enable is not seen by a capture cycle. The block has no test pattern set of
+its own, so this is stated as a limit of the gating for chip test.
+
+Every enable also holds while the unit's synchronized reset is asserted, so
+each gate passes the clock during reset. The registers behind a gate keep
+their asynchronous reset, which acts without a clock. The open gate gives the
+bridge's registers with a synchronous reset their edge, and a simulation that
+starts with the reset already low still resets every register on its first
+clock edge. A synchronous clear of a unit (stream_flush) loads exactly the
+registers that it loaded before the gating, because each enable is the
+condition under which the ungated register changed. After reset release the
+latch takes the enable while the clock is low, so the first rising edge loads
+a group exactly when its load condition holds in that cycle.
+
+Gates in the clock tree
+-----------------------
+
+Each region of the clk_mem tree (section Clock structure) has one tap for its
+ungated sinks and, beside it on the same rib, a gate branch that feeds the
+clock pins of the region's gates through a small tree. Each gate stands among
+its registers and drives them through its own local tree, which keeps the
+kit's fanout limit of 8. A gated group has from 8 to 134 flops, so the gate
+branch, the gate and its local tree take the place of the tap and the upper
+levels of an ungated tree of several hundred sinks, and the gate adds no level
+to the clk_mem insertion. The gated groups are padded in front of their gates
+to the latest of the region, and the ungated taps and the gate branches are
+padded to the latest of all of them, as the taps were before.
+
+The gate's clock pin comes early on its registers by the gate and its local
+tree (the lead, about 0.4 to 0.6 ns). The enable must be at the gate before
+that earlier edge, less the gate's setup, at the slow corner, and must hold
+after it at the fast corner. Launched in the same domain, the enable has
+
+   8 ns - 0.24 ns - (late launch latency - early gate latency) - t_setup
+
+where the launch latency carries the 5% late derate and the gate latency the
+5% early one. Sign-off times these paths as clock gating checks in every mode.
+The gates' clock pins are left out of the skew spread of a domain, which is
+taken over register and macro clock pins, because they are held by those
+checks instead.
+
+Estimate
+--------
+
+The estimate is built from the sign-off power table of run 036 on the
+released layout (typical corner, high_rate workload, 113.9 mW) and the
+workload's activity, by scripts/gating_estimate.py, and is recorded as
+run 037. Its parts are listed below. It counts no power for padding or for
+the gate branches, which the sign-off power of the gated layout includes.
+
+==========================================  ==========
+Part                                        Power (mW)
+==========================================  ==========
+Before gating (run 036)                     113.91
+Clock pins of the gated flops, saved        -28.40
+Local tree of the gated flops, saved        -15.00
+Hold muxes and their enable buffers         -0.19
+Clock gates added (195)                     +0.39
+After gating                                70.70
+Target                                      85.00
+==========================================  ==========
+
+The gated flops' clock pins cost 4.86 uW each at 125 MHz on average, and
+their share of the local tree 2.56 uW each, both saved in the cycles in which
+the group does not load. The load fraction is taken from the static
+probability of the enable, which stands for the share of cycles.
+
 Sizes and margins
 =================
 
@@ -661,15 +786,17 @@ builder input registers.
 Clock insertion and skew
 ------------------------
 
-The clk_mem insertion budget is listed below.
+The clk_mem insertion budget is listed below. A gated group's gate stands in
+its local tree, where it takes the place of one buffer level of the ungated
+trees (section Gates in the clock tree), so the gate's 0.25 ns is a part of
+the local tree and no sink is delayed for it.
 
 =================================  ==========
 Part                               Time (ns)
 =================================  ==========
 Port buffer and test clock mux     0.50
 Metal4 and Metal5 trunk, 3.8 mm    1.10
-Local tree                         1.00
-Clock gate                         0.25
+Local tree, clock gate included    1.25
 Total                              2.85
 Limit                              3.00
 =================================  ==========
@@ -780,3 +907,10 @@ of this specification is in it, the testbench passes all of its runs with
 coverage of 100% of lines and 99.8% of branches, and the final netlist is
 proved equal to it. After the freeze an RTL change needs a reason from a
 report, a review item or a failing test, and is recorded with that reason.
+
+Release 1.2 changes the RTL once after the freeze, for power: the clock gates
+of section Clock gating, whose reason is the sign-off power table of the
+released layout (run 037). The change keeps every register name and the
+function of every register and port in the functional modes. It is proved by
+the equivalence checker, with the gates read as enables, against the RTL of
+release 1.1, and the final netlist is proved equal to the gated RTL.
