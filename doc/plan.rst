@@ -378,8 +378,16 @@ The outline is an L with a 3:2 bounding box and its northeast quarter cut out
 for the housekeeping processor. The box is 2,840 x 1,893 um, with the notch at
 x above 1,420 um and y above 946.5 um, 4.032 mm2 in all, which is the outline
 that 62% utilization gives (section Utilization). The notch holds no cell,
-wire, grid or fill. The core is inset by about 10 um on every side (5.3 um
-under the notch), on whole sites and rows, as listed below.
+wire, grid or fill.
+
+The floorplan scripts take the width and height of the box from one pair of
+settings. Every other place follows from them, from the PDK's site and row
+grid, and from the macros as the layout holds them. The core edges lie on
+whole sites (0.48 um) and rows (3.78 um). Each outer edge of the core is the
+first grid line at least 10 um inside the die, the edge beside the notch's
+west side is the first site within 10 um of it, and the edge under the notch
+is the last row at least 5 um below it (5.3 um on this outline). The core is
+listed below.
 
 =========================  ==========================================
 Figure                     Value
@@ -401,7 +409,10 @@ tall and fits only the west half, which is full height. The west column
 therefore holds three pairs and rises into the upper arm, and the east column
 holds one pair, which leaves the lower arm free above it. Each pair faces
 across its pin channel (the lower bank MX, the upper one R0), and back-to-back
-pairs keep 10 um. The places are listed below.
+pairs keep 10 um. The array is placed from the core's south-west corner and
+the banks' own size, and the east column stands one bank width and the column
+gap east of the west one, so the array stands at the same place on every
+outline. The places are listed below.
 
 ===========  ====================  ==================  =========================
 Column       Banks                 x (um)              y (um)
@@ -471,6 +482,13 @@ region has a planned density from the logic placed in it, given as the
 placed cell area of its units on run 019's placement over the rows of the
 region.
 
+The placement stage finds the bank columns in the layout and bounds the
+regions by them, by the core and by the notch. The upper west starts a halo
+above the west column and above the east pair. The inner corner reaches
+220 um west of the notch and 303.5 um above it, and the lower east reaches
+west over the open area to 30 um short of the notch. The lane select stands
+12.32 um east of the east pair, 150 um wide, from y = 130 to 700 um.
+
 =============  ================================================  =============================================  ========
 Region         Boxes (um)                                        Contents                                       Density
 =============  ================================================  =============================================  ========
@@ -510,7 +528,14 @@ Total                            13                        1.636
 The rate FIFOs stand in two facing pairs at the east edge, 10.45 um inside
 the core, with 120 um pin channels. The southern pair (streams 0 and 1)
 stands at y 20.16 to 414.10 um and the northern one at 536.76 to 930.70 um,
-and the 122.7 um between them hold the clock muxes. Each pair's channel holds
+and the 122.7 um between them hold the clock muxes. The FIFO column stands on
+the last site that keeps it a halo (10 um) inside the core's east edge, and
+the northern pair on the last row that keeps its top a halo under the core's
+edge below the notch, so both follow the outline. The floorplan stage stops
+with an error where the FIFO column would come within a halo of the lane
+select, or the pairs within 68 um of each other (two halos and the clock
+muxes), which first happens on a box of about 2,640 x 1,760 um. The
+descriptor SRAM's top edge stands 8.36 um under the core's north edge. Each pair's channel holds
 its two streams' write and read logic and opens to their modulator pins. The
 clk_mem reset and scan_en are distributed by one buffer in every bank channel
 and in every 400 um tile of the other regions, fed from one buffer beside the
@@ -542,6 +567,16 @@ Modulator ports, carrier b                 East, from y = 698 um up, in the nort
 
 No west port stands beside the west bank column, because its wires would
 have only the 20 um between the die edge and the banks to turn in.
+
+The clock group stays at y = 1,500 um, above the west bank column, on every
+outline. The ingest, request and test groups run down from 33 um under the
+north edge to the clock group, with 8, 6 and 4 pitches after each group.
+Where a smaller outline leaves too little edge for them at 2 um, they share
+it at a smaller pitch of no less than three Metal3 tracks (1.767 um on a
+1,853 um box). Each carrier's modulator ports start about 24 um above the
+floor of its FIFO pair's pin channel, rst_mod_n takes the whole micron just
+below the middle between the pairs, and the bus ports start 11.5 um above the
+notch, so these groups follow the FIFOs and the notch.
 
 Power grid
 ==========
@@ -575,7 +610,14 @@ from the port along the bottom rows of the upper west (y = 1,502 um) to the
 column gap. There it splits into a spine across the upper west (y = 1,690 um)
 and a run down the gap, which feeds the west pin channels and the east pair's
 channel by ribs, and turns east at y = 700 um through the open area to the
-lane select, the builders and the rate FIFOs. clk_mem and clk_cfg enter side
+lane select, the builders and the rate FIFOs. The clock stage finds the bank
+columns and the FIFOs in the layout and places the nodes from them. The nodes
+in the column gap, the spine and the builder node stand on the 10 um lines
+nearest the middle of the gap, of the band between the west column's halo
+and the core's north edge, and of the space between the lane select and the
+FIFOs. The FIFO node stands 500 um inside the east edge, level with the clock
+muxes. The tap boxes are bounded by the same macros, the notch and the
+outline. clk_mem and clk_cfg enter side
 by side on the west edge and run as parallel trunks to the inner corner,
 where the clk_mem-to-clk_cfg paths end. The clk_cfg tree is much smaller than
 the clk_mem tree, so a matched delay after its root brings its insertion at

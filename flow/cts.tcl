@@ -44,9 +44,9 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 0.40} -spacing {Metal4:Metal5
 # The modulator clocks enter between the two FIFO pairs. Both glitch-free muxes
 # and the carrier test muxes sit beside those ports, so that each mux is as far
 # from clk_hr as from clk_lr and both carriers start from one point.
-set east_x [expr {[lindex $die_outline 2] - 60.0}]
-set fifo_height [ord::dbu_to_microns [[[ord::get_db] findMaster $fifo_master] getHeight]]
-set mux_y [expr {([lindex $fifo_pair_y 0] + 2 * $fifo_height + $fifo_pin_channel + [lindex $fifo_pair_y 1]) / 2}]
+set east_x [expr {$outline_width - 60.0}]
+set fifos  [macro_boxes $fifo_master]
+set mux_y  [expr {([lindex $fifos 1 3] + [lindex $fifos 2 1]) / 2}]
 place_cell u_tmux_hr.u_mux                 [expr {$east_x + 30}] [expr {$mux_y + 8}]
 place_cell u_tmux_lr.u_mux                 [expr {$east_x + 30}] [expr {$mux_y - 8}]
 place_cell u_clock_mux_a.u_gate_hr.u_icg   $east_x               [expr {$mux_y - 14}]
@@ -69,23 +69,38 @@ place_cell u_tmux_car_b.u_mux              [expr {$east_x - 40}] [expr {$mux_y +
 # area above the east bank pair to the lane select, builders and FIFOs.
 # The FIFO taps are the farthest, and every other tap is padded to them, so
 # their run has the fewest stages and ends above the taps.
-set trunk_row 1502.0
-set trunk_nodes {
-    express   root      445   1502
-    centre    express   880   1502
-    north     centre    880   1690
-    north_w   north     412   1690
-    north_e   north     1112  1690
-    column_0  north_w   206   1690
-    column_1  north_w   613   1690
-    column_2  north_e   1112  1690
-    mid       centre    880   1180
-    south     centre    880   700
-    east      south     1600  700
-    lane      east      1815  450
-    build     east      2000  500
-    fifo      east      2340  475
-}
+#
+# The nodes in the column gap follow the bank columns, the spine follows the
+# band between the west column and the north edge, and the nodes at the
+# builders and FIFOs follow the FIFOs and the east edge. Coordinates given as
+# numbers (the express, the mid node, the turn at y = 700 um, the east node
+# and the heights of the nodes beyond it) lie in the bank array's frame,
+# which stays on every outline.
+set trunk_row [expr {$clock_entry_y + 2.0}]
+lassign [macro_columns $bank_master] west_column east_column
+lassign [lindex [lsearch -index 0 -inline [floorplan_regions $west_column $east_column] lane_select] 1 0] \
+    lane_x0 lane_y0 lane_x1 lane_y1
+set fifo_x    [lindex $fifos 0 0]
+set west_edge [whole_micron [lindex $west_column 2]]
+set gap_x     [whole_ten [expr {([lindex $west_column 2] + [lindex $east_column 0]) / 2}]]
+set spine_y   [whole_ten [expr {([lindex $west_column 3] + $macro_halo + $core_north) / 2}]]
+set split_w   [whole_micron [expr {($core_west + [lindex $west_column 2]) / 2}]]
+set split_e   [whole_micron [expr {([lindex $west_column 2] + $core_notch_x) / 2}]]
+set trunk_nodes [list \
+    express   root      445                                          $trunk_row \
+    centre    express   $gap_x                                       $trunk_row \
+    north     centre    $gap_x                                       $spine_y \
+    north_w   north     $split_w                                     $spine_y \
+    north_e   north     $split_e                                     $spine_y \
+    column_0  north_w   [expr {$split_w / 2}]                        $spine_y \
+    column_1  north_w   [expr {($split_w + $west_edge) / 2}]         $spine_y \
+    column_2  north_e   $split_e                                     $spine_y \
+    mid       centre    $gap_x                                       1180 \
+    south     centre    $gap_x                                       700 \
+    east      south     1600                                         700 \
+    lane      east      [whole_micron [expr {($lane_x0 + $lane_x1) / 2}]]  450 \
+    build     east      [whole_ten [expr {($lane_x1 + $fifo_x) / 2}]]      500 \
+    fifo      east      [expr {$outline_width - 500.0}]              [whole_micron $mux_y]]
 
 place_cell u_tmux_mem.u_mux 12.0 [expr {$trunk_row + 4}]
 set mem_root  [output_net u_tmux_mem.u_mux]
@@ -96,6 +111,7 @@ dict set trunk_place root [list 24.0 $trunk_row]
 foreach {node parent x y} $trunk_nodes {
     dict set trunk_nets $node [add_buffer $trunk_buffer clk_mem_trunk_$node [dict get $trunk_nets $parent] $x $y]
     dict set trunk_place $node [list $x $y]
+    puts [format "clk_mem node %-8s at %7.1f %7.1f" $node $x $y]
 }
 
 # ===============================================================
@@ -107,26 +123,52 @@ foreach {node parent x y} $trunk_nodes {
 # The bank regions are fed down the gap between the two bank columns, because
 # banks block Metal4. Where SRAM leaves hang on a rib, it has at least one
 # buffer, so that no trunk node drives more than eight pins.
-set mem_regions {
-    upper_0  {0    1489 412  1893}  column_0  {}
-    upper_1  {412  1489 815  1893}  column_1  {}
-    upper_2  {815  1530 1112 1893}  column_2  {}
-    upper_3  {1112 1530 1420 1893}  column_2  {}
-    upper_4  {815  1180 1420 1530}  mid       {}
-    upper_5  {815  830  1420 1180}  mid       {}
-    upper_6  {815  484  1420 830}   south     {}
-    bank_0   {0    0    815  494}   south     880
-    bank_1   {0    494  815  987}   south     880
-    bank_2   {0    987  815  1489}  mid       880
-    bank_3   {815  0    1740 484}   south     880
-    lane_0   {1740 0    1890 415}   lane      {}
-    lane_1   {1740 415  1890 946}   lane      {}
-    open_e   {1420 484  1740 946}   east      {}
-    build_0  {1890 0    2116 475}   build     {}
-    build_1  {1890 475  2116 946}   build     {}
-    fifo_0   {2116 0    2840 475}   fifo      {}
-    fifo_1   {2116 475  2840 946}   fifo      {}
+#
+# The tap boxes are bounded by the macros, the notch and the outline. East of
+# the west column the upper west is cut into bands at y = 830, 1,180 and
+# 1,530 um, beside the column, which stays on every outline. Each west bank
+# pair's rib leaves the gap node nearest its pin channel.
+set top       [whole_micron $outline_height]
+set right     [whole_micron $outline_width]
+set notch_w   [whole_micron $notch_x]
+set notch_s   [whole_micron $notch_y]
+set upper_y   [whole_micron [expr {[lindex $west_column 3] + $macro_halo}]]
+set east_y    [whole_micron [expr {[lindex $east_column 3] + $macro_halo}]]
+set lane_w    [whole_micron $lane_x0]
+set lane_e    [whole_micron $lane_x1]
+set lane_mid  [whole_micron [expr {($lane_y0 + $lane_y1) / 2}]]
+set fifo_w    [whole_micron $fifo_x]
+set fifo_mid  [whole_micron $mux_y]
+set mem_regions [list \
+    upper_0  [list 0 $upper_y $split_w $top]             column_0  {} \
+    upper_1  [list $split_w $upper_y $west_edge $top]    column_1  {} \
+    upper_2  [list $west_edge 1530 $split_e $top]        column_2  {} \
+    upper_3  [list $split_e 1530 $notch_w $top]          column_2  {} \
+    upper_4  [list $west_edge 1180 $notch_w 1530]        mid       {} \
+    upper_5  [list $west_edge 830 $notch_w 1180]         mid       {} \
+    upper_6  [list $west_edge $east_y $notch_w 830]      south     {}]
+
+set west_banks [lsearch -all -inline -exact -real -index 0 [macro_boxes $bank_master] [lindex $west_column 0]]
+set pair 0
+set bank_floor 0
+foreach {lower upper} $west_banks {
+    set channel_y [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
+    set south_reach [expr {abs($channel_y - [lindex [dict get $trunk_place south] 1])}]
+    set mid_reach [expr {abs($channel_y - [lindex [dict get $trunk_place mid] 1])}]
+    set ceiling [expr {$upper eq [lindex $west_banks end] ? $upper_y : [whole_micron [lindex $upper 3]]}]
+    lappend mem_regions bank_$pair [list 0 $bank_floor $west_edge $ceiling] [expr {$south_reach <= $mid_reach ? "south" : "mid"}] $gap_x
+    set bank_floor $ceiling
+    incr pair
 }
+lappend mem_regions \
+    bank_$pair  [list $west_edge 0 $lane_w $east_y]      south     $gap_x \
+    lane_0   [list $lane_w 0 $lane_e $lane_mid]          lane      {} \
+    lane_1   [list $lane_w $lane_mid $lane_e $notch_s]   lane      {} \
+    open_e   [list $notch_w $east_y $lane_w $notch_s]    east      {} \
+    build_0  [list $lane_e 0 $fifo_w $fifo_mid]          build     {} \
+    build_1  [list $lane_e $fifo_mid $fifo_w $notch_s]   build     {} \
+    fifo_0   [list $fifo_w 0 $right $fifo_mid]           fifo      {} \
+    fifo_1   [list $fifo_w $fifo_mid $right $notch_s]    fifo      {}
 
 # The single-port SRAMs give their read data late in the period, so their clock
 # pins get leaves of their own in front of the taps, padded further below.
@@ -173,7 +215,7 @@ foreach {region box node via_x} $mem_regions {
         }
     }
     dict set mem_taps $region $tap_net
-    puts [format "clk_mem tap %-8s %5d pins at %7.1f %7.1f" $region [llength $loads] $tap_x $tap_y]
+    puts [format "clk_mem tap %-8s %5d pins at %7.1f %7.1f in %s" $region [llength $loads] $tap_x $tap_y $box]
 }
 
 set left [expr {[llength [load_pins $mem_root]] - 1}]
@@ -269,7 +311,7 @@ set scan_root [add_buffer sg13g2_buf_8 clk_scan_root $scan_net 24.0 $scan_row]
 # through the open area above the east bank pair.
 set net $scan_root
 set stage 0
-foreach {x y} [list 445 $scan_row 880 $scan_row 880 700 1600 700 2300 $mux_y] {
+foreach {x y} [list 445 $scan_row $gap_x $scan_row $gap_x 700 1600 700 [expr {$east_x - 480}] $mux_y] {
     set net [add_buffer $trunk_buffer clk_scan_express_[incr stage] $net $x $y]
 }
 set tap_net [add_buffer sg13g2_buf_4 clk_scan_car_tap $net {*}$scan_east]

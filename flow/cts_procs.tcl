@@ -20,6 +20,17 @@ proc snap_to_rows {x y} {
     return [list $x $y]
 }
 
+# Trunk nodes and tap boxes keep to whole microns (halves round down), and
+# the nodes that stand in the middle of a gap or a band to whole 10 um, so
+# that a macro edge that moves by a few sites leaves them in place.
+proc whole_micron {length} {
+    return [expr {int(ceil($length - 0.5))}]
+}
+
+proc whole_ten {length} {
+    return [expr {10 * int(ceil($length / 10.0 - 0.5))}]
+}
+
 proc place_cell {name x y} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {

@@ -19,6 +19,12 @@ source $flow_dir/rc.tcl
 
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $core_site
 
+# The settings snap the core to whole sites and rows of this size.
+set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+if {[ord::dbu_to_microns [$site getWidth]] != $site_width || [ord::dbu_to_microns [$site getHeight]] != $row_height} {
+    error "site $core_site is not $site_width x $row_height um, the grid that the settings snap the core to"
+}
+
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }

@@ -24,6 +24,35 @@ proc macro_view {master kind corner} {
     error "no $kind view of $master at $corner"
 }
 
+# Placed boxes of one master's instances in um, west to east, and south to
+# north within a column.
+proc macro_boxes {master} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [$inst isPlaced]} {
+            set box [$inst getBBox]
+            lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+        }
+    }
+    return [lsort -real -index 0 [lsort -real -index 1 $boxes]]
+}
+
+# Columns of one master's instances, west to east, each the box around the
+# instances that share a west edge.
+proc macro_columns {master} {
+    set columns [dict create]
+    foreach box [macro_boxes $master] {
+        dict lappend columns [lindex $box 0] $box
+    }
+    set result {}
+    dict for {x0 boxes} $columns {
+        lappend result [list $x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+                            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+                            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+    }
+    return $result
+}
+
 # Sign-off takes the SRAMs' slow view at 1.08 V, 125 C.
 set sram_corner $corner
 

@@ -28,7 +28,10 @@ set_placement_padding -instances [get_cells u_crossbar.*] -left $crossbar_paddin
 
 # The corner where the crossing read data turn north had one global-route
 # cell a track over after repair, so global placement leaves it empty.
-set mouth [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $lane_mouth_box {ord::microns_to_dbu $value}]]
+set lane_west [[lindex [[dict get $regions lane_select] getBoundaries] 0] xMin]
+lassign [lmap value $lane_mouth_span {ord::microns_to_dbu $value}] mouth_y0 mouth_y1
+set mouth [odb::dbBlockage_create [ord::get_db_block] $lane_west $mouth_y0 \
+               [expr {$lane_west + [ord::microns_to_dbu $lane_mouth_width]}] $mouth_y1]
 $mouth setSoft
 
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed \

@@ -8,14 +8,41 @@ set design_top             ogallala_pbm
 # Outline
 # ===============================================================
 
-# The die is an L with the north-east quarter cut out, the 2,840 x 1,893 um
-# box that 62% utilization gives.
-set die_outline            {0 0  2840 0  2840 946.5  1420 946.5  1420 1893  0 1893}
-set notch_box              {1420 946.5 2840 1893}
+# The die is an L with the north-east quarter of its 3:2 box cut out. The
+# box is set here alone, and every place in the floorplan follows from it,
+# from the site grid and from the macros.
+set outline_width          2840.0
+set outline_height         1893.0
+set notch_x                [expr {$outline_width / 2}]
+set notch_y                [expr {$outline_height / 2}]
+set die_outline            [list 0 0  $outline_width 0  $outline_width $notch_y  $notch_x $notch_y \
+                                $notch_x $outline_height  0 $outline_height]
+set notch_box              [list $notch_x $notch_y $outline_width $outline_height]
 
-# Core edges lie on whole sites (0.48 um) and rows (3.78 um).
-set core_outline           {10.08 11.34  2829.60 11.34  2829.60 941.22  1410.24 941.22  1410.24 1882.44  10.08 1882.44}
+# A length in whole steps of a pitch, rounded down or up, to two decimals.
+proc on_grid {length pitch direction} {
+    set steps [expr {$length / $pitch}]
+    set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+    return [format %.2f [expr {$steps * $pitch}]]
+}
+
+# Core edges lie on whole sites (0.48 um) and rows (3.78 um), at least
+# core_margin inside the die's outer edges. On the notch's west side the
+# core takes the site just within core_margin of the notch, and under the
+# notch it ends on the last row notch_margin below it.
 set core_site              CoreSite
+set site_width             0.48
+set row_height             3.78
+set core_margin            10.0
+set notch_margin           5.0
+set core_west              [on_grid $core_margin $site_width up]
+set core_south             [on_grid $core_margin $row_height up]
+set core_east              [on_grid [expr {$outline_width - $core_margin}] $site_width down]
+set core_north             [on_grid [expr {$outline_height - $core_margin}] $row_height down]
+set core_notch_x           [on_grid [expr {$notch_x - $core_margin}] $site_width up]
+set core_notch_y           [on_grid [expr {$notch_y - $notch_margin}] $row_height down]
+set core_outline           [list $core_west $core_south  $core_east $core_south  $core_east $core_notch_y \
+                                $core_notch_x $core_notch_y  $core_notch_x $core_north  $core_west $core_north]
 set track_pitch_x          0.48
 set track_pitch_y          0.42
 set signal_layers          Metal2-Metal5
@@ -34,22 +61,27 @@ set fifo_master            RM_IHPSG13_2P_256x32_c2_bm_bist
 # facing across its pin channel. The array stands on the core's south edge
 # with 10 um back-to-back gaps. The west channels are wider, since both the
 # read data and the scheduler's signals pass their east ends. The column
-# gap is 128.5 um, since it carries the scheduler's signals down to the two
+# gap is 128.48 um, since it carries the scheduler's signals down to the two
 # southern pairs. The east pair ends just short of a 7.2 um global-route cell
 # edge, since the corner cell that it cut into had a third of its vertical
 # tracks blocked and stayed one track over.
-set bank_columns_x         {30.24 943.20}
+set bank_column_x          30.24
+set bank_column_gap        128.48
 set bank_column_counts     {6 2}
-set bank_y0                11.34
+set bank_y0                $core_south
 set bank_pin_channels      {100.0 80.0}
 set bank_back_gap          10.0
 
-# Descriptor SRAM on the north edge, pins facing south.
-set descriptor_place       {360.00 1809.72 R0}
+# Descriptor SRAM on the north edge, pins facing south, its top edge
+# descriptor_top_gap under the core's north edge.
+set descriptor_x           360.00
+set descriptor_top_gap     8.36
 
 # Rate FIFOs in two facing pairs at the east edge, carrier a to the south.
-set fifo_x                 2116.32
-set fifo_pair_y            {20.16 536.76}
+# The column's east edge stands a halo or a little more inside the core. The
+# southern pair starts at fifo_south_y, and the northern pair stands on the
+# last row that keeps its top a halo under the core's notch edge.
+set fifo_south_y           20.16
 set fifo_pin_channel       120.0
 
 set macro_halo             10.0
@@ -68,6 +100,10 @@ set pin_pitch              2.0
 set notch_pin_pitch        2.5
 set pin_width              0.20
 set pin_length             0.72
+
+# clk_mem enters on the west edge just above the west bank column, which
+# stands at the same height on every outline.
+set clock_entry_y          1500.0
 
 # ===============================================================
 # Power grid
@@ -100,8 +136,9 @@ set crossbar_padding_sites 2
 
 # Mouth at the east bank pair's north-east corner, where the read data that
 # cross the pair turn north beside the lane select, kept free in global
-# placement
-set lane_mouth_box         {1740.0 420.0 1800.0 530.0}
+# placement. It runs east from the lane select's west edge.
+set lane_mouth_width       60.0
+set lane_mouth_span        {420.0 530.0}
 set place_seed             1
 
 # Planned trees of the clk_mem reset and scan_en, one buffer per bank
@@ -110,23 +147,47 @@ set tree_buffer_cell       sg13g2_buf_16
 set tree_tile              400.0
 set port_buffer_cell       sg13g2_buf_8
 
-# Units held to their floorplan regions (name, boxes in um, instance name patterns).
-# Each bank's own logic is held to its pin channel by the steering script. The
-# bus units stand west of the notch, by their pins. The lower east reaches
-# west over the east bank pair, where its builders take the lane data.
-set unit_regions {
-    {upper_west    {{10.08 1489.38 814.72 1882.44} {814.72 484.02 1200.00 1882.44}
-                    {1200.00 1250.00 1410.24 1882.44} {1200.00 484.02 1390.00 941.22}}
-                   {{^u_ingest\.} {^u_playback\.} {^u_descriptors\.} {^g_stream\[\d\]\.u_vc_table\.}
-                    {^u_block_pool\.} {^g_stream\[\d\]\.u_reader\.} {^u_scheduler\.} {^u_rsync_mem\.}}}
-    {lane_select   {{1740.00 130.00 1890.00 700.00}}
-                   {{^u_crossbar\.}}}
-    {inner_corner  {{1200.00 941.22 1410.24 1250.00}}
-                   {{^u_registers\.} {^u_bridge\.} {^u_rsync_cfg\.}}}
-    {lower_east    {{1890.00 11.34 2829.60 941.22} {1390.00 484.02 1740.00 941.22}
-                    {1740.00 700.00 1890.00 941.22} {1740.00 11.34 1890.00 130.00}}
-                   {{^g_stream\[\d\]\.u_builder\.} {^g_stream\[\d\]\.u_rate_fifo\.} {^g_stream\[\d\]\.u_output\.}
-                    {^u_clock_mux_[ab]\.} {^u_rsync_(hr|lr|car_[ab])\.}}}
+# Units held to their floorplan regions (name, boxes in um, instance name
+# patterns), from the placed bank columns, each given as its box. Each bank's
+# own logic is held to its pin channel by the steering script. The bus units
+# stand in the inner corner west of the notch, by their pins. The lower east
+# reaches west over the east bank pair, where its builders take the lane
+# data, and the lane select stands beside that pair's east end.
+set inner_corner_size      {220.0 303.5}
+set lower_east_reach       30.0
+set lane_select_gap        12.32
+set lane_select_width      150.0
+set lane_select_span       {130.0 700.0}
+
+proc floorplan_regions {west_column east_column} {
+    global core_west core_south core_east core_north core_notch_x core_notch_y notch_x notch_y macro_halo
+    global inner_corner_size lower_east_reach lane_select_gap lane_select_width lane_select_span
+    set west_edge   [lindex $west_column 2]
+    set west_clear  [expr {[lindex $west_column 3] + $macro_halo}]
+    set east_clear  [expr {[lindex $east_column 3] + $macro_halo}]
+    set corner_x    [expr {$notch_x - [lindex $inner_corner_size 0]}]
+    set corner_y    [expr {$notch_y + [lindex $inner_corner_size 1]}]
+    set reach_x     [expr {$notch_x - $lower_east_reach}]
+    set lane_x0     [expr {[lindex $east_column 2] + $lane_select_gap}]
+    set lane_x1     [expr {$lane_x0 + $lane_select_width}]
+    lassign $lane_select_span lane_y0 lane_y1
+    return [list \
+        [list upper_west [list [list $core_west $west_clear $west_edge $core_north] \
+                               [list $west_edge $east_clear $corner_x $core_north] \
+                               [list $corner_x $corner_y $core_notch_x $core_north] \
+                               [list $corner_x $east_clear $reach_x $core_notch_y]] \
+                         {{^u_ingest\.} {^u_playback\.} {^u_descriptors\.} {^g_stream\[\d\]\.u_vc_table\.}
+                          {^u_block_pool\.} {^g_stream\[\d\]\.u_reader\.} {^u_scheduler\.} {^u_rsync_mem\.}}] \
+        [list lane_select [list [list $lane_x0 $lane_y0 $lane_x1 $lane_y1]] \
+                          {{^u_crossbar\.}}] \
+        [list inner_corner [list [list $corner_x $core_notch_y $core_notch_x $corner_y]] \
+                           {{^u_registers\.} {^u_bridge\.} {^u_rsync_cfg\.}}] \
+        [list lower_east [list [list $lane_x1 $core_south $core_east $core_notch_y] \
+                               [list $reach_x $east_clear $lane_x0 $core_notch_y] \
+                               [list $lane_x0 $lane_y1 $lane_x1 $core_notch_y] \
+                               [list $lane_x0 $core_south $lane_x1 $lane_y0]] \
+                         {{^g_stream\[\d\]\.u_builder\.} {^g_stream\[\d\]\.u_rate_fifo\.} {^g_stream\[\d\]\.u_output\.}
+                          {^u_clock_mux_[ab]\.} {^u_rsync_(hr|lr|car_[ab])\.}}]]
 }
 
 # ===============================================================

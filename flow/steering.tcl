@@ -6,7 +6,9 @@
 # Regions
 # ===============================================================
 
+# The regions follow the bank columns as placed.
 set block [ord::get_db_block]
+set unit_regions [floorplan_regions {*}[macro_columns $bank_master]]
 set regions {}
 foreach entry $unit_regions {
     lassign $entry region_name boxes patterns

@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------
 
 import argparse
+import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -17,10 +19,8 @@ UTILIZATION_BAND    = (0.615, 0.625)
 REGION_LIMIT        = 0.72
 ASPECT              = 1.5
 ASPECT_TOLERANCE    = 0.001
-CLOCK_ENTRY_Y       = 1500.0
 CLOCK_ENTRY_REACH   = 20.0
 INNER_CORNER_REACH  = 400.0
-EAST_COLUMN_TOP     = 474.02
 EDGE_REACH          = 30.0
 REGISTER_REACH      = 30.0
 EDGE_TOLERANCE      = 1.0
@@ -55,10 +55,10 @@ PORT_SIDES = [
 ]
 
 REQUIRED_SETTINGS = (
-    "die_outline", "notch_box", "core_outline", "signal_layers", "clock_layers",
-    "bank_columns_x", "bank_column_counts", "bank_pin_channels", "bank_back_gap",
-    "descriptor_place", "fifo_x", "fifo_pair_y", "fifo_pin_channel", "macro_halo",
-    "unit_regions", "region_density_limit", "place_density",
+    "die_outline", "notch_box", "core_outline", "site_width", "row_height", "signal_layers", "clock_layers",
+    "bank_column_x", "bank_column_gap", "bank_column_counts", "bank_y0", "bank_pin_channels", "bank_back_gap",
+    "descriptor_x", "descriptor_top_gap", "fifo_south_y", "fifo_pin_channel", "macro_halo",
+    "clock_entry_y", "unit_regions", "region_density_limit", "place_density",
 )
 
 
@@ -103,30 +103,35 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path):
-    """Plain set commands of a Tcl file. A command that would need Tcl to evaluate it is an error."""
-    settings, command, depth, first_line = {}, "", 0, 0
-    for number, line in enumerate(open(path), 1):
-        if not command:
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            first_line = number
-        command += line
-        depth += line.count("{") - line.count("}")
-        if depth > 0:
-            continue
-        if depth < 0:
-            raise ValueError(f"{path}:{first_line}: unbalanced braces")
-        words = tcl_words(command)
-        literal = len(words) == 3 and (command.split(None, 2)[2].lstrip().startswith("{")
-                                       or not re.search(r"[$\[\];\\]", words[2]))
-        if words[0] != "set" or not literal:
-            raise ValueError(f"{path}:{first_line}: not a plain set command: {command.strip()[:60]}")
-        settings[words[1]] = words[2]
-        command = ""
-    if command:
-        raise ValueError(f"{path}:{first_line}: unbalanced braces")
-    return settings
+def read_settings(path, columns=None):
+    """Global variables of a Tcl settings file, as tclsh leaves them after sourcing it.
+
+    Given the bank columns as boxes, west to east, the unit regions are
+    evaluated for them as well, under the name unit_regions.
+    """
+    script = """
+        package require json::write
+        set settings [interp create]
+        set before [$settings eval {info globals}]
+        $settings eval [list source [lindex $argv 0]]
+        if {[llength $argv] > 1} {
+            set regions [$settings eval [list floorplan_regions {*}[lrange $argv 1 end]]]
+            $settings eval [list set unit_regions $regions]
+        }
+        set values {}
+        foreach name [lsort [$settings eval {info globals}]] {
+            if {$name ni $before && ![$settings eval [list array exists ::$name]]} {
+                lappend values $name [json::write string [$settings eval [list set ::$name]]]
+            }
+        }
+        puts [json::write object {*}$values]
+    """
+    arguments = [" ".join(f"{value:.2f}" for value in box) for box in columns or ()]
+    result = subprocess.run(["tclsh", "/dev/stdin", str(path)] + arguments, input=script,
+                            capture_output=True, text=True)
+    if result.returncode:
+        raise ValueError(f"{path}: {result.stderr.strip() or 'tclsh failed'}")
+    return json.loads(result.stdout)
 
 
 def numbers(text):
@@ -568,10 +573,20 @@ def check_regions(floorplan, report):
 
 
 def west_column_top(design, sizes, settings):
-    west_x = numbers(settings["bank_columns_x"])[0]
+    west_x = float(settings["bank_column_x"])
     tops = [placed_box(component, sizes)[3] for component in design["components"].values()
             if component["master"] == BANK_MASTER and component["status"] and abs(component["x"] - west_x) < 0.01]
     return max(tops, default=None)
+
+
+def bank_columns(design, sizes):
+    """Box around the banks of each column, west to east."""
+    columns = defaultdict(list)
+    for component in design["components"].values():
+        if component["master"] == BANK_MASTER and component["status"]:
+            box = placed_box(component, sizes)
+            columns[round(box[0], 2)].append(box)
+    return [bounds(boxes) for _, boxes in sorted(columns.items())]
 
 
 def check_pins(design, sizes, floorplan, settings, report):
@@ -590,6 +605,7 @@ def check_pins(design, sizes, floorplan, settings, report):
         report.fail("pins: no bank stands in the west column, so the ports beside it cannot be checked")
         column_top = float("inf")
     clear_y = column_top + float(settings["macro_halo"])
+    clock_y = float(settings["clock_entry_y"])
     ingest_low = min((box[1] for name, box in boxes.items() if name.startswith(("s_axis_", "req_"))), default=None)
 
     for name, box in boxes.items():
@@ -606,9 +622,9 @@ def check_pins(design, sizes, floorplan, settings, report):
                         f"below y = {clear_y:.2f} um")
         if side == "west_upper" and not (on_west and centre[1] >= corner_y):
             report.fail(f"pins: {name} at {centre} is not on the west edge above y = {corner_y:.1f} um")
-        elif side == "west_clock" and not (on_west and abs(centre[1] - CLOCK_ENTRY_Y) <= CLOCK_ENTRY_REACH):
+        elif side == "west_clock" and not (on_west and abs(centre[1] - clock_y) <= CLOCK_ENTRY_REACH):
             report.fail(f"pins: {name} at {centre} is not on the west edge within {CLOCK_ENTRY_REACH:.0f} um "
-                        f"of y = {CLOCK_ENTRY_Y:.0f} um")
+                        f"of y = {clock_y:.0f} um")
         elif side == "west_test" and not (on_west and ingest_low is not None and centre[1] < ingest_low):
             report.fail(f"pins: {name} at {centre} is not on the west edge below the ingest group")
         elif side == "east_south" and not (on_east and centre[1] <= corner_y):
@@ -658,7 +674,9 @@ def check_macros(design, sizes, classes, floorplan, settings, report):
         if not within(boxes[name], floorplan["bank_array"]):
             report.fail(f"macros: bank {name} at {boxes[name]} leaves the bank array (the core outside the regions)")
     columns = sorted({round(boxes[name][0], 2) for name in banks})
-    columns_x = numbers(settings["bank_columns_x"])
+    bank_width, bank_height = sizes[BANK_MASTER]
+    west_x = float(settings["bank_column_x"])
+    columns_x = [west_x, west_x + bank_width + float(settings["bank_column_gap"])]
     counts = [int(value) for value in numbers(settings["bank_column_counts"])]
     channels = numbers(settings["bank_pin_channels"])
     if len(columns) != BANK_COLUMNS or len(columns_x) != BANK_COLUMNS:
@@ -683,36 +701,47 @@ def check_macros(design, sizes, classes, floorplan, settings, report):
     if len(columns) == BANK_COLUMNS:
         east_column = [name for name in banks if abs(boxes[name][0] - columns[-1]) < 0.01]
         top = max(boxes[name][3] for name in east_column)
-        if top > EAST_COLUMN_TOP + 0.01:
-            report.fail(f"macros: the east bank column rises to y = {top:.2f} um, above {EAST_COLUMN_TOP} um")
+        pairs = counts[-1] // 2
+        planned_top = float(settings["bank_y0"]) + pairs * (2 * bank_height + channels[-1]) + (pairs - 1) * back_gap
+        if top > planned_top + 0.01:
+            report.fail(f"macros: the east bank column rises to y = {top:.2f} um, above {planned_top:.2f} um")
         if top >= notch[1]:
             report.fail(f"macros: the east bank column rises to y = {top:.2f} um, not below the notch")
 
-    # Rate FIFOs
+    # Rate FIFOs: the column a halo or up to a site more inside the core's east
+    # edge, the northern pair on the last row a halo or more under the notch
+    halo = float(settings["macro_halo"])
+    site, row = float(settings["site_width"]), float(settings["row_height"])
     fifos = [name for name in by_master[FIFO_MASTER] if name in boxes]
-    fifo_x = float(settings["fifo_x"])
-    pair_y = numbers(settings["fifo_pair_y"])
     for name in fifos:
         box = boxes[name]
         if not (0 <= core_x2 - box[2] <= EDGE_REACH) or not within(box, floorplan["regions"].get("lower_east", [])):
             report.fail(f"macros: rate FIFO {name} at {box} is not at the east edge of the lower east region")
-        if abs(box[0] - fifo_x) > 0.01:
-            report.fail(f"macros: rate FIFO {name} at x = {box[0]}, the settings' at {fifo_x}")
+        if not halo - 0.01 <= core_x2 - box[2] < halo + site - 0.01:
+            report.fail(f"macros: rate FIFO {name} ends {core_x2 - box[2]:.2f} um inside the core, "
+                        f"the settings' halo is {halo:.2f} um")
     bottoms = sorted(boxes[name][1] for name in fifos if macros[name]["orient"] == "FS")
-    if len(bottoms) != len(pair_y) or any(abs(a - b) > 0.01 for a, b in zip(bottoms, pair_y)):
-        report.fail(f"macros: rate FIFO pairs start at y = {bottoms}, the settings' at {pair_y}")
+    tops = sorted(boxes[name][3] for name in fifos if macros[name]["orient"] == "N")
+    south_y, notch_y = float(settings["fifo_south_y"]), float(settings["core_notch_y"])
+    if len(bottoms) != 2 or abs(bottoms[0] - south_y) > 0.01:
+        report.fail(f"macros: rate FIFO pairs start at y = {bottoms}, the settings' southern pair at {south_y}")
+    if len(tops) != 2 or not halo - 0.01 <= notch_y - tops[-1] < halo + row - 0.01:
+        report.fail(f"macros: the northern rate FIFO pair ends at y = {tops[-1:]}, not a halo to a halo and a row "
+                    f"under the core's notch edge at {notch_y}")
     check_facing(fifos, boxes, macros, float(settings["fifo_pin_channel"]), "rate FIFO", report)
 
     # Descriptor SRAM
-    place = tcl_words(settings["descriptor_place"])
+    descriptor_x = float(settings["descriptor_x"])
+    descriptor_top = core_y2 - float(settings["descriptor_top_gap"])
     for name in (name for name in by_master[DESCRIPTOR_MASTER] if name in boxes):
         box = boxes[name]
         if not (0 <= core_y2 - box[3] <= EDGE_REACH) or not within(box, floorplan["regions"].get("upper_west", [])):
             report.fail(f"macros: descriptor SRAM {name} at {box} is not on the north edge of the upper west")
         if macros[name]["orient"] != "N":
             report.fail(f"macros: descriptor SRAM {name} is {macros[name]['orient']}, its pins must face south (R0)")
-        if abs(box[0] - float(place[0])) > 0.01 or abs(box[1] - float(place[1])) > 0.01:
-            report.fail(f"macros: descriptor SRAM {name} at {box[:2]}, the settings' at {place[:2]}")
+        if abs(box[0] - descriptor_x) > 0.01 or abs(box[3] - descriptor_top) > 0.01:
+            report.fail(f"macros: descriptor SRAM {name} at x = {box[0]} with its top at {box[3]}, "
+                        f"the settings' at {descriptor_x} and {descriptor_top:.2f}")
     report.note(f"macros: {len(boxes)} placed, banks in columns of {counts} at x = {columns}")
 
 
@@ -950,8 +979,16 @@ def main():
                              "region densities are only reported")
     args = parser.parse_args()
 
+    # The regions follow the bank columns as the DEF places them.
+    sizes, classes, sites = read_lef_sizes(args.lef)
+    design = read_def(args.def_file)
+    design["sites"] = sites
+    columns = bank_columns(design, sizes)
     try:
-        settings = read_settings(args.settings)
+        if len(columns) != BANK_COLUMNS:
+            raise ValueError(f"the regions follow {BANK_COLUMNS} bank columns, and the DEF places banks in "
+                             f"{len(columns)}")
+        settings = read_settings(args.settings, columns)
         missing = [key for key in REQUIRED_SETTINGS if key not in settings]
         if missing:
             raise ValueError(f"{args.settings} does not set {', '.join(missing)}")
@@ -959,9 +996,6 @@ def main():
     except ValueError as error:
         print(f"FAIL settings: {error}")
         sys.exit(1)
-    sizes, classes, sites = read_lef_sizes(args.lef)
-    design = read_def(args.def_file)
-    design["sites"] = sites
     report = Report()
     if not design["components"]:
         report.fail("placement: the DEF has no components")

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from check_floorplan import read_settings as evaluate_settings
+
 # ===============================================================
 # Rules
 # ===============================================================
@@ -48,11 +50,7 @@ CARRIER_B = r"(mod2_.*|mod3_.*|mod_b_.*)"
 # ===============================================================
 
 def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+\{?([^{}]*?)\}?\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    settings = evaluate_settings(path)
     for key in ("die_outline", "notch_box"):
         if key not in settings:
             raise ValueError(f"{path}: no setting {key}")
@@ -60,7 +58,8 @@ def read_settings(path):
     notch = tuple(float(value) for value in settings["notch_box"].split())
     if len(outline) < 8 or len(outline) % 2 or len(notch) != 4:
         raise ValueError(f"{path}: die_outline or notch_box is not a polygon and a box")
-    return list(zip(outline[0::2], outline[1::2])), notch
+    clock_y = float(settings["clock_entry_y"]) if "clock_entry_y" in settings else None
+    return list(zip(outline[0::2], outline[1::2])), notch, clock_y
 
 
 def read_listing(path):
@@ -244,7 +243,7 @@ def check_outline(macro, obstructions, outline, notch, settings, report):
     if any(abs(a - b) > EDGE_TOLERANCE for a, b in zip(notch, quarter)):
         failures.append(f"the notch {notch} is not the north-east quarter {quarter} of the box")
     if settings:
-        expected_outline, expected_notch = settings
+        expected_outline, expected_notch = settings[:2]
         if sorted(outline) != sorted(expected_outline):
             failures.append(f"the DEF die {outline} differs from the settings' outline {expected_outline}")
         if tuple(expected_notch) != tuple(notch):
@@ -418,8 +417,9 @@ def main():
     parser.add_argument("--listing", required=True, help="abstract.txt of lef_readback.tcl")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", help="flow settings whose die_outline and notch_box the DEF must match")
-    parser.add_argument("--clock-entry-y", type=float, default=CLOCK_ENTRY_Y,
-                        help="height of the west clock group in um, the specification's 1,500 by default")
+    parser.add_argument("--clock-entry-y", type=float,
+                        help="height of the west clock group in um, by default that of the settings, "
+                             "or the specification's 1,500 without them")
     args = parser.parse_args()
 
     try:
@@ -430,13 +430,16 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL lef_readback: {error}")
         return 1
+    clock_entry_y = args.clock_entry_y
+    if clock_entry_y is None:
+        clock_entry_y = settings[2] if settings and settings[2] is not None else CLOCK_ENTRY_Y
 
     report = Report()
     check_outline(macro, obstructions, outline, notch, settings, report)
     check_notch(pins, obstructions, notch, report)
     check_chip_layers(pins, obstructions, report)
     check_obstructions(obstructions, pins, outline, report)
-    check_pins(pins, def_pins, outline, notch, args.clock_entry_y, report)
+    check_pins(pins, def_pins, outline, notch, clock_entry_y, report)
 
     failed = 0
     for name, failures, passed in report.results:

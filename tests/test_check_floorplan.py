@@ -301,16 +301,13 @@ def edited_settings(tmp_path, old, new):
 
 @pytest.mark.parametrize("old, new, message", [
     (r"^set place_density .*$", "set place_density 0.80", "FAIL settings: place_density = 0.80 is above 72%"),
-    (r"^set fifo_x .*$", "set fifo_x [expr {2116.32}]", "FAIL settings: "),
-    (r"^set fifo_x .*\n", "", "does not set fifo_x"),
-    (r"^set bank_columns_x .*$", "set bank_columns_x {30.24 934.56}", "FAIL macros: bank columns at x"),
-    (r"(\{lane_select\s+\{\{)[\d.]+", r"\g<1>1600.00", "FAIL regions: lane_select and lower_east share"),
-    (r"\{lane_select ", "{lane_selection ", "FAIL regions: the settings have no region lane_select"),
-    (r"^set die_outline .*$", "set die_outline {0 0 2840 0 2840 710 1420 710 1420 1420 0 1420}",
-     "is not 3:2"),
-    (r"^set core_outline .*$", "set core_outline {10.08 11.34  2829.60 11.34  2829.60 941.22  1410.24 941.22  "
-                               "1410.24 1800.00  10.08 1800.00}",
-     "rows leave the core of the settings"),
+    (r"^set fifo_pin_channel .*$", "set fifo_pin_channel [expr {120.0 +}]", "FAIL settings: "),
+    (r"^set fifo_pin_channel .*\n", "", "does not set fifo_pin_channel"),
+    (r"^set bank_column_gap .*$", "set bank_column_gap 119.84", "FAIL macros: bank columns at x"),
+    (r"^set lower_east_reach .*$", "set lower_east_reach 250.0", "FAIL regions: upper_west and lower_east share"),
+    (r"\[list lane_select ", "[list lane_selection ", "FAIL regions: the settings have no region lane_select"),
+    (r"^set outline_height .*$", "set outline_height 1420.0", "is not 3:2"),
+    (r"^set core_margin .*$", "set core_margin 90.0", "rows leave the core of the settings"),
 ])
 def test_bad_settings_fail(placed, tmp_path, old, new, message):
     result = run_check(PLACED_DEF, settings=edited_settings(tmp_path, old, new))
