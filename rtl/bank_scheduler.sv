@@ -4,6 +4,7 @@
 module bank_scheduler (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
 
     input  logic             write_valid,
     input  logic [11:0]      write_address,
@@ -29,6 +30,8 @@ module bank_scheduler (
     logic [3:0]      grant;
     logic [7:0]      enable_next;
     logic [7:0][8:0] row_next;
+    logic            priority_load;
+    logic            gated_priority;
 
     // ------------------------------------------------------------
     // Bank decode
@@ -88,12 +91,32 @@ module bank_scheduler (
         end
     end
 
+    // The order changes only when some readers are granted and others
+    // are not. The gate also opens while rst_n is low, because in
+    // simulation a flop whose reset is already low at power-up takes its
+    // reset value only on a clock edge.
+    assign priority_load = ~rst_n | ((grant != 4'b0000) & (grant != 4'b1111));
+
+    clock_gate u_gate_priority (
+        .clk         (clk),
+        .enable      (priority_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_priority)
+    );
+
+    always_ff @(posedge gated_priority or negedge rst_n) begin
+        if (!rst_n) begin
+            above <= {4'b0000, 4'b1000, 4'b1100, 4'b1110};
+        end else begin
+            above <= above_next;
+        end
+    end
+
     // ------------------------------------------------------------
     // Grant register (G)
     // ------------------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            above           <= {4'b0000, 4'b1000, 4'b1100, 4'b1110};
             read_grant      <= '0;
             read_grant_bank <= '0;
             bank_enable     <= '0;
@@ -101,7 +124,6 @@ module bank_scheduler (
             bank_row        <= '0;
             bank_wdata      <= '0;
         end else begin
-            above       <= above_next;
             read_grant  <= grant;
             bank_enable <= enable_next;
             bank_write  <= write_select;

@@ -4,6 +4,7 @@
 module block_pool (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
 
     input  logic            bus_valid,
     input  logic            bus_write,
@@ -27,9 +28,14 @@ module block_pool (
     input  logic [3:0][2:0] reader_free_block
 );
 
+    // Streams are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
     logic [3:0][7:0] free_mask;
+    /* verilator lint_on MULTIDRIVEN */
     logic [3:0][7:0] free_mask_next;
     logic [3:0][3:0] free_count;
+    logic [3:0]      mask_load;
+    logic [3:0]      gated_mask;
     logic            register_hit;
 
     // ------------------------------------------------------------
@@ -76,11 +82,29 @@ module block_pool (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            free_mask <= '1;
-        end else begin
-            free_mask <= free_mask_next;
+    // Mask of each stream
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    for (genvar s = 0; s < 4; s++) begin : g_mask
+        assign mask_load[s] = ~rst_n
+                            | reader_free_valid[s]
+                            | (close_valid & (close_words == 7'd0) & (close_block[4:3] == 2'(s)))
+                            | (allocate_valid & (allocate_stream == 2'(s)));
+
+        clock_gate u_gate_mask (
+            .clk         (clk),
+            .enable      (mask_load[s]),
+            .test_enable (test_enable),
+            .gated_clk   (gated_mask[s])
+        );
+
+        always_ff @(posedge gated_mask[s] or negedge rst_n) begin
+            if (!rst_n) begin
+                free_mask[s] <= '1;
+            end else begin
+                free_mask[s] <= free_mask_next[s];
+            end
         end
     end
 

@@ -17,6 +17,7 @@ module config_bridge #(
 
     input  logic        clk_mem,
     input  logic        rst_mem_n,
+    input  logic        test_enable,
     output logic        bus_valid,
     output logic        bus_write,
     output logic [15:0] bus_addr,
@@ -157,6 +158,8 @@ module config_bridge #(
     logic       request_taken;
     logic       request_pending;
     logic       discard;
+    logic       command_load;
+    logic       gated_command;
 
     // ------------------------------------------------------------
     // Request capture
@@ -176,20 +179,37 @@ module config_bridge #(
     always_ff @(posedge clk_mem or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
             request_taken <= 1'b0;
-            bus_write     <= 1'b0;
-            bus_addr      <= '0;
-            bus_wdata     <= '0;
         end else begin
             if (!cfg_running_mem) begin
                 request_taken <= 1'b0;
             end else if (state == MEM_IDLE && request_pending) begin
                 request_taken <= request_toggle_mem;
             end
-            if (state == MEM_IDLE && request_pending) begin
-                bus_write <= request_write_q;
-                bus_addr  <= request_addr_q;
-                bus_wdata <= request_wdata_q;
-            end
+        end
+    end
+
+    // Internal bus command
+    // The gates also open while rst_mem_n is low. In simulation a flop
+    // whose reset is already low at power-up takes its reset value only
+    // on a clock edge.
+    assign command_load = ~rst_mem_n | ((state == MEM_IDLE) & request_pending);
+
+    clock_gate u_gate_command (
+        .clk         (clk_mem),
+        .enable      (command_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_command)
+    );
+
+    always_ff @(posedge gated_command or negedge rst_mem_n) begin
+        if (!rst_mem_n) begin
+            bus_write <= 1'b0;
+            bus_addr  <= '0;
+            bus_wdata <= '0;
+        end else begin
+            bus_write <= request_write_q;
+            bus_addr  <= request_addr_q;
+            bus_wdata <= request_wdata_q;
         end
     end
 
@@ -302,16 +322,19 @@ module config_bridge #(
     logic [1:0] rate_select;
     logic [3:0] underrun_sticky;
     logic [3:0] underrun_clear;
+    logic       scid_load;
+    logic       gated_scid;
 
     assign register_write = decode_step & own_register & bus_write;
     assign rate_request_a = rate_select[0];
     assign rate_request_b = rate_select[1];
 
+    assign scid_load = ~rst_mem_n | (register_write & (bus_addr[7:2] == 6'h01));
+
     always_ff @(posedge clk_mem or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
             playback_enable <= 1'b0;
             replay_flag     <= 1'b1;
-            spacecraft_id   <= '0;
             rate_select     <= 2'b11;
         end else if (register_write) begin
             case (bus_addr[7:2])
@@ -319,10 +342,25 @@ module config_bridge #(
                     playback_enable <= bus_wdata[0];
                     replay_flag     <= bus_wdata[1];
                 end
-                6'h01: spacecraft_id <= bus_wdata[7:0];
-                6'h02: rate_select   <= bus_wdata[1:0];
+                6'h02: rate_select <= bus_wdata[1:0];
                 default: ;
             endcase
+        end
+    end
+
+    // SPACECRAFT_ID
+    clock_gate u_gate_scid (
+        .clk         (clk_mem),
+        .enable      (scid_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_scid)
+    );
+
+    always_ff @(posedge gated_scid or negedge rst_mem_n) begin
+        if (!rst_mem_n) begin
+            spacecraft_id <= '0;
+        end else begin
+            spacecraft_id <= bus_wdata[7:0];
         end
     end
 
@@ -362,6 +400,8 @@ module config_bridge #(
     logic        answer;
     logic [31:0] answer_rdata;
     logic        answer_error;
+    logic        response_load;
+    logic        gated_response;
 
     always_comb begin
         answer       = 1'b0;
@@ -380,10 +420,8 @@ module config_bridge #(
 
     always_ff @(posedge clk_mem) begin
         if (!rst_mem_n) begin
-            mem_running      <= 1'b0;
-            response_toggle  <= 1'b0;
-            response_rdata_q <= '0;
-            response_error_q <= 1'b0;
+            mem_running     <= 1'b0;
+            response_toggle <= 1'b0;
         end else begin
             mem_running <= 1'b1;
             if (!cfg_running_mem) begin
@@ -391,10 +429,28 @@ module config_bridge #(
             end else if (answer) begin
                 response_toggle <= ~response_toggle;
             end
-            if (answer) begin
-                response_rdata_q <= answer_rdata;
-                response_error_q <= answer_error;
-            end
+        end
+    end
+
+    // Answer word
+    // The gate is open during reset, so that the synchronous reset of
+    // these launching flops still acts on a clk_mem edge.
+    assign response_load = ~rst_mem_n | answer;
+
+    clock_gate u_gate_response (
+        .clk         (clk_mem),
+        .enable      (response_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_response)
+    );
+
+    always_ff @(posedge gated_response) begin
+        if (!rst_mem_n) begin
+            response_rdata_q <= '0;
+            response_error_q <= 1'b0;
+        end else begin
+            response_rdata_q <= answer_rdata;
+            response_error_q <= answer_error;
         end
     end
 

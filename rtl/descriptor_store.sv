@@ -6,6 +6,7 @@ module descriptor_store #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        bus_valid,
     input  logic        bus_write,
@@ -49,34 +50,68 @@ module descriptor_store #(
     logic [31:0] bus_wdata_q;
     logic [31:0] staged_address;
     logic        bus_access;
+    logic        command_load;
+    logic        stage_load;
+    logic        gated_command;
+    logic        gated_stage;
 
     assign bus_hit    = bus_valid & (bus_addr[15:9] == 7'b0001000);
     assign vc_refused = bus_write & bus_addr[2] & ({1'b0, bus_wdata[28:25]} >= 5'(VC_COUNT));
     assign bus_access = bus_read_q | bus_commit_q;
 
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    assign command_load = ~rst_n | bus_hit;
+    assign stage_load   = ~rst_n | bus_stage_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bus_refused_q  <= 1'b0;
-            bus_read_q     <= 1'b0;
-            bus_commit_q   <= 1'b0;
-            bus_stage_q    <= 1'b0;
-            bus_upper_q    <= 1'b0;
-            bus_index_q    <= '0;
-            bus_wdata_q    <= '0;
-            staged_address <= '0;
+            bus_refused_q <= 1'b0;
+            bus_read_q    <= 1'b0;
+            bus_commit_q  <= 1'b0;
+            bus_stage_q   <= 1'b0;
         end else begin
             bus_refused_q <= bus_hit & vc_refused;
             bus_read_q    <= bus_hit & ~bus_write;
             bus_commit_q  <= bus_hit & bus_write & bus_addr[2] & ~vc_refused;
             bus_stage_q   <= bus_hit & bus_write & ~bus_addr[2];
-            if (bus_hit) begin
-                bus_upper_q <= bus_addr[2];
-                bus_index_q <= bus_addr[8:3];
-                bus_wdata_q <= bus_wdata;
-            end
-            if (bus_stage_q) begin
-                staged_address <= bus_wdata_q;
-            end
+        end
+    end
+
+    // Command fields
+    clock_gate u_gate_command (
+        .clk         (clk),
+        .enable      (command_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_command)
+    );
+
+    always_ff @(posedge gated_command or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_upper_q <= 1'b0;
+            bus_index_q <= '0;
+            bus_wdata_q <= '0;
+        end else begin
+            bus_upper_q <= bus_addr[2];
+            bus_index_q <= bus_addr[8:3];
+            bus_wdata_q <= bus_wdata;
+        end
+    end
+
+    // Staging register
+    clock_gate u_gate_stage (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_stage)
+    );
+
+    always_ff @(posedge gated_stage or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_address <= '0;
+        end else begin
+            staged_address <= bus_wdata_q;
         end
     end
 

@@ -4,6 +4,7 @@
 module frame_builder (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        stream_flush,
     input  logic [7:0]  spacecraft_id,
     input  logic        replay_flag,
@@ -76,7 +77,12 @@ module frame_builder (
     // ============================================================
     logic                  lane_valid_q;
     logic [63:0]           lane_data_q;
+    // Entries are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0][63:0]      buffer;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [7:0]            buffer_load;
+    logic [7:0]            gated_buffer;
     logic [2:0]            buffer_head;
     logic [2:0]            buffer_tail;
     logic [3:0]            buffer_count;
@@ -94,11 +100,25 @@ module frame_builder (
     end
 
     // Buffer entries
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            buffer <= '0;
-        end else if (lane_valid_q) begin
-            buffer[buffer_tail] <= lane_data_q;
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+        assign buffer_load[i] = ~rst_n | (lane_valid_q & (buffer_tail == 3'(i)));
+
+        clock_gate u_gate_buffer (
+            .clk         (clk),
+            .enable      (buffer_load[i]),
+            .test_enable (test_enable),
+            .gated_clk   (gated_buffer[i])
+        );
+
+        always_ff @(posedge gated_buffer[i] or negedge rst_n) begin
+            if (!rst_n) begin
+                buffer[i] <= '0;
+            end else begin
+                buffer[i] <= lane_data_q;
+            end
         end
     end
 
@@ -138,6 +158,8 @@ module frame_builder (
     logic [5:0]  shadow_vcid;
     logic [23:0] shadow_count;
     logic [6:0]  shadow_words;
+    logic        shadow_load;
+    logic        gated_shadow;
 
     // Landing registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -152,10 +174,19 @@ module frame_builder (
 
     // Five beats fill 40 bits, and the three spare bits that lead the
     // first beat fall off the top of the shadow.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign shadow_load = ~rst_n | header_shift_q;
+
+    clock_gate u_gate_shadow (
+        .clk         (clk),
+        .enable      (shadow_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_shadow)
+    );
+
+    always_ff @(posedge gated_shadow or negedge rst_n) begin
         if (!rst_n) begin
             header_shadow <= '0;
-        end else if (header_shift_q) begin
+        end else begin
             header_shadow <= {header_shadow[28:0], header_beat_q};
         end
     end
@@ -189,24 +220,39 @@ module frame_builder (
     logic [6:0]   data_left;
     logic         pad_pending;
     logic [15:0]  pad_length;
+    logic         header_load;
+    logic         idle_load;
+    logic         pad_load;
+    logic         gated_header;
+    logic         gated_idle;
+    logic         gated_pad;
 
     assign frame_ready   = (state == BUILD_WAIT) & ~stream_flush;
     assign header_accept = frame_valid & frame_ready;
+    assign header_load   = ~rst_n | header_accept;
+    assign idle_load     = ~rst_n | (header_accept & frame_idle);
+    assign pad_load      = ~rst_n | (state == BUILD_MARKER);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Header fields
+    clock_gate u_gate_header (
+        .clk         (clk),
+        .enable      (header_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_header)
+    );
+
+    always_ff @(posedge gated_header or negedge rst_n) begin
         if (!rst_n) begin
             header_vcid   <= '0;
             header_count  <= '0;
             header_scid   <= '0;
             header_replay <= 1'b0;
-            idle_count    <= '0;
-        end else if (header_accept) begin
+        end else begin
             header_scid <= spacecraft_id;
             if (frame_idle) begin
                 header_vcid   <= IDLE_VCID;
                 header_count  <= idle_count;
                 header_replay <= 1'b0;
-                idle_count    <= idle_count + 24'd1;
             end else begin
                 header_vcid   <= shadow_vcid;
                 header_count  <= shadow_count;
@@ -215,11 +261,34 @@ module frame_builder (
         end
     end
 
+    // Idle frame count
+    clock_gate u_gate_idle (
+        .clk         (clk),
+        .enable      (idle_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_idle)
+    );
+
+    always_ff @(posedge gated_idle or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_count <= '0;
+        end else begin
+            idle_count <= idle_count + 24'd1;
+        end
+    end
+
     // Idle packet length field, ready before the first data slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_pad (
+        .clk         (clk),
+        .enable      (pad_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_pad)
+    );
+
+    always_ff @(posedge gated_pad or negedge rst_n) begin
         if (!rst_n) begin
             pad_length <= '0;
-        end else if (state == BUILD_MARKER) begin
+        end else begin
             pad_length <= 16'd1009 - {6'd0, data_left, 3'd0};
         end
     end
@@ -239,6 +308,13 @@ module frame_builder (
     logic [31:0] raw_word;
     logic        out_valid;
     logic        room_free;
+    logic        word_state;
+    logic        raw_load;
+    logic        hold_load;
+    logic        slot_load;
+    logic        gated_raw;
+    logic        gated_hold;
+    logic        gated_slot;
 
     assign room_free  = |fifo_room;
     assign step       = ~out_valid | room_free;
@@ -260,18 +336,25 @@ module frame_builder (
     assign source_ready = (data_left == 7'd0) | (buffer_count != 4'd0);
     assign buffer_pop   = step & (state == BUILD_DATA_FIRST) & (data_left != 7'd0) & (buffer_count != 4'd0);
 
+    // Load conditions
+    assign word_state = (state == BUILD_MARKER)
+                      | (state == BUILD_HEADER)
+                      | ((state == BUILD_DATA_FIRST) & source_ready)
+                      | (state == BUILD_DATA_SECOND)
+                      | (state == BUILD_CHECK);
+    assign raw_load   = ~rst_n | (~stream_flush & step & word_state);
+    assign hold_load  = ~rst_n | (~stream_flush & step & (state == BUILD_DATA_FIRST) & source_ready);
+    assign slot_load  = ~rst_n | (~stream_flush & step & ((state == BUILD_HEADER) | (state == BUILD_DATA_SECOND)));
+
+    // Sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= BUILD_WAIT;
             data_left   <= '0;
             pad_pending <= 1'b0;
-            data_slot   <= '0;
-            leftover    <= '0;
-            hold        <= '0;
             raw_valid   <= 1'b0;
             raw_marker  <= 1'b0;
             raw_check   <= 1'b0;
-            raw_word    <= '0;
         end else if (stream_flush) begin
             state     <= BUILD_WAIT;
             raw_valid <= 1'b0;
@@ -290,21 +373,15 @@ module frame_builder (
                     BUILD_MARKER: begin
                         raw_valid  <= 1'b1;
                         raw_marker <= 1'b1;
-                        raw_word   <= SYNC_MARKER;
                         state      <= BUILD_HEADER;
                     end
                     BUILD_HEADER: begin
                         raw_valid <= 1'b1;
-                        raw_word  <= {2'b01, header_scid, header_vcid, header_count[23:8]};
-                        leftover  <= {header_count[7:0], header_replay, 7'd0};
-                        data_slot <= '0;
                         state     <= BUILD_DATA_FIRST;
                     end
                     BUILD_DATA_FIRST: begin
                         if (source_ready) begin
                             raw_valid <= 1'b1;
-                            raw_word  <= {leftover, source_word[63:48]};
-                            hold      <= source_word[47:0];
                             state     <= BUILD_DATA_SECOND;
                             if (data_left != 7'd0) begin
                                 data_left <= data_left - 7'd1;
@@ -315,9 +392,6 @@ module frame_builder (
                     end
                     BUILD_DATA_SECOND: begin
                         raw_valid <= 1'b1;
-                        raw_word  <= hold[47:16];
-                        leftover  <= hold[15:0];
-                        data_slot <= data_slot + 7'd1;
                         if (data_slot == LAST_SLOT) begin
                             state <= BUILD_CHECK;
                         end else begin
@@ -327,13 +401,81 @@ module frame_builder (
                     BUILD_CHECK: begin
                         raw_valid <= 1'b1;
                         raw_check <= 1'b1;
-                        raw_word  <= {leftover, 16'h0000};
                         state     <= BUILD_WAIT;
                     end
                     default: begin
                     end
                 endcase
             end
+        end
+    end
+
+    // Raw word
+    clock_gate u_gate_raw (
+        .clk         (clk),
+        .enable      (raw_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_raw)
+    );
+
+    always_ff @(posedge gated_raw or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_word <= '0;
+        end else begin
+            case (state)
+                BUILD_MARKER: begin
+                    raw_word <= SYNC_MARKER;
+                end
+                BUILD_HEADER: begin
+                    raw_word <= {2'b01, header_scid, header_vcid, header_count[23:8]};
+                end
+                BUILD_DATA_FIRST: begin
+                    raw_word <= {leftover, source_word[63:48]};
+                end
+                BUILD_DATA_SECOND: begin
+                    raw_word <= hold[47:16];
+                end
+                default: begin
+                    raw_word <= {leftover, 16'h0000};
+                end
+            endcase
+        end
+    end
+
+    // Lower 48 bits of a data word
+    clock_gate u_gate_hold (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_hold)
+    );
+
+    always_ff @(posedge gated_hold or negedge rst_n) begin
+        if (!rst_n) begin
+            hold <= '0;
+        end else begin
+            hold <= source_word[47:0];
+        end
+    end
+
+    // Leftover half and slot count
+    clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_slot)
+    );
+
+    always_ff @(posedge gated_slot or negedge rst_n) begin
+        if (!rst_n) begin
+            leftover  <= '0;
+            data_slot <= '0;
+        end else if (state == BUILD_HEADER) begin
+            leftover  <= {header_count[7:0], header_replay, 7'd0};
+            data_slot <= '0;
+        end else begin
+            leftover  <= hold[15:0];
+            data_slot <= data_slot + 7'd1;
         end
     end
 
@@ -344,33 +486,66 @@ module frame_builder (
     logic [7:0]  random_state;
     logic [31:0] random_bits;
     logic [15:0] check_field;
+    logic        word_ready;
+    logic        word_load;
+    logic        check_load;
+    logic        gated_word;
+    logic        gated_check;
 
     assign random_bits = random_word(random_state);
     assign check_field = crc_step16(crc, raw_word[31:16]);
+    assign word_ready  = ~stream_flush & step & raw_valid;
+    assign word_load   = ~rst_n | word_ready;
+    assign check_load  = ~rst_n | (word_ready & ~raw_check);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid    <= 1'b0;
-            fifo_data    <= '0;
-            crc          <= CRC_PRESET;
-            random_state <= RANDOM_PRESET;
+            out_valid <= 1'b0;
         end else if (stream_flush) begin
             out_valid <= 1'b0;
         end else if (step) begin
             out_valid <= raw_valid;
-            if (raw_valid) begin
-                if (raw_marker) begin
-                    fifo_data    <= raw_word;
-                    crc          <= CRC_PRESET;
-                    random_state <= RANDOM_PRESET;
-                end else if (raw_check) begin
-                    fifo_data <= {raw_word[31:16], check_field} ^ random_bits;
-                end else begin
-                    fifo_data    <= raw_word ^ random_bits;
-                    crc          <= crc_step32(crc, raw_word);
-                    random_state <= random_next(random_state);
-                end
-            end
+        end
+    end
+
+    // FIFO word
+    clock_gate u_gate_word (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_word)
+    );
+
+    always_ff @(posedge gated_word or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_data <= '0;
+        end else if (raw_marker) begin
+            fifo_data <= raw_word;
+        end else if (raw_check) begin
+            fifo_data <= {raw_word[31:16], check_field} ^ random_bits;
+        end else begin
+            fifo_data <= raw_word ^ random_bits;
+        end
+    end
+
+    // Check sequence and randomizer state
+    clock_gate u_gate_check (
+        .clk         (clk),
+        .enable      (check_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_check)
+    );
+
+    always_ff @(posedge gated_check or negedge rst_n) begin
+        if (!rst_n) begin
+            crc          <= CRC_PRESET;
+            random_state <= RANDOM_PRESET;
+        end else if (raw_marker) begin
+            crc          <= CRC_PRESET;
+            random_state <= RANDOM_PRESET;
+        end else begin
+            crc          <= crc_step32(crc, raw_word);
+            random_state <= random_next(random_state);
         end
     end
 

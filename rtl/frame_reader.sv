@@ -7,6 +7,7 @@ module frame_reader #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_enable,
 
     input  logic                stream_flush,
 
@@ -58,6 +59,14 @@ module frame_reader #(
     logic        granted;
     logic        last_grant;
     logic        holds_block;
+    logic        choice_load;
+    logic        block_load;
+    logic        header_load;
+    logic        position_load;
+    logic        gated_choice;
+    logic        gated_block;
+    logic        gated_header;
+    logic        gated_position;
 
     // ============================================================
     // Round-robin channel choice
@@ -125,19 +134,10 @@ module frame_reader #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= CHOOSE;
-            last_vc      <= 4'(VC_COUNT - 1);
-            select_vc    <= '0;
             take_valid   <= 1'b0;
             frame_valid  <= 1'b0;
             frame_idle   <= 1'b0;
-            frame_words  <= '0;
             header_shift <= 1'b0;
-            header_beat  <= '0;
-            header_rest  <= '0;
-            beat_count   <= '0;
-            block        <= '0;
-            offset       <= '0;
-            words_left   <= '0;
             pending      <= 1'b0;
             free_valid   <= 1'b0;
             free_block   <= '0;
@@ -156,8 +156,6 @@ module frame_reader #(
             case (state)
                 CHOOSE: begin
                     if (any_ready) begin
-                        select_vc  <= choice;
-                        last_vc    <= choice;
                         take_valid <= 1'b1;
                         state      <= TAKE;
                     end else begin
@@ -173,8 +171,6 @@ module frame_reader #(
                         state       <= CHOOSE;
                     end else if (any_ready) begin
                         frame_valid <= 1'b0;
-                        select_vc   <= choice;
-                        last_vc     <= choice;
                         take_valid  <= 1'b1;
                         state       <= TAKE;
                     end
@@ -182,22 +178,14 @@ module frame_reader #(
 
                 TAKE: begin
                     take_valid   <= 1'b0;
-                    block        <= selected_block;
                     frame_idle   <= 1'b0;
-                    frame_words  <= selected_words;
                     header_shift <= 1'b1;
-                    header_beat  <= {3'b000, selected_vcid[5:1]};
-                    header_rest  <= {selected_vcid[0], selected_count, selected_words};
-                    beat_count   <= '0;
                     state        <= HEADER;
                 end
 
                 // frame_valid waits one cycle after the last beat, because
                 // the builder lands each beat in a register before its shadow.
                 HEADER: begin
-                    header_beat <= header_rest[31:24];
-                    header_rest <= {header_rest[23:0], 8'h00};
-                    beat_count  <= beat_count + 3'd1;
                     if (beat_count == 3'd4) begin
                         header_shift <= 1'b0;
                     end
@@ -210,18 +198,12 @@ module frame_reader #(
                 OFFER: begin
                     if (frame_ready) begin
                         frame_valid <= 1'b0;
-                        offset      <= '0;
-                        words_left  <= frame_words;
                         pending     <= (credit_next != 4'd0);
                         state       <= READ;
                     end
                 end
 
                 READ: begin
-                    if (granted) begin
-                        offset     <= offset + 7'd1;
-                        words_left <= words_left - 7'd1;
-                    end
                     if (last_grant) begin
                         pending    <= 1'b0;
                         free_valid <= 1'b1;
@@ -233,6 +215,97 @@ module frame_reader #(
                 end
             endcase
             /* verilator lint_on CASEINCOMPLETE */
+        end
+    end
+
+    // Load conditions
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    assign choice_load   = ~rst_n | (~stream_flush & any_ready
+                                     & ((state == CHOOSE) | ((state == IDLE_OFFER) & ~frame_ready)));
+    assign block_load    = ~rst_n | (~stream_flush & (state == TAKE));
+    assign header_load   = ~rst_n | (~stream_flush & ((state == TAKE) | (state == HEADER)));
+    assign position_load = ~rst_n | (~stream_flush & (((state == OFFER) & frame_ready) | granted));
+
+    // Channel choice
+    clock_gate u_gate_choice (
+        .clk         (clk),
+        .enable      (choice_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_choice)
+    );
+
+    always_ff @(posedge gated_choice or negedge rst_n) begin
+        if (!rst_n) begin
+            last_vc   <= 4'(VC_COUNT - 1);
+            select_vc <= '0;
+        end else begin
+            select_vc <= choice;
+            last_vc   <= choice;
+        end
+    end
+
+    // Taken block
+    clock_gate u_gate_block (
+        .clk         (clk),
+        .enable      (block_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_block)
+    );
+
+    always_ff @(posedge gated_block or negedge rst_n) begin
+        if (!rst_n) begin
+            block       <= '0;
+            frame_words <= '0;
+        end else begin
+            block       <= selected_block;
+            frame_words <= selected_words;
+        end
+    end
+
+    // Header beats
+    clock_gate u_gate_header (
+        .clk         (clk),
+        .enable      (header_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_header)
+    );
+
+    always_ff @(posedge gated_header or negedge rst_n) begin
+        if (!rst_n) begin
+            header_beat <= '0;
+            header_rest <= '0;
+            beat_count  <= '0;
+        end else if (state == TAKE) begin
+            header_beat <= {3'b000, selected_vcid[5:1]};
+            header_rest <= {selected_vcid[0], selected_count, selected_words};
+            beat_count  <= '0;
+        end else begin
+            header_beat <= header_rest[31:24];
+            header_rest <= {header_rest[23:0], 8'h00};
+            beat_count  <= beat_count + 3'd1;
+        end
+    end
+
+    // Read position
+    clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      (position_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_position)
+    );
+
+    always_ff @(posedge gated_position or negedge rst_n) begin
+        if (!rst_n) begin
+            offset     <= '0;
+            words_left <= '0;
+        end else if (state == OFFER) begin
+            offset     <= '0;
+            words_left <= frame_words;
+        end else begin
+            offset     <= offset + 7'd1;
+            words_left <= words_left - 7'd1;
         end
     end
 

@@ -4,6 +4,7 @@
 module ingest (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic [63:0] s_axis_tdata,
     input  logic [5:0]  s_axis_tuser,
@@ -78,21 +79,40 @@ module ingest (
     // Drain window
     // ============================================================
     logic [12:0] drain_count;
+    logic        drain_load;
+    logic        gated_drain;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_count  <= '0;
             drain_active <= 1'b1;
             drain_done   <= 1'b0;
         end else begin
             drain_done <= 1'b0;
-            if (drain_active) begin
-                drain_count <= drain_count + 13'd1;
-                if (drain_count == 13'(DRAIN_CYCLES - 1)) begin
-                    drain_active <= 1'b0;
-                    drain_done   <= 1'b1;
-                end
+            if (drain_active && drain_count == 13'(DRAIN_CYCLES - 1)) begin
+                drain_active <= 1'b0;
+                drain_done   <= 1'b1;
             end
+        end
+    end
+
+    // Window count
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    assign drain_load = ~rst_n | drain_active;
+
+    clock_gate u_gate_drain (
+        .clk         (clk),
+        .enable      (drain_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_drain)
+    );
+
+    always_ff @(posedge gated_drain or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_count <= '0;
+        end else begin
+            drain_count <= drain_count + 13'd1;
         end
     end
 
@@ -102,32 +122,52 @@ module ingest (
     // head holds a copy of the oldest record, so the beat decision
     // starts from flops instead of a 32 to 1 read. follow_pointer
     // addresses the record behind it.
-    record_t     storage [RECORD_DEPTH];
-    record_t     pushed;
-    record_t     head;
-    logic [4:0]  write_pointer;
-    logic [4:0]  follow_pointer;
-    logic [5:0]  record_count;
-    logic        head_valid;
-    logic        pop;
+    // Entries are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
+    record_t                 storage [RECORD_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
+    record_t                 pushed;
+    record_t                 head;
+    logic [4:0]              write_pointer;
+    logic [4:0]              follow_pointer;
+    logic [5:0]              record_count;
+    logic                    head_valid;
+    logic                    pop;
+    logic                    head_load;
+    logic [RECORD_DEPTH-1:0] storage_load;
+    logic [RECORD_DEPTH-1:0] gated_storage;
+    logic                    gated_head;
 
     assign pushed     = '{vc: record_vc, block: record_block, words: record_words, file_id: record_file_id};
     assign head_valid = (record_count != 6'd0);
+    assign head_load  = ~rst_n | pop | (record_push & ~head_valid);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            storage <= '{default: '0};
-        end else if (record_push) begin
-            storage[write_pointer] <= pushed;
+    // Record entries
+    for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
+        assign storage_load[i] = ~rst_n | (record_push & (write_pointer == 5'(i)));
+
+        clock_gate u_gate_storage (
+            .clk         (clk),
+            .enable      (storage_load[i]),
+            .test_enable (test_enable),
+            .gated_clk   (gated_storage[i])
+        );
+
+        always_ff @(posedge gated_storage[i] or negedge rst_n) begin
+            if (!rst_n) begin
+                storage[i] <= '0;
+            end else begin
+                storage[i] <= pushed;
+            end
         end
     end
 
+    // Pointers and count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer     <= '0;
-            follow_pointer    <= 5'd1;
-            record_count      <= '0;
-            head              <= '0;
+            write_pointer  <= '0;
+            follow_pointer <= 5'd1;
+            record_count   <= '0;
         end else begin
             if (record_push) begin
                 write_pointer <= write_pointer + 5'd1;
@@ -136,16 +176,24 @@ module ingest (
                 follow_pointer <= follow_pointer + 5'd1;
             end
             record_count <= record_count + 6'(record_push) - 6'(pop);
+        end
+    end
 
-            if (pop) begin
-                if (record_push && write_pointer == follow_pointer) begin
-                    head <= pushed;
-                end else begin
-                    head <= storage[follow_pointer];
-                end
-            end else if (record_push && !head_valid) begin
-                head <= pushed;
-            end
+    // Oldest record
+    clock_gate u_gate_head (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_head)
+    );
+
+    always_ff @(posedge gated_head or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= '0;
+        end else if (pop && !(record_push && write_pointer == follow_pointer)) begin
+            head <= storage[follow_pointer];
+        end else begin
+            head <= pushed;
         end
     end
 
@@ -201,21 +249,37 @@ module ingest (
     // A drop in the same cycle as the clearing write is counted after
     // the clear, so no dropped beat goes unseen.
     logic        register_hit;
+    logic        count_clear;
+    logic        count_load;
     logic [15:0] dropped_count;
+    logic        gated_count;
 
     assign register_hit = bus_valid & ({bus_addr[15:2], 2'b00} == 16'h0118);
+    assign count_clear  = register_hit & bus_write;
+    assign count_load   = ~rst_n | count_clear | (drop_beat & (dropped_count != 16'hFFFF));
+
+    clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (count_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_count)
+    );
+
+    always_ff @(posedge gated_count or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped_count <= '0;
+        end else if (count_clear) begin
+            dropped_count <= 16'(drop_beat);
+        end else begin
+            dropped_count <= dropped_count + 16'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dropped_count <= '0;
-            bus_done      <= 1'b0;
-            bus_rdata     <= '0;
+            bus_done  <= 1'b0;
+            bus_rdata <= '0;
         end else begin
-            if (register_hit && bus_write) begin
-                dropped_count <= 16'(drop_beat);
-            end else if (drop_beat && dropped_count != 16'hFFFF) begin
-                dropped_count <= dropped_count + 16'd1;
-            end
             bus_done  <= register_hit;
             bus_rdata <= (register_hit && !bus_write) ? {16'd0, dropped_count} : 32'd0;
         end

@@ -239,6 +239,7 @@ module ogallala_pbm #(
         .irq_events        (irq_events),
         .clk_mem           (mem_clock),
         .rst_mem_n         (mem_reset_n),
+        .test_enable       (test_enable),
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),
         .bus_addr          (bus_addr),
@@ -353,6 +354,7 @@ module ogallala_pbm #(
     ingest u_ingest (
         .clk            (mem_clock),
         .rst_n          (mem_reset_n),
+        .test_enable    (test_enable),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tuser   (s_axis_tuser),
         .s_axis_tlast   (s_axis_tlast),
@@ -385,6 +387,7 @@ module ogallala_pbm #(
     ) u_playback (
         .clk                (mem_clock),
         .rst_n              (mem_reset_n),
+        .test_enable        (test_enable),
         .playback_enable    (playback_enable),
         .drain_active       (drain_active),
         .req_data           (req_data),
@@ -430,6 +433,7 @@ module ogallala_pbm #(
     ) u_descriptors (
         .clk                  (mem_clock),
         .rst_n                (mem_reset_n),
+        .test_enable          (test_enable),
         .bus_valid            (bus_valid),
         .bus_write            (bus_write),
         .bus_addr             (bus_addr),
@@ -456,6 +460,7 @@ module ogallala_pbm #(
     block_pool u_block_pool (
         .clk               (mem_clock),
         .rst_n             (mem_reset_n),
+        .test_enable       (test_enable),
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),
         .bus_addr          (bus_addr),
@@ -475,6 +480,7 @@ module ogallala_pbm #(
     bank_scheduler u_scheduler (
         .clk             (mem_clock),
         .rst_n           (mem_reset_n),
+        .test_enable     (test_enable),
         .write_valid     (write_valid),
         .write_address   (write_address),
         .write_data      (write_data),
@@ -528,6 +534,7 @@ module ogallala_pbm #(
     read_crossbar u_crossbar (
         .clk             (mem_clock),
         .rst_n           (mem_reset_n),
+        .test_enable     (test_enable),
         .read_grant      (read_grant),
         .read_grant_bank (read_grant_bank),
         .bank_rdata      (bank_rdata),
@@ -551,6 +558,7 @@ module ogallala_pbm #(
         ) u_vc_table (
             .clk                  (mem_clock),
             .rst_n                (mem_reset_n),
+            .test_enable          (test_enable),
             .bus_valid            (bus_valid),
             .bus_write            (bus_write),
             .bus_addr             (bus_addr),
@@ -590,6 +598,7 @@ module ogallala_pbm #(
         ) u_reader (
             .clk            (mem_clock),
             .rst_n          (mem_reset_n),
+            .test_enable    (test_enable),
             .stream_flush   (stream_flush[s]),
             .vc_ready       (vc_ready),
             .select_vc      (select_vc),
@@ -614,6 +623,7 @@ module ogallala_pbm #(
         frame_builder u_builder (
             .clk           (mem_clock),
             .rst_n         (mem_reset_n),
+            .test_enable   (test_enable),
             .stream_flush  (stream_flush[s]),
             .spacecraft_id (spacecraft_id),
             .replay_flag   (replay_flag),
@@ -633,6 +643,7 @@ module ogallala_pbm #(
         rate_fifo u_rate_fifo (
             .clk_mem          (mem_clock),
             .rst_mem_n        (mem_reset_n),
+            .test_enable      (test_enable),
             .write_valid      (fifo_write[s]),
             .write_data       (fifo_data[s]),
             .write_room       (fifo_room[s]),

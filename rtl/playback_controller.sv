@@ -6,6 +6,7 @@ module playback_controller #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_enable,
 
     input  logic                          playback_enable,
     input  logic                          drain_active,
@@ -70,7 +71,10 @@ module playback_controller #(
     state_t      state;
     logic        issue_step;
     logic        active;
+    // Halves are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
     logic [63:0] pause;
+    /* verilator lint_on MULTIDRIVEN */
 
     assign active = playback_enable & ~drain_active;
 
@@ -139,6 +143,10 @@ module playback_controller #(
     logic [11:0] middle_next;
     logic        middle_carry;
     logic [12:0] top_next;
+    logic        eval_load;
+    logic        top_load;
+    logic        gated_eval;
+    logic        gated_top;
 
     // The upper address increment is split at bit 19 with the carry
     // registered, and its top half is added one cycle later, because
@@ -147,25 +155,30 @@ module playback_controller #(
     assign remaining_next = (desc_rdata[50:39] == 12'd0) ? 19'd0
                           : {desc_rdata[50:39] - {11'd0, ~&desc_rdata[38:32]}, desc_rdata[38:32] + 7'd1};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            middle_next  <= '0;
-            middle_carry <= 1'b0;
-            top_next     <= '0;
-        end else begin
-            if (desc_rvalid) begin
-                middle_next  <= desc_rdata[18:7] + 12'd1;
-                middle_carry <= &desc_rdata[18:7];
-            end
-            if (eval_valid) begin
-                top_next <= eval_address[31:19] + {12'd0, middle_carry};
-            end
-        end
-    end
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    assign eval_load = ~rst_n | desc_rvalid;
+    assign top_load  = ~rst_n | eval_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            eval_valid          <= 1'b0;
+            eval_valid <= 1'b0;
+        end else begin
+            eval_valid <= desc_rvalid;
+        end
+    end
+
+    // Fields of the returned descriptor
+    clock_gate u_gate_eval (
+        .clk         (clk),
+        .enable      (eval_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_eval)
+    );
+
+    always_ff @(posedge gated_eval or negedge rst_n) begin
+        if (!rst_n) begin
             eval_serve          <= 1'b0;
             eval_index          <= '0;
             eval_enable         <= 1'b0;
@@ -182,36 +195,53 @@ module playback_controller #(
             eval_vc_enabled     <= 1'b0;
             eval_owned          <= 1'b0;
             eval_owner          <= '0;
+            middle_next         <= '0;
+            middle_carry        <= 1'b0;
         end else begin
-            eval_valid <= desc_rvalid;
-            if (desc_rvalid) begin
-                eval_serve          <= return_serve;
-                eval_index          <= return_index;
-                eval_enable         <= desc_rdata[63];
-                eval_stream         <= desc_rdata[62:61];
-                eval_vc             <= desc_rdata[60:57];
-                eval_file_id        <= desc_rdata[56:51];
-                eval_address        <= desc_rdata[31:0];
-                eval_remaining_next <= remaining_next;
-                eval_nonzero        <= (desc_rdata[50:32] != 19'd0);
-                eval_last           <= (desc_rdata[50:39] == 12'd0);
-                eval_words          <= (desc_rdata[50:39] != 12'd0) ? BLOCK_WORDS : desc_rdata[38:32];
-                eval_paused         <= pause[return_index];
-                eval_free           <= stream_has_free[desc_rdata[62:61]];
+            eval_serve          <= return_serve;
+            eval_index          <= return_index;
+            eval_enable         <= desc_rdata[63];
+            eval_stream         <= desc_rdata[62:61];
+            eval_vc             <= desc_rdata[60:57];
+            eval_file_id        <= desc_rdata[56:51];
+            eval_address        <= desc_rdata[31:0];
+            eval_remaining_next <= remaining_next;
+            eval_nonzero        <= (desc_rdata[50:32] != 19'd0);
+            eval_last           <= (desc_rdata[50:39] == 12'd0);
+            eval_words          <= (desc_rdata[50:39] != 12'd0) ? BLOCK_WORDS : desc_rdata[38:32];
+            eval_paused         <= pause[return_index];
+            eval_free           <= stream_has_free[desc_rdata[62:61]];
+            middle_next         <= desc_rdata[18:7] + 12'd1;
+            middle_carry        <= &desc_rdata[18:7];
 
-                eval_vc_enabled     <= 1'b0;
-                eval_owned          <= 1'b0;
-                eval_owner          <= '0;
-                for (int s = 0; s < 4; s++) begin
-                    for (int v = 0; v < VC_COUNT; v++) begin
-                        if (desc_rdata[62:61] == 2'(s) && desc_rdata[60:57] == 4'(v)) begin
-                            eval_vc_enabled <= vc_enabled[s][v];
-                            eval_owned      <= vc_owned[s][v];
-                            eval_owner      <= vc_owner[s][v];
-                        end
+            eval_vc_enabled     <= 1'b0;
+            eval_owned          <= 1'b0;
+            eval_owner          <= '0;
+            for (int s = 0; s < 4; s++) begin
+                for (int v = 0; v < VC_COUNT; v++) begin
+                    if (desc_rdata[62:61] == 2'(s) && desc_rdata[60:57] == 4'(v)) begin
+                        eval_vc_enabled <= vc_enabled[s][v];
+                        eval_owned      <= vc_owned[s][v];
+                        eval_owner      <= vc_owner[s][v];
                     end
                 end
             end
+        end
+    end
+
+    // Upper address half
+    clock_gate u_gate_top (
+        .clk         (clk),
+        .enable      (top_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_top)
+    );
+
+    always_ff @(posedge gated_top or negedge rst_n) begin
+        if (!rst_n) begin
+            top_next <= '0;
+        end else begin
+            top_next <= eval_address[31:19] + {12'd0, middle_carry};
         end
     end
 
@@ -347,6 +377,8 @@ module playback_controller #(
     // ============================================================
     logic [7:0]  low_sum;
     logic [31:0] address_next;
+    logic        issue_load;
+    logic        gated_issue;
 
     assign low_sum      = {1'b0, eval_address[6:0]} + {1'b0, eval_words};
     assign address_next = {low_sum[7] ? {top_next, middle_next} : eval_address[31:7], low_sum[6:0]};
@@ -360,33 +392,47 @@ module playback_controller #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_valid      <= 1'b0;
+            req_valid   <= 1'b0;
+            record_push <= 1'b0;
+            file_done   <= 1'b0;
+        end else begin
+            record_push <= req_valid & req_ready;
+            if (issue_step) begin
+                req_valid <= 1'b1;
+            end else if (req_ready) begin
+                req_valid <= 1'b0;
+            end
+
+            file_done <= (state == WRITEBACK) & desc_accept & eval_last & ~desc_write_dropped;
+        end
+    end
+
+    // Request, record and write-back words
+    assign issue_load = ~rst_n | issue_step;
+
+    clock_gate u_gate_issue (
+        .clk         (clk),
+        .enable      (issue_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_issue)
+    );
+
+    always_ff @(posedge gated_issue or negedge rst_n) begin
+        if (!rst_n) begin
             req_data       <= '0;
-            record_push    <= 1'b0;
             record_vc      <= '0;
             record_block   <= '0;
             record_words   <= '0;
             record_file_id <= '0;
             writeback_data <= '0;
-            file_done      <= 1'b0;
         end else begin
-            record_push <= req_valid & req_ready;
-            if (req_ready) begin
-                req_valid <= 1'b0;
-            end
-
-            if (issue_step) begin
-                req_valid      <= 1'b1;
-                req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
-                record_vc      <= eval_vc;
-                record_block   <= {eval_stream, stream_free_block[eval_stream]};
-                record_words   <= eval_words;
-                record_file_id <= eval_file_id;
-                writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
-                                   eval_remaining_next, address_next};
-            end
-
-            file_done <= (state == WRITEBACK) & desc_accept & eval_last & ~desc_write_dropped;
+            req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
+            record_vc      <= eval_vc;
+            record_block   <= {eval_stream, stream_free_block[eval_stream]};
+            record_words   <= eval_words;
+            record_file_id <= eval_file_id;
+            writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
+                               eval_remaining_next, address_next};
         end
     end
 
@@ -399,6 +445,10 @@ module playback_controller #(
     logic [31:0] command_wdata;
     logic        pause_low_hit;
     logic        pause_high_hit;
+    logic        pause_low_load;
+    logic        pause_high_load;
+    logic        gated_pause_low;
+    logic        gated_pause_high;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -414,21 +464,48 @@ module playback_controller #(
         end
     end
 
-    assign pause_low_hit  = command_valid & ({command_addr, 2'b00} == 16'h0110);
-    assign pause_high_hit = command_valid & ({command_addr, 2'b00} == 16'h0114);
+    assign pause_low_hit   = command_valid & ({command_addr, 2'b00} == 16'h0110);
+    assign pause_high_hit  = command_valid & ({command_addr, 2'b00} == 16'h0114);
+    assign pause_low_load  = ~rst_n | (pause_low_hit & command_write);
+    assign pause_high_load = ~rst_n | (pause_high_hit & command_write);
 
+    // Pause bits
+    clock_gate u_gate_pause_low (
+        .clk         (clk),
+        .enable      (pause_low_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_pause_low)
+    );
+
+    always_ff @(posedge gated_pause_low or negedge rst_n) begin
+        if (!rst_n) begin
+            pause[31:0] <= '0;
+        end else begin
+            pause[31:0] <= command_wdata;
+        end
+    end
+
+    clock_gate u_gate_pause_high (
+        .clk         (clk),
+        .enable      (pause_high_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_pause_high)
+    );
+
+    always_ff @(posedge gated_pause_high or negedge rst_n) begin
+        if (!rst_n) begin
+            pause[63:32] <= '0;
+        end else begin
+            pause[63:32] <= command_wdata;
+        end
+    end
+
+    // Register answer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pause     <= '0;
             bus_done  <= 1'b0;
             bus_rdata <= '0;
         end else begin
-            if (pause_low_hit && command_write) begin
-                pause[31:0] <= command_wdata;
-            end
-            if (pause_high_hit && command_write) begin
-                pause[63:32] <= command_wdata;
-            end
             bus_done  <= pause_low_hit | pause_high_hit;
             bus_rdata <= (pause_low_hit && !command_write)  ? pause[31:0]
                        : (pause_high_hit && !command_write) ? pause[63:32] : 32'd0;

@@ -4,6 +4,7 @@
 module rate_fifo (
     input  logic        clk_mem,
     input  logic        rst_mem_n,
+    input  logic        test_enable,
     input  logic        write_valid,
     input  logic [31:0] write_data,
     output logic [8:0]  write_room,
@@ -36,6 +37,8 @@ module rate_fifo (
     logic [8:0] read_gray_in_mem;
     logic [8:0] read_pointer_in_mem;
     logic [8:0] room_base;
+    logic       pointer_load;
+    logic       gated_pointer;
 
     // Read side flags for the write side
     logic       read_request;
@@ -103,14 +106,26 @@ module rate_fifo (
     assign write_enable       = write_valid & ~stream_flush & ~request_seen;
     assign write_pointer_next = write_pointer + 9'd1;
 
-    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    // The gate also opens while rst_mem_n is low. In simulation a flop
+    // whose reset is already low at power-up takes its reset value only
+    // on a clock edge.
+    assign pointer_load = ~rst_mem_n | stream_flush | write_enable;
+
+    clock_gate u_gate_pointer (
+        .clk         (clk_mem),
+        .enable      (pointer_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_pointer)
+    );
+
+    always_ff @(posedge gated_pointer or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
             write_pointer <= '0;
             write_gray    <= '0;
         end else if (stream_flush) begin
             write_pointer <= '0;
             write_gray    <= '0;
-        end else if (write_enable) begin
+        end else begin
             write_pointer <= write_pointer_next;
             write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
         end

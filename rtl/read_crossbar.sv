@@ -4,12 +4,16 @@
 module read_crossbar (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
     input  logic [3:0]      read_grant,
     input  logic [3:0][2:0] read_grant_bank,
     input  logic [7:0][63:0] bank_rdata,
     input  logic [3:0]      stream_flush,
     output logic [3:0]      lane_valid,
+    // Lanes are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
     output logic [3:0][63:0] lane_data
+    /* verilator lint_on MULTIDRIVEN */
 );
 
     logic [3:0]      flush_q;
@@ -20,6 +24,8 @@ module read_crossbar (
     logic [3:0][7:0] select_g2;
     logic [3:0][7:0] select_g3;
     logic [3:0][63:0] lane_mux;
+    logic [3:0]      lane_load;
+    logic [3:0]      gated_lane;
 
     // ------------------------------------------------------------
     // Select delay pipeline (G+1 to G+3)
@@ -67,13 +73,29 @@ module read_crossbar (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_valid <= '0;
-            lane_data  <= '0;
         end else begin
             lane_valid <= valid_g3 & ~stream_flush;
-            for (int lane = 0; lane < 4; lane++) begin
-                if (valid_g3[lane]) begin
-                    lane_data[lane] <= lane_mux[lane];
-                end
+        end
+    end
+
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        assign lane_load[lane] = ~rst_n | valid_g3[lane];
+
+        clock_gate u_gate_lane (
+            .clk         (clk),
+            .enable      (lane_load[lane]),
+            .test_enable (test_enable),
+            .gated_clk   (gated_lane[lane])
+        );
+
+        always_ff @(posedge gated_lane[lane] or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_data[lane] <= '0;
+            end else begin
+                lane_data[lane] <= lane_mux[lane];
             end
         end
     end

@@ -7,6 +7,7 @@ module vc_table #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     test_enable,
 
     input  logic                     bus_valid,
     input  logic                     bus_write,
@@ -55,7 +56,10 @@ module vc_table #(
     // ============================================================
     logic [VC_COUNT-1:0]       enable;
     logic [VC_COUNT-1:0][5:0]  vcid;
+    // Channels are clocked through separate gates
+    /* verilator lint_off MULTIDRIVEN */
     logic [VC_COUNT-1:0][23:0] frame_count;
+    /* verilator lint_on MULTIDRIVEN */
     logic [VC_COUNT-1:0][3:0]  full_count;
     logic [VC_COUNT-1:0][3:0]  reserved_count;
     logic [VC_COUNT-1:0][2:0]  head;
@@ -207,6 +211,9 @@ module vc_table #(
     logic        count_carry;
     logic [23:0] count_next;
 
+    logic [VC_COUNT-1:0] count_load;
+    logic [VC_COUNT-1:0] gated_count;
+
     assign count_next = {count_value[23:12] + {11'd0, count_carry}, count_value[11:0] + 12'd1};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -215,16 +222,32 @@ module vc_table #(
             count_vc    <= '0;
             count_value <= '0;
             count_carry <= 1'b0;
-            frame_count <= '0;
         end else begin
             count_step  <= take_valid;
             count_vc    <= select_vc;
             count_value <= selected_count;
             count_carry <= &selected_count[11:0];
-            for (int v = 0; v < VC_COUNT; v++) begin
-                if (count_step && count_vc == 4'(v)) begin
-                    frame_count[v] <= count_next;
-                end
+        end
+    end
+
+    // The gates also open while rst_n is low. In simulation a flop whose
+    // reset is already low at power-up takes its reset value only on a
+    // clock edge.
+    for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
+        assign count_load[v] = ~rst_n | (count_step & (count_vc == 4'(v)));
+
+        clock_gate u_gate_count (
+            .clk         (clk),
+            .enable      (count_load[v]),
+            .test_enable (test_enable),
+            .gated_clk   (gated_count[v])
+        );
+
+        always_ff @(posedge gated_count[v] or negedge rst_n) begin
+            if (!rst_n) begin
+                frame_count[v] <= '0;
+            end else begin
+                frame_count[v] <= count_next;
             end
         end
     end
