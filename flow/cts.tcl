@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/load.tcl
 source $flow_dir/cts_procs.tcl
+source $flow_dir/cts_gates.tcl
 
 read_db $::env(PREVIOUS_DIR)/$design_top.odb
 read_sdc $::env(FLOW_SDC)
@@ -104,6 +105,18 @@ set trunk_nodes [list \
 
 place_cell u_tmux_mem.u_mux 12.0 [expr {$trunk_row + 4}]
 set mem_root  [output_net u_tmux_mem.u_mux]
+
+# Placement spreads some gated groups over a millimetre, which a single
+# gate's tree would cross late. Such a gate gets a copy for each part of
+# its registers that fits in gate_span.
+set gate_span 400.0
+set gate_copies 0
+foreach load [load_pins $mem_root] {
+    if {[is_clock_gate [lindex $load 0]]} {
+        incr gate_copies [llength [split_gate [[[lindex $load 0] getInst] getName] $gate_span]]
+    }
+}
+puts "clk_mem gates: $gate_copies copies for groups wider than $gate_span um"
 set mem_sinks [load_pins $mem_root]
 
 set trunk_nets [dict create root [add_buffer $trunk_buffer clk_mem_trunk_root $mem_root 24.0 $trunk_row]]
@@ -176,6 +189,8 @@ set lead_masters [list $bank_master $descriptor_master]
 set mem_leads {}
 
 set mem_taps {}
+set mem_branches {}
+set mem_gates {}
 foreach {region box node via_x} $mem_regions {
     lassign $box x0 y0 x1 y1
     set loads {}
@@ -188,7 +203,16 @@ foreach {region box node via_x} $mem_regions {
     if {![llength $loads]} {
         continue
     }
-    lassign [centroid $loads] tap_x tap_y
+    set gate_loads {}
+    set free_loads {}
+    foreach load $loads {
+        if {[is_clock_gate [lindex $load 0]]} {
+            lappend gate_loads $load
+        } else {
+            lappend free_loads $load
+        }
+    }
+    lassign [centroid [expr {[llength $free_loads] ? $free_loads : $loads}]] tap_x tap_y
     if {$via_x eq {}} {
         set via_x $tap_x
     }
@@ -201,10 +225,42 @@ foreach {region box node via_x} $mem_regions {
     }
     lassign [dict get $trunk_place $node] node_x node_y
     set path [list $node_x $node_y $via_x $node_y $via_x $tap_y $tap_x $tap_y]
-    set net [add_path $rib_buffer clk_mem_${region}_rib [dict get $trunk_nets $node] $path $trunk_step [expr {$leads > 0}]]
+    set net [add_path $rib_buffer clk_mem_${region}_rib [dict get $trunk_nets $node] $path $trunk_step \
+                 [expr {$leads > 0 || [llength $gate_loads] > 0}]]
 
     set tap_net [add_buffer $tap_buffer clk_mem_${region}_tap $net $tap_x $tap_y]
-    foreach load $loads {
+
+    # Each gate stands at the middle of its registers, and the region's gates
+    # hang on branches of their own beside the tap, eight at most to a
+    # branch, so that the branch, the gate and its small tree take the place
+    # of the tap and the upper levels of the ungated tree.
+    if {[llength $gate_loads]} {
+        set gate_loads [lmap load $gate_loads {place_gate_at_sinks [lindex $load 0]}]
+        set clusters [split_loads $gate_loads 8]
+        set feed [dict create]
+        if {[llength $clusters] + 1 + $leads > 8} {
+            foreach group [split_loads [lmap cluster $clusters {list $cluster {*}[centroid $cluster]}] 8] {
+                set name clk_mem_${region}_gates_feed[dict size $feed]
+                set feed_net [add_buffer $tap_buffer $name $net {*}[centroid $group]]
+                foreach entry $group {
+                    dict set feed [lindex $entry 0] $feed_net
+                }
+            }
+        }
+        foreach cluster $clusters {
+            lassign [centroid $cluster] gate_x gate_y
+            set count [expr {[dict exists $mem_branches $region] ? [llength [dict get $mem_branches $region]] : 0}]
+            set name clk_mem_${region}_gates_$count
+            set source [expr {[dict exists $feed $cluster] ? [dict get $feed $cluster] : $net}]
+            set branch [add_buffer $tap_buffer $name $source $gate_x $gate_y]
+            move_pins [lmap load $cluster {lindex $load 0}] $branch
+            dict lappend mem_branches $region $branch
+        }
+        dict set mem_gates $region [lmap load $gate_loads {[[lindex $load 0] getInst] getName}]
+        puts [format "clk_mem gates %-8s %5d gates on %d branches" $region [llength $gate_loads] \
+                  [llength [dict get $mem_branches $region]]]
+    }
+    foreach load $free_loads {
         lassign $load iterm x y
         if {[[[$iterm getInst] getMaster] getName] in $lead_masters} {
             set name clk_mem_lead_[llength $mem_leads]
@@ -337,7 +393,8 @@ if {[info exists ::env(CTS_TOOL_TCL)]} {
 }
 
 detailed_placement
-set tree_nets [concat [dict values $mem_taps] [list $cfg_tap] $carrier_nets [dict values $mod_branches]]
+set gated_nets [lmap gate [concat {*}[dict values $mem_gates]] {gate_output_net $gate}]
+set tree_nets [concat [dict values $mem_taps] $gated_nets [list $cfg_tap] $carrier_nets [dict values $mod_branches]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_options
 estimate_parasitics -placement
 
@@ -345,15 +402,23 @@ estimate_parasitics -placement
 # Matched delays
 # ===============================================================
 
-# Every clk_mem tap is padded to the latest of them.
-set mem_pins {}
-set latest 0.0
-foreach {region net} $mem_taps {
-    dict set mem_pins $region [tree_sinks $net]
-    set latest [expr {max($latest, [mean_latency [dict get $mem_pins $region] clk_mem])}]
-}
+# Every clk_mem tap and every gate is padded to the latest of them, the
+# taps in front of the tap buffer and the gates in front of their clock pins.
 set report [open $report_dir/clock_taps.txt w]
 puts $report [format "%-16s %6s %9s %9s %9s %5s" tap pins before_ns after_ns target_ns pads]
+set mem_pins {}
+foreach {region net} $mem_taps {
+    dict set mem_pins $region [tree_sinks $net]
+}
+set gates [concat {*}[dict values $mem_gates]]
+set gate_before {}
+foreach gate $gates {
+    dict set gate_before $gate [mean_latency [gate_sinks $gate] clk_mem]
+}
+set latest [tcl::mathfunc::max {*}[dict values $gate_before]]
+foreach {region pins} $mem_pins {
+    set latest [expr {max($latest, [mean_latency $pins clk_mem])}]
+}
 foreach {region net} $mem_taps {
     set pins [dict get $mem_pins $region]
     set before [mean_latency $pins clk_mem]
@@ -361,15 +426,24 @@ foreach {region net} $mem_taps {
     puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" clk_mem_$region [llength $pins] $before \
                       [mean_latency $pins clk_mem] $latest [llength [pads_of clk_mem_${region}_tap]]]
 }
+set gate_after [balance_gates $gates clk_mem $latest]
+foreach gate $gates {
+    puts $report [format "%-16s %6d %9.3f %9.3f %9.3f %5d" $gate [llength [gate_sinks $gate]] \
+                      [dict get $gate_before $gate] [dict get $gate_after $gate] $latest [llength [gate_pads $gate]]]
+}
+foreach gate $gates {
+    dict set mem_pins $gate [gate_sinks $gate]
+}
 
 # Each single-port SRAM clock pin hangs on the input of its region's tap and
 # is padded to arrive macro_lead ahead of the registers that take its read
 # data, which gives that time to the read path. No SRAM clock may come more
 # than skew_budget ahead of the latest clk_mem register, to keep the domain
-# inside its skew window with room for the routed wires, which at sign-off's
-# slow corner spread the domain by about 0.1 ns more than the estimate.
+# inside its skew window with room for the routed wires. With the gated
+# groups the routed registers spread up to 0.27 ns above the taps' mean at
+# sign-off's slow corner, against 0.21 ns before, so the budget is 0.30 ns.
 set macro_lead  0.400
-set skew_budget 0.400
+set skew_budget 0.300
 set latest_pin 0.0
 foreach pins [dict values $mem_pins] {
     foreach pin $pins {
@@ -498,6 +572,16 @@ foreach inst [$block getInsts] {
     }
     set_dont_touch [get_cells $name]
     set_dont_touch [get_nets [$net getName]]
+}
+
+# The gates' pads are held alike.
+foreach gate [concat {*}[dict values $mem_gates]] {
+    set count [llength [gate_pads $gate]]
+    for {set index 0} {$index < $count} {incr index} {
+        set pad_net [[[$block findInst ${gate}_pad$index] findITerm X] getNet]
+        set_dont_touch [get_cells ${gate}_pad$index]
+        set_dont_touch [get_nets [$pad_net getName]]
+    }
 }
 
 # ===============================================================
