@@ -11,8 +11,8 @@ set design_top             ogallala_pbm
 # The die is an L with the north-east quarter of its 3:2 box cut out. The
 # box is set here alone, and every place in the floorplan follows from it,
 # from the site grid and from the macros.
-set outline_width          2840.0
-set outline_height         1893.0
+set outline_width          2805.0
+set outline_height         1870.0
 set notch_x                [expr {$outline_width / 2}]
 set notch_y                [expr {$outline_height / 2}]
 set die_outline            [list 0 0  $outline_width 0  $outline_width $notch_y  $notch_x $notch_y \
@@ -136,9 +136,11 @@ set crossbar_padding_sites 2
 
 # Mouth at the east bank pair's north-east corner, where the read data that
 # cross the pair turn north beside the lane select, kept free in global
-# placement. It runs east from the lane select's west edge.
-set lane_mouth_width       60.0
-set lane_mouth_span        {420.0 530.0}
+# placement. It runs east from the lane select's west edge. With the gated
+# netlist a 60 x 110 um mouth left one Metal2 cell a track over just east of
+# it, and a 90 um wide one left one just below it.
+set lane_mouth_width       90.0
+set lane_mouth_span        {370.0 540.0}
 set place_seed             1
 
 # Planned trees of the clk_mem reset and scan_en, one buffer per bank
