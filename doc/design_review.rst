@@ -260,34 +260,35 @@ shift, the bridge and the estimate through it. Its faults are listed below.
 ====  =======================================  ========  ==========================================  ==========================================
 Id    Failing case                             Severity  Fix                                         Covered by
 ====  =======================================  ========  ==========================================  ==========================================
-G1    A gate added below each tap, with the    High      Each region's gates hang on a gate branch   The clock report at sign-off's RC corners
+K1    A gate added below each tap, with the    High      Each region's gates hang on a gate branch   The clock report at sign-off's RC corners
       ungated sinks padded to it, puts 0.25              beside its tap, so the branch, the gate     on the gated layout, clk_scan in
       ns on every clk_mem sink: clk_scan                 and its local tree replace the tap and the  scan_shift at both corners (run 040).
       insertion reaches 3.08 ns, or its skew             upper tree levels, and no sink waits for
       0.83 ns if the other branches are left.            the gate.
-G2    The bridge's registers with a            High      Every enable also holds while the unit's    Equivalence of the gated netlist against
-      synchronous reset, and registers that              synchronized reset is asserted, and each    the ungated RTL of release 1.1 with the
-      a flush clears, never see that clear               enable is the condition under which the     gates read as enables (run 038), and the
-      behind a closed gate.                              ungated register changed, flush included.   bench runs test=reset_mem and test=mixed.
-G3    Without the hold muxes the cell area     Medium    The outline is derived again for 62% from   The floorplan check and the utilization
+K2    The bridge's registers with a            High      Every enable also holds while the unit's    Lock-step simulation of the gated and the
+      synchronous reset, and registers that              synchronized reset is asserted, and each    ungated RTL under every bench run, no
+      a flush clears, never see that clear               enable is the condition under which the     difference (run 038), the bench runs
+      behind a closed gate.                              ungated register changed, flush included.   test=reset_mem and test=mixed, and the
+                                                                                                     removal checks of sign-off (run 041).
+K3    Without the hold muxes the cell area     Medium    The outline is derived again for 62% from   The floorplan check and the utilization
       gives about 58% on the 1.1 outline, off            the gated layout's cell area (section       of the routed gated layout (run 040).
       the 62% target.                                    Outline).
-G4    Balancing every ungated sink to the      Medium    With the structure of G1 no ungated sink    Sign-off power of the gated layout at the
+K4    Balancing every ungated sink to the      Medium    With the structure of K1 no ungated sink    Sign-off power of the gated layout at the
       gates needs padding that toggles every             is padded for the gates. The padding that   high_rate workload (run 041).
       cycle, up to 11.5 mW that the estimate             remains is measured by sign-off power.
       does not count.
-G5    The estimate's groups come from the      Medium    The gates follow the RTL's load             Equivalence against the RTL of release
-      netlist's enable nets, not the RTL, and            conditions, one per group, and the          1.1 with the gates read as enables, and of
-      no proof ties the gated RTL to the                 specification lists them by unit. The       the final netlist against the gated RTL
-      frozen one.                                        gated design is proved against the RTL      (runs 038 and 041).
-                                                         of release 1.1.
-G6    The enable budget left out the late      Low       The budget is written with the derated      The clock gating checks of sign-off in
+K5    The estimate's groups come from the      Medium    The gates follow the RTL's load             Equivalence of the final netlist to the
+      netlist's enable nets, not the RTL, and            conditions, one per group, and the          gated RTL (run 041). Against the RTL of
+      no proof ties the gated RTL to the                 specification lists them by unit. The       release 1.1 no proof was obtained, and
+      frozen one.                                        gated design is compared with the RTL of    the lock-step simulation stands in (run
+                                                         release 1.1.                                038).
+K6    The enable budget left out the late      Low       The budget is written with the derated      The clock gating checks of sign-off in
       derate of the launch and the gate's                latencies and the gate's setup.             every mode at the slow and fast corners
       own setup.                                                                                     (run 041).
-G7    Counted as sinks, the gates' clock pins  Low       Gate clock pins are left out of the skew    The project's clock report, which takes
+K7    Counted as sinks, the gates' clock pins  Low       Gate clock pins are left out of the skew    The project's clock report, which takes
       would spread clk_mem by their lead of              spread and held by the gating checks.       register and macro clock pins (run 040).
       about 1 ns.
-G8    With test_mode or scan_en as the test    Low       None. The test enable follows the block's   Listed as a limit in the block
+K8    With test_mode or scan_en as the test    Low       None. The test enable follows the block's   Listed as a limit in the block
       enable, a capture cycle cannot show a              architecture, and the block has no test     specification, section Gate cell and
       fault in logic that feeds only an                  pattern set of its own.                     enables.
       enable.

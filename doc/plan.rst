@@ -375,10 +375,10 @@ Outline
 -------
 
 The outline is an L with a 3:2 bounding box and its northeast quarter cut out
-for the housekeeping processor. The box is 2,840 x 1,893 um, with the notch at
-x above 1,420 um and y above 946.5 um, 4.032 mm2 in all, which is the outline
-that 62% utilization gives (section Utilization). The notch holds no cell,
-wire, grid or fill.
+for the housekeeping processor. The box is 2,805 x 1,870 um, with the notch at
+x above 1,402.5 um and y above 935 um, 3.934 mm2 in all, which is the outline
+that 62% utilization gives for the gated netlist of release 1.2 (section
+Utilization). The notch holds no cell, wire, grid or fill.
 
 The floorplan scripts take the width and height of the box from one pair of
 settings. Every other place follows from them, from the PDK's site and row
@@ -386,18 +386,17 @@ grid, and from the macros as the layout holds them. The core edges lie on
 whole sites (0.48 um) and rows (3.78 um). Each outer edge of the core is the
 first grid line at least 10 um inside the die, the edge beside the notch's
 west side is the first site within 10 um of it, and the edge under the notch
-is the last row at least 5 um below it (5.3 um on this outline). The core is
+is the last row at least 5 um below it (5.12 um on this outline). The core is
 listed below.
 
 =========================  ==========================================
 Figure                     Value
 =========================  ==========================================
-Core, west half            10.08 to 1,410.24 by 11.34 to 1,882.44 um
-Core, lower arm            1,410.24 to 2,829.60 by 11.34 to 941.22 um
-Core height of lower arm   929.88 um
-Core area                  3.940 mm2
-Core less macros           2.303 mm2
-Rows less macro halos      2.053 mm2
+Core, west half            10.08 to 1,392.96 by 11.34 to 1,859.76 um
+Core, lower arm            1,392.96 to 2,794.56 by 11.34 to 929.88 um
+Core height of lower arm   918.54 um
+Core area                  3.844 mm2
+Core less macros           2.207 mm2
 =========================  ==========================================
 
 Bank array
@@ -774,24 +773,29 @@ Utilization is the placed standard-cell area after the clock tree and repair,
 filler cells excluded, divided by the area of the L-shaped core less the
 macros. The target is 62%. For an L of box height H, the area is
 0.75 x 1.5 H x H = 1.125 H^2. The routed layout of run 020, on the first
-outline of 3,000 x 2,000 um, holds 1.427 mm2 of cells after the tree and
-repair on 2.764 mm2 of core less macros, which is 51.6%. With the same core
-margins, 62% calls for the outline below, which the floorplan uses.
+outline of 3,000 x 2,000 um, held 1.427 mm2 of cells after the tree and
+repair on 2.764 mm2 of core less macros (51.6%), and 62% called for the
+2,840 x 1,893 um outline of releases 1.0 and 1.1, where the routed layout
+held 1.434 mm2 (62.27%). The clock gating of release 1.2 takes the hold muxes
+out, and the gated layout on that outline held 1.361 mm2 after the tree
+(run 039), about 59%. With the same core margins, 62% calls for the outline
+of 2,805 x 1,870 um below, which the floorplan uses.
 
-==========================  ===================  =======================
-Figure                      First outline        Outline for 62%
-==========================  ===================  =======================
-Bounding box (3:2)          3,000 x 2,000 um     2,840 x 1,893 um
-Area of the L               4.500 mm2            4.032 mm2
-Core less macros            2.764 mm2            2.303 mm2
-Core height of lower arm    983 um               929.88 um
-==========================  ===================  =======================
+==========================  ===================  ===================  ===================
+Figure                      First outline        Releases 1.0, 1.1    Release 1.2
+==========================  ===================  ===================  ===================
+Bounding box (3:2)          3,000 x 2,000 um     2,840 x 1,893 um     2,805 x 1,870 um
+Area of the L               4.500 mm2            4.032 mm2            3.934 mm2
+Core less macros            2.764 mm2            2.303 mm2            2.207 mm2
+Core height of lower arm    983 um               929.88 um            918.54 um
+==========================  ===================  ===================  ===================
 
-A column of four facing pairs (975 um) does not fit the 929.88 um lower arm,
-which is why the bank array has three pairs in the west column and one in the
-east (section Bank array). The cell area of the new layout is measured again
-after the tree and repair, and the outline is kept only while that area gives
-62% when rounded to whole percent.
+A column of four facing pairs (975 um) does not fit the lower arm, which is
+why the bank array has three pairs in the west column and one in the east
+(section Bank array). The two rate FIFO pairs still fit the 918.54 um lower
+arm, and the floorplan stops if the pairs come closer than 68 um. The cell area
+of each new layout is measured again after the tree and repair, and the
+outline is kept only while that area gives 62% within half a point.
 
 SRAM read path
 --------------
@@ -952,7 +956,13 @@ report, a review item or a failing test, and is recorded with that reason.
 
 Release 1.2 changes the RTL once after the freeze, for power: the clock gates
 of section Clock gating, whose reason is the sign-off power table of the
-released layout (run 037). The change keeps every register name and the
-function of every register and port in the functional modes. It is proved by
-the equivalence checker, with the gates read as enables, against the RTL of
-release 1.1, and the final netlist is proved equal to the gated RTL.
+released layout (run 037). The change keeps every register name and is
+meant to keep the function of every register and port in the functional
+modes. The final netlist is proved equal to the gated RTL. Against the RTL of
+release 1.1, with the gates read as enables, the equivalence checker gave no
+proof (run 038): it finds a difference only at the clock edge on which the
+synchronized reset is released, where it lets a gated register load as the
+reset ends, which the removal check at every register's reset pin rules out
+in the layout, and with that edge held as reset it found no answer in 44
+minutes. A lock-step simulation of both RTLs under every bench run found no
+difference at any port or gated register.

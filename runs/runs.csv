@@ -58,3 +58,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 035_switch_events,4508cfe,final,,,,,,
 036_release_1_1,3e82300,signoff,0.741,0.000,0.042,0,0,1.434
 036_ci_release_1_1,3e82300,final,0.914,0.000,0.098,0,0,1.434
+038_gated_rtl,760b994,rtl,,,,,,
