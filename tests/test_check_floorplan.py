@@ -193,7 +193,7 @@ def register_off_pin(text):
     (lambda text: move_pin(text, "scan_en", y=1200000),   "FAIL pins: scan_en at (0.36, 1200.0) stands beside the "
                                                           "west bank column"),
     (lambda text: move_pin(text, "s_axis_tlast", y=900000), "FAIL pins: s_axis_tlast at (0.36, 900.0) is not on the "
-                                                            "west edge above y = 946.5 um"),
+                                                            "west edge above y = 935.0 um"),
     (lambda text: move_pin(text, "clk_hr", y=1500000),    "FAIL pins: clk_hr"),
     (flipped_bank,                                        "FAIL macros: bank"),
     (east_column_raised,                                  "FAIL macros: the east bank column rises to "
