@@ -504,7 +504,9 @@ EQUIV_HINTS   ?= $(wildcard $(SYNTH_DIR)/stages)
 EQUIV_RTL     := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST))
 
 # Functional mode only: the scan enable is held low and the scan outputs
-# are taken off the RTL and a copy of the netlist.
+# are taken off the RTL and a copy of the netlist. In that copy each clock
+# gate copy of the tree stage is merged back into its gate, once its
+# enables and clock are seen to come from the gate's own sources.
 EQUIV_CLOCKS  := clk_mem clk_cfg clk_hr clk_lr clk_scan
 EQUIV_HELD    := scan_en=0
 EQUIV_DROPPED := scan_out
@@ -515,7 +517,8 @@ equivalence: $(HANDOFF_LAYOUT)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/drop_ports.py $(EQUIV_NETLIST) --top $(DESIGN_TOP) $(foreach port,$(EQUIV_DROPPED),--port $(port)) \
-	    --out $(EQUIV_DIR)/in/net.v
+	    --out $(EQUIV_DIR)/ports.v
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/ports.v --out $(EQUIV_DIR)/in/net.v
 	$(if $(EQUIV_HINTS),cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages)
 	$(call equiv_reference,$(EQUIV_RTL),$(EQUIV_DROPPED),$(EQUIV_DIR))
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_CLOCKS),$(EQUIV_HELD),$(if $(EQUIV_HINTS),in/stages))
