@@ -18,18 +18,18 @@ Outline
 =======
 
 The block is an L with a 3:2 bounding box and its northeast quarter cut out.
-Its figures are listed below.
+Its figures are listed below, as the final layout of run 040 has them.
 
 =====================  ==============================================================
 Figure                 Value
 =====================  ==============================================================
-Bounding box           2,840 x 1,893 um
-Notch                  x above 1,420 um and y above 946.5 um (1,420 x 946.5 um)
-Vertices               (0, 0), (2,840, 0), (2,840, 946.5), (1,420, 946.5),
-                       (1,420, 1,893), (0, 1,893)
-Area                   2,840 x 1,893 - 1,420 x 946.5 um2 = 4.032 mm2
-Core, west half        10.08 to 1,410.24 by 11.34 to 1,882.44 um
-Core, lower arm        1,410.24 to 2,829.60 by 11.34 to 941.22 um
+Bounding box           2,805 x 1,870 um
+Notch                  x above 1,402.5 um and y above 935 um (1,402.5 x 935 um)
+Vertices               (0, 0), (2,805, 0), (2,805, 935), (1,402.5, 935),
+                       (1,402.5, 1,870), (0, 1,870)
+Area                   2,805 x 1,870 - 1,402.5 x 935 um2 = 3.934 mm2
+Core, west half        10.08 to 1,392.96 by 11.34 to 1,859.76 um
+Core, lower arm        1,392.96 to 2,794.56 by 11.34 to 929.88 um
 =====================  ==============================================================
 
 The notch holds no cell, wire, supply strap or fill of the block on any
@@ -38,48 +38,58 @@ there. The block has no TopMetal2 shape anywhere, and TopMetal2 over the
 block is free for the chip.
 
 The chip needs to keep no halo around the block. The cells of the block
-stay inside the core, which is inset from the outline by about 10 um (9.76 um
-along the notch's west edge and 5.28 um along its south edge), and only the
+stay inside the core, which is inset from the outline by about 10 um (9.54 um
+along the notch's west edge and 5.12 um along its south edge), and only the
 signal pins and their wires reach the outline. The LEF abstract obstructs
 Metal1 to TopMetal1 over the L, so a chip router keeps the spacing of each
 layer from the block by itself, and its OVERLAP rectangles give the L to the
 placer. On Metal3 each signal pin is cleared of the obstruction by 0.60 um
 (the layer's spacing to a shape as wide as the block), and the opening runs
 out to the edge that the pin faces. In a test chip floorplan with a buffer
-outside each pin, the router reached all 352 signal pins along Metal3 with
-no violation (run 034). Access by a via from Metal2 or Metal4 over a pin was
-not tried, and those layers stay obstructed there.
+outside each pin, the router reached all 352 signal pins of the release 1.2
+abstract along Metal3 with no violation (run 042). Access by a via from
+Metal2 or Metal4 over a pin was not tried, and those layers stay obstructed
+there.
 
 Pins
 ====
 
 Each signal pin is a Metal3 rectangle 0.72 um long and 0.20 um wide,
-normal to its edge. West pins span x = 0 to 0.72 um and east pins x = 2,839.28
-to 2,840.00 um. The notch pins span x = 1,419.07 to 1,419.79 um, so they end
+normal to its edge. West pins span x = 0 to 0.72 um and east pins x = 2,804.28
+to 2,805.00 um. The notch pins span x = 1,401.57 to 1,402.29 um, so they end
 0.21 um (one Metal3 spacing) inside the notch edge, because the router takes
 the notch as an obstruction. Chip wires must therefore reach 0.21 um into the
-outline to meet them. Pin centres lie on the 0.42 um Metal3 track grid, so a
-nominal 2 um pitch gives gaps of 1.68 and 2.10 um, and 2.5 um gives 2.10 and
-2.52 um.
+outline to meet them.
 
-The pin groups are listed below with the y of their first and last pins.
+The ingest, request and test groups share the west edge from 33 um under the
+north edge (y = 1,837 um) down to the clock group, 172 pitches in all with
+the gaps between the groups. On this outline that edge is too short for a
+2 um pitch, so the floorplan gives them (1,837 - 1,516) / 172 = 1.866 um.
+Pin centres lie on the 0.42 um Metal3 track grid, so both the nominal
+1.866 um of the west groups and the 2 um of the east groups give gaps of
+1.68 and 2.10 um, and the 2.5 um of the notch group gives 2.10 and 2.52 um.
+No two signal pins are closer than 1.68 um centre to centre (1.48 um between
+their shapes).
+
+The pin groups are listed below with the y of their first and last pins,
+as the final DEF of run 040 places them.
 Bits are placed lowest index first, in the order of the ports column. West
 groups run downward from the first pin, and the east and notch groups upward.
 
 =============  ==========  ======  ======  ========  ========  ====  ===================================================
 Group          Edge        Layer   Pitch   First y   Last y    Pins  Ports, from the first pin
 =============  ==========  ======  ======  ========  ========  ====  ===================================================
-Ingest         West        Metal3  2       1,860.18  1,716.12  73    s_axis_tdata, s_axis_tuser, s_axis_tlast,
+Ingest         West        Metal3  1.866   1,837.08  1,702.68  73    s_axis_tdata, s_axis_tuser, s_axis_tlast,
                                                                      s_axis_tvalid, s_axis_tready
-Request        West        Metal3  2       1,700.16  1,601.88  50    req_data, req_valid, req_ready
-Test           West        Metal3  2       1,590.12  1,524.18  34    test_mode, scan_en, scan_in, scan_out
+Request        West        Metal3  1.866   1,687.56  1,596.42  50    req_data, req_valid, req_ready
+Test           West        Metal3  1.866   1,585.08  1,523.34  34    test_mode, scan_en, scan_in, scan_out
 West clocks    West        Metal3  8       1,516.20  1,491.84  4     clk_scan, clk_cfg, clk_mem, rst_mem_n
 Carrier a      East        Metal3  2       181.02    251.16    36    mod0_data, mod0_start, mod1_data, mod1_start,
                                                                      mod_a_strobe, mod_a_rate
-East clocks    East        Metal3  8       467.04    483.00    3     clk_lr, rst_mod_n, clk_hr
-Carrier b      East        Metal3  2       698.04    768.18    36    mod2_data, mod2_start, mod3_data, mod3_start,
+East clocks    East        Metal3  8       461.16    477.12    3     clk_lr, rst_mod_n, clk_hr
+Carrier b      East        Metal3  2       686.70    756.84    36    mod2_data, mod2_start, mod3_data, mod3_start,
                                                                      mod_b_strobe, mod_b_rate
-AXI4-Lite      Notch west  Metal3  2.5     958.02    1,245.30  116   s_axil_awaddr, s_axil_awvalid, s_axil_awready,
+AXI4-Lite      Notch west  Metal3  2.5     946.68    1,233.96  116   s_axil_awaddr, s_axil_awvalid, s_axil_awready,
                                                                      s_axil_wdata, s_axil_wstrb, s_axil_wvalid,
                                                                      s_axil_wready, s_axil_bresp, s_axil_bvalid,
                                                                      s_axil_bready, s_axil_araddr, s_axil_arvalid,
@@ -98,10 +108,11 @@ Supply
 The block's supply pins are its vertical TopMetal1 straps on the nets VDD
 and VSS, 4 um wide at a 100 um pitch for each net. The VSS straps are centred
 at x = 35.08 + 100k um and the VDD straps at x = 85.08 + 100k um, so the two
-nets alternate every 50 um. There are 28 VDD and 28 VSS straps. Those west of
-x = 1,410 um (14 of each net) run the height of the west half, and the others
-run the height of the lower arm. Metal5 straps, Metal1 rails and the SRAM
-grids lie below and are not pins.
+nets alternate every 50 um. The final layout of run 040 has 28 VDD and 28
+VSS straps, from x = 35.08 to 2,785.08 um. Those west of the notch (14 of each net, up to
+x = 1,385.08 um) run the height of the west half, from y = 11.12 um to about
+1,860 um, and the others run the height of the lower arm, to y = 933.36 um.
+Metal5 straps, Metal1 rails and the SRAM grids lie below and are not pins.
 
 The chip feeds the block through horizontal TopMetal2 straps that cross the
 TopMetal1 straps, with TopVia2 vias at each crossing of the same net. The IR
@@ -116,7 +127,7 @@ Layer and direction            TopMetal2, horizontal, over the whole block excep
 Width                          10 um
 Pitch                          100 um per net, VDD and VSS alternating
 Centre lines                   VDD at y = 100k + 25 um, VSS at y = 100k + 75 um
-Crossings on the outline       406 on VDD and 392 on VSS
+Crossings on the outline       406 on VDD and 378 on VSS
 =============================  =====================================================
 
 Adjacent chip straps are then 40 um apart. The PDK's rule TM2.bR requires
@@ -133,14 +144,33 @@ below.
 Part                                                   Share   Measured
 =====================================================  ======  ==========================================
 Chip, from its supply to the TopMetal2 crossings       1%
-Block, from the crossings to the cell and SRAM pins    2%      0.17% on VDD, 0.12% on VSS (run 028)
+Block, from the crossings to the cell and SRAM pins    2%      0.07% on VDD, 0.06% on VSS (run 041)
 Total                                                  3%
-Left for the chip, 3% less the block's measured drop           2.83% on VDD, 2.88% on VSS (run 028)
+Left for the chip, 3% less the block's measured drop           2.93% on VDD, 2.94% on VSS (run 041)
 =====================================================  ======  ==========================================
 
-The block's figure is sign-off's static analysis from the 406 (VDD) and 392
-(VSS) crossings above, on the final layout of commit 6baf990. The chip may
-use what is left only while its straps keep to the assumption.
+The block's figure is sign-off's static analysis from the 406 (VDD) and 378
+(VSS) crossings above, on the final layout of run 040 (commit 3c30830), with
+the worst drops 0.881 mV on VDD and 0.76 mV on VSS. The chip may use what is
+left only while its straps keep to the assumption.
+
+The block draws 74.71 mW at the typical corner (typ_1p20V_25C) in the
+high_rate workload of the testbench, with clk_mem at 125 MHz (sign-off run
+041). Release 1.1 drew 113.9 mW in the same workload (run 036). The parts
+are listed below.
+
+==========================  ==========
+Part                        Power (mW)
+==========================  ==========
+Clock tree cells            23.94
+Sequential cells            34.33
+Combinational cells         5.11
+SRAM macros                 11.33
+Total                       74.71
+==========================  ==========
+
+The leakage is 0.022 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 Clocks
 ======
@@ -161,29 +191,29 @@ clk_scan   West   50           scan_shift            Test clock, shift only
 
 Insertion delay from each port to its sinks is at most 3.0 ns, measured
 through the glitch-free muxes for clk_hr and clk_lr, and skew within each
-domain is at most 0.6 ns in every mode. The insertion delays of the released
-layout are listed below, in ns, as its clock report gives them at each
+domain is at most 0.6 ns in every mode. The insertion delays of the release
+1.2 layout are listed below, in ns, as its clock report gives them at each
 corner from the extracted parasitics of that corner.
 
 ===========  =========  ==========  ==========  ==========  ==========
 Mode         Clock      Slow min    Slow max    Fast min    Fast max
 ===========  =========  ==========  ==========  ==========  ==========
-high_rate    clk_mem    1.989       2.496       0.858       1.088
-high_rate    clk_cfg    2.355       2.374       1.005       1.015
-high_rate    clk_hr     1.601       2.004       0.670       0.821
-high_rate    clk_lr     1.646       1.715       0.689       0.725
-low_rate     clk_mem    1.989       2.496       0.858       1.088
-low_rate     clk_cfg    2.355       2.374       1.005       1.015
-low_rate     clk_hr     1.601       1.700       0.670       0.716
-low_rate     clk_lr     1.646       1.981       0.689       0.807
-scan_shift   clk_scan   2.254       2.834       0.969       1.236
+high_rate    clk_mem    2.095       2.557       0.889       1.151
+high_rate    clk_cfg    2.338       2.348       0.998       1.003
+high_rate    clk_hr     1.477       1.858       0.614       0.779
+high_rate    clk_lr     1.457       1.528       0.629       0.665
+low_rate     clk_mem    2.095       2.557       0.889       1.151
+low_rate     clk_cfg    2.338       2.348       0.998       1.003
+low_rate     clk_hr     1.477       1.548       0.614       0.649
+low_rate     clk_lr     1.457       1.877       0.629       0.784
+scan_shift   clk_scan   2.249       2.710       0.954       1.216
 ===========  =========  ==========  ==========  ==========  ==========
 
-The figures are those of the clock report of run 027 (commit 6baf990), at
-sign-off's slow and fast RC corners with the 5% late derate. In each
-functional mode the clock that no carrier follows reaches only the mux's own
-flops. The clk_cfg sinks at the bridge arrive within 0.085 ns (slow) and
-0.039 ns (fast) of the clk_mem sinks there.
+The figures are those of the clock report of run 040 on the final layout of
+commit 3c30830, at sign-off's slow and fast RC corners with the 5% late
+derate. In each functional mode the clock that no carrier follows reaches
+only the mux's own flops. The clk_cfg sinks at the bridge arrive within
+0.055 ns (slow) and 0.027 ns (fast) of the clk_mem sinks there.
 
 The modulator clocks, measured through the glitch-free muxes from the block
 port to the carrier sinks, are listed below in ns.
@@ -191,13 +221,13 @@ port to the carrier sinks, are listed below in ns.
 ===========  =======  =======  ==========  ==========  ==========  ==========
 Mode         Carrier  Clock    Slow min    Slow max    Slow skew   Fast max
 ===========  =======  =======  ==========  ==========  ==========  ==========
-high_rate    a        clk_hr   1.914       1.994       0.080       0.821
-high_rate    b        clk_hr   1.859       2.004       0.145       0.814
-low_rate     a        clk_lr   1.869       1.950       0.080       0.807
-low_rate     b        clk_lr   1.836       1.981       0.145       0.806
+high_rate    a        clk_hr   1.741       1.858       0.117       0.779
+high_rate    b        clk_hr   1.722       1.827       0.105       0.760
+low_rate     a        clk_lr   1.761       1.877       0.117       0.784
+low_rate     b        clk_lr   1.722       1.827       0.105       0.759
 ===========  =======  =======  ==========  ==========  ==========  ==========
 
-At the fast corner the carrier skews are 0.036 ns (a) and 0.052 ns (b) in
+At the fast corner the carrier skews are 0.070 ns (a) and 0.045 ns (b) in
 both modes.
 
 The chip must deliver clk_cfg as clk_mem divided by two, with its rising
@@ -212,6 +242,21 @@ clk_mem-to-clk_cfg paths in the timing of the block.
 
 clk_hr and clk_lr are asynchronous to clk_mem and to each other. Both must
 run whenever either carrier may switch rate and while any reset is asserted.
+
+Since release 1.2 the block gates the clocks of 206 groups of clk_mem
+registers (6,586 flops) that hold their value in most cycles. Each gate is
+the kit's integrated clock gate sg13g2_slgcp_1 inside the clk_mem tree, and
+the layout holds 324 of them, because the tree stage copies a gate whose
+registers spread over more than 400 um (run 040). The gating changes nothing
+at the ports. The port list, the clocks, the constraints and the port
+budgets are those of release 1.1, and no enable reaches the chip. The test
+enable of every gate is test_mode or scan_en, so every gate passes every
+clk_mem edge while either of them is high. Every enable also holds its gate
+open while the unit's synchronized reset is asserted. The clk_cfg registers,
+the carrier registers and every synchronizer stage are not gated. The gates'
+clock pins are not among the sinks of the insertion and skew figures above,
+because sign-off times each enable against its gate by a clock gating check
+in every mode.
 
 Port timing
 ===========
@@ -363,6 +408,12 @@ test_mode and scan_en must be held at 0 in operation. In scan shift, clk_scan
 drives all clock trees through the test clock muxes, and the block has 16
 chains on scan_in[15:0] and scan_out[15:0].
 
+The clock gates are open while test_mode or scan_en is high, so every gated
+register loads on every clock edge in shift and in capture. A capture cycle
+therefore does not exercise the functional enables, and a fault in logic that
+feeds only an enable is not seen by it. The block has no test pattern set of
+its own, and chip test must count this as a limit of its coverage.
+
 Metal fill
 ==========
 
@@ -386,7 +437,7 @@ holds its own corner alone, with that corner's extracted SPEF, propagated
 clocks, the mode's constraints and zero clock uncertainty, since the
 uncertainty belongs to whoever times the block. The library is named after
 the file, and its cell ogallala_pbm has the area of the L outline
-(4,032,090 um2) and every one of the 352 signal ports.
+(3,934,012.5 um2) and every one of the 352 signal ports.
 
 The model holds the arcs listed below. Setup and hold are given for a
 rising and a falling input, and every delay for a rising and a falling
@@ -410,9 +461,10 @@ The clock tree paths are positive unate, from a rise at the port to a rise
 at the sinks and from a fall to a fall. The glitch-free muxes' enable flops
 take their clock inverted, so their active edge comes from the falling edge
 at the port, and each model lists their latencies in its comment instead.
-For that reason the models' maximum insertion of clk_scan, and of the clock
-that no carrier follows in each functional mode, can lie up to 40 ps below
-the clock report's figures in section Clocks, which count those flops.
+For that reason the models' maximum insertion of the clock that no carrier
+follows in each functional mode lies up to 68 ps below the clock report's
+figures in section Clocks, which count those flops (clk_hr in low_rate at the
+slow corner, runs 040 and 042).
 Each clock-to-output arc is given as two timing groups, and the group with
 an sdf_cond holds the early delays. The chip's timer takes the larger group
 for late paths and the smaller for early ones. The transitions of the
@@ -440,31 +492,31 @@ must keep the offset between the edges at the two ports within the slack of
 the block's register paths between them. Those slacks and the offset that
 they allow are listed below, in ns, at the mode's own uncertainty. They are
 the same in high_rate and low_rate, were measured on the routed block by
-make views in run 033, and also stand in each functional model's comment.
+make views in run 042, and also stand in each functional model's comment.
 A negative offset means that the clk_cfg edge comes first.
 
 ======  ==================  =====  =====  ============================
 Corner  Paths               Setup  Hold   clk_cfg edge after clk_mem
 ======  ==================  =====  =====  ============================
-Slow    clk_mem to clk_cfg  6.199  0.526  -0.533 to 0.526
-Slow    clk_cfg to clk_mem  5.885  0.533
-Fast    clk_mem to clk_cfg  6.988  0.184  -0.185 to 0.184
-Fast    clk_cfg to clk_mem  7.016  0.185
+Slow    clk_mem to clk_cfg  6.277  0.479  -0.558 to 0.479
+Slow    clk_cfg to clk_mem  6.369  0.558
+Fast    clk_mem to clk_cfg  7.016  0.156  -0.170 to 0.156
+Fast    clk_cfg to clk_mem  7.223  0.170
 ======  ==================  =====  =====  ============================
 
 Some port paths have no form in Liberty, and the models list them in a
 comment with their figures. They are listed below, with the time from the
-port in ns at zero port transition (slow and fast corner).
+port in ns at zero port transition (slow and fast corner, run 042).
 
 ==================  =====================  =========================================  ============  ============
 Ports               Modes                  Constraint                                 Slow          Fast
 ==================  =====================  =========================================  ============  ============
-rst_mem_n           All                    set_max_delay 8.0 ns to its synchronizers  2.502         1.029
-rst_cfg_n           All                    set_max_delay 8.0 ns to its synchronizers  0.121         0.056
-rst_mod_n           All                    set_max_delay 8.0 ns to its synchronizers  0.645         0.276
-scan_in[1]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.348         0.186
+rst_mem_n           All                    set_max_delay 8.0 ns to its synchronizers  0.950         0.391
+rst_cfg_n           All                    set_max_delay 8.0 ns to its synchronizers  0.128         0.058
+rst_mod_n           All                    set_max_delay 8.0 ns to its synchronizers  0.714         0.305
+scan_in[1]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.438         0.233
                                            the carrier clock
-scan_in[2]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.391         0.201
+scan_in[2]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.464         0.245
                                            the carrier clock
 ==================  =====================  =========================================  ============  ============
 
@@ -479,13 +531,13 @@ their clock tree paths, which the timer then does not report as latency. The
 chip's driver sees each input as one lumped capacitance, while the routed
 port net is a wire, so a chip driver's delay into the model differs slightly
 from its delay into the block. At the sign-off port drivers the models' hold
-times were up to 3.5 ps below the routed block's and their setup times up
-to 4.1 ps above.
+times were from 3.7 ps below to 2.3 ps above the routed block's, and their
+setup times from 2.0 ps below to 5.3 ps above.
 
 make views-readback compares every arc of the six models with the routed
 block at the same mode and corner, at the sign-off port drivers and loads,
-with the models timed as stated above. In run 033 it compared 8,116 figures
-(setup, hold, clock to output and insertion), all within 4.1 ps, and listed
+with the models timed as stated above. In run 042 it compared 8,116 figures
+(setup, hold, clock to output and insertion), all within 5.3 ps, and listed
 the 54 figures of the ports above as not carried.
 
 The hand-off SDC of each mode holds the mode's case analysis, clocks, port
@@ -526,7 +578,7 @@ and 0.88 at the fast one, and its resistance nominal. The final stage also
 writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
-The views come from the layout of commit 6baf990, which ended SIGNOFF PASS
-(run 028), and the figures in these notes are of that layout. The abstract
-and the timing models of release 1.1 are written by the scripts of runs 033
-and 034 from the same layout.
+The views of release 1.2 come from the final layout of run 040 (commit
+3c30830), on which sign-off run 041 ended SIGNOFF PASS with all 29 of its
+groups passing, and they were written and read back in run 042. The figures
+in these notes are of that layout.

@@ -59,3 +59,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 036_release_1_1,3e82300,signoff,0.741,0.000,0.042,0,0,1.434
 036_ci_release_1_1,3e82300,final,0.914,0.000,0.098,0,0,1.434
 038_gated_rtl,760b994,rtl,,,,,,
+039_gated_placement,53a893d,cts,-0.181,-70.690,0.088,,,1.361
+040_gated_layout,3c30830,final,-0.270,-121.581,0.061,0,0,1.361
+041_signoff_gated,3c30830,signoff,0.735,0.000,0.042,0,0,1.361
+042_views_1_2,3c30830,views,,,,,,

@@ -113,6 +113,21 @@ from   = ["u_clock_mux_*.mod_rate", "u_clock_mux_*.word_advance"]
 reason = "carrier rate and switch status, read in clk_mem as single register bits"
 
 # ==================================================================
+# Goals of release 1.2
+# ==================================================================
+
+# The 3:2 box of the L that 62% utilization gives for the gated netlist,
+# 2,805 x 1,870 um (Ogallala-PBM Block Specification, section Utilization),
+# and the power target of the clock gating at the high_rate workload.
+[[goal]]
+figure = "die_area_um2"
+max    = 5245350
+
+[[goal]]
+figure = "power_mw"
+max    = 85
+
+# ==================================================================
 # Power
 # ==================================================================
 
