@@ -714,15 +714,19 @@ Gates in the clock tree
 -----------------------
 
 Each region of the clk_mem tree (section Clock structure) has one tap for its
-ungated sinks and, beside it on the same rib, a gate branch that feeds the
-clock pins of the region's gates through a small tree. Each gate stands among
-its registers and drives them through its own local tree, which keeps the
-kit's fanout limit of 8. A gated group has from 8 to 134 flops, so the gate
+ungated sinks and, beside it on the same rib, gate branches that feed the
+clock pins of the region's gates, eight at most to a branch, with a feed
+buffer in front where the rib would drive more than eight loads. Each gate
+stands at the middle of its registers and drives them through its own local
+tree, which keeps the kit's fanout limit of 8. Placement spreads some groups
+over the logic that reads them (the frame count of one VC over 2 mm), so a
+gate whose registers span more than 400 um (width and height added) gets a
+copy for each part, with the same enables and clock. A gated group has from 8 to 134 flops, so the gate
 branch, the gate and its local tree take the place of the tap and the upper
 levels of an ungated tree of several hundred sinks, and the gate adds no level
-to the clk_mem insertion. The gated groups are padded in front of their gates
-to the latest of the region, and the ungated taps and the gate branches are
-padded to the latest of all of them, as the taps were before.
+to the clk_mem insertion. Every tap and every gate is padded to the latest
+of them, the taps in front of the tap buffer and the gates in front of their
+clock pins, as the taps were before.
 
 The gate's clock pin comes early on its registers by the gate and its local
 tree (the lead, about 0.4 to 0.6 ns). The enable must be at the gate before
