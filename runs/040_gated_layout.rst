@@ -115,6 +115,29 @@ skew and 1.827 to 1.877 ns of insertion at the slow corner in both rates.
 The route check passed (0 router violations, 0 antennas, every net routed,
 grid connected).
 
+Checks of the final netlist
+===========================
+
+The project's checks on the final netlist passed. The scan shift simulation
+(``make scan-shift-final``) shifted through all 16 chains with the gates in
+(4,010 bits each), the reset X-check left no control output unknown after
+reset (16 outputs, 83,899 samples, four reset phases), and the equivalence
+proof of the final netlist against the gated RTL, with the gate copies
+merged back, ended EQUIVALENT in 52 s. The six live rate switch runs ended
+as listed below, with no timing check outside the synchronizers, where
+release 1.1 had eight report-only events:
+
+.. code-block:: text
+
+   Run         Result  CADUs  Data  Narrowest (ns)  Longest low (ns)  Delay (ns)  Checks (sync/other)  Time (s)
+   slow_seed1  PASS    178    122   4.898           120.0             0.495       1864 (1828/0)        278
+   slow_seed2  PASS    184    127   4.899           120.9             0.495       1294 (1257/0)        268
+   slow_seed3  PASS    164    108   4.899           120.4             0.495       863 (822/0)          326
+   fast_seed1  PASS    174    118   4.959           118.8             0.201       75 (72/0)            302
+   fast_seed2  PASS    188    131   4.960           119.7             0.201       392 (389/0)          323
+   fast_seed3  PASS    176    120   4.960           120.3             0.201       352 (349/0)          288
+   switch_sim: PASS, 6 runs
+
 Not run here
 ============
 
