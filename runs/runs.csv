@@ -63,3 +63,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 040_gated_layout,3c30830,final,-0.270,-121.581,0.061,0,0,1.361
 041_signoff_gated,3c30830,signoff,0.735,0.000,0.042,0,0,1.361
 042_views_1_2,3c30830,views,,,,,,
+043_release_1_2,0c7f992,signoff,0.735,0.000,0.042,0,0,1.361
+043_ci_release_1_2,0c7f992,final,-0.270,-121.581,0.061,0,0,1.361

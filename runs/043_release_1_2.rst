@@ -1,0 +1,44 @@
+===================================
+043: Release 1.2 on Clean Checkouts
+===================================
+
+.. sectnum::
+   :suffix: .
+
+Commit 0c7f992, release 1.2, was cloned twice into empty folders, with an
+empty HOME and the lock beside each clone, and ``.ci/run`` and ``make
+signoff`` were run side by side at 8 threads each, as a new user would run
+them.
+
+CI
+==
+
+``.ci/run`` ended "ci: 14 passed, 0 failed" in 26.7 minutes, and its final
+DEF too is byte for byte that of run 040. An earlier CI
+run on commit 7597ab9 had ended "ci: 12 passed, 2 failed" in 37 minutes:
+the floorplan check's test still expected the old notch height in one
+message, and the equivalence checker gave no answer with the tree stage's
+gate copies in the final netlist (INCONCLUSIVE). Both were mended before
+the release (commits 193070e and 507cf40).
+
+make signoff
+============
+
+The final stage rebuilt the layout in 10 minutes, and its DEF is byte for
+byte that of run 040 (SHA-256 beginning 98a36ca18eed). The views were
+written, and ``signoff run --release`` ended as below in 23 minutes, with
+the goals of the project's own on the outline and on power judged and the
+figures held to the record of run 041:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1282 s
+   PASS  drc          3 of 3 items passed, 1361 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ogallala_pbm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own row in ``signoff/pending`` (the surviving mutant of run
+038) did not stop the release bars.
+The DRC run with the kit's extra rules and the project's checks that follow
+it in ``make signoff`` were still running when this record was written.
