@@ -39,6 +39,22 @@ figures held to the record of run 041:
    SIGNOFF PASS ogallala_pbm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own row in ``signoff/pending`` (the surviving mutant of run
-038) did not stop the release bars.
-The DRC run with the kit's extra rules and the project's checks that follow
-it in ``make signoff`` were still running when this record was written.
+038) did not stop the release bars. The DRC-only run with the kit's extra
+rules passed in 50 minutes, and every project check after it passed, so
+``make signoff`` ended as below after 99.5 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2976 s
+   CLOCKS PASS
+   route_check: 4 passed, 0 failed
+   check_floorplan: pass, build/final/ogallala_pbm.def
+   model_check: pass, 8,116 arcs compared, 0 failed, 0 open and listed, 54 not carried by the model (tolerance 10 ps)
+   pin_access: 352 of 352 signal pins reached without a violation, 0 router violations, 0 open nets, ...
+   switch_sim: PASS, 6 runs
+   equivalence: build/final/ogallala_pbm.v against the RTL in 33.74 s
+   signoff: 14 passed, 0 failed
+
+The failing cases of the view read-back and the pin access trial failed as
+they must (the closed cfg_irq pin: 351 of 352 reached), and the six switch
+runs gave the same figures as in run 040.
