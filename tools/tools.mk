@@ -69,6 +69,10 @@ EQUIV_JOB     := tools/eqcheck_job.yaml
 EQUIV_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 EQUIV_BUDGET  := 1800
 
+# Lock-step bench of two RTL versions, read by scripts/lockstep_sim.py
+export LOCKSTEP_SIM       := poppy sim -nospecify --threads 4 -f {files} --top {top} --seed {seed} {plusargs}
+export LOCKSTEP_REGISTERS := gatesyn ref --threads 4 --top {top} $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o {netlist} --json {json} {files}
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -100,6 +104,9 @@ cd $$(readlink -f $(1)) && /usr/bin/time -f %e -o seconds eqcheck --config job.y
     || { grep -v "search is at work" eqcheck.out | tail -20; exit 1; }
 grep "Verdict:" $(1)/eqcheck.out
 endef
+
+# The checker's verdict line for a difference found
+EQUIV_DIFFERENCE := Verdict: NOT-EQUIVALENT (exit 1)
 
 # The equivalence target under the checker's name. The alias is the first
 # rule that make reads, so the default goal is handed back to the Makefile.
