@@ -105,7 +105,9 @@ cd $$(readlink -f $(1)) && /usr/bin/time -f %e -o seconds eqcheck --config job.y
 grep "Verdict:" $(1)/eqcheck.out
 endef
 
-# The checker's verdict line for a difference found
+# The checker's output in its work folder, and its verdict line for a
+# difference found
+EQUIV_OUTPUT     := eqcheck.out
 EQUIV_DIFFERENCE := Verdict: NOT-EQUIVALENT (exit 1)
 
 # The equivalence target under the checker's name. The alias is the first
