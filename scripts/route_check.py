@@ -83,7 +83,7 @@ def read_slack(path):
 
 
 def read_connectivity(path):
-    counts, grids, unrouted, stray = {}, {}, [], []
+    counts, grids, unrouted, stray, faults = {}, {}, [], [], []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         if not words:
@@ -102,6 +102,11 @@ def read_connectivity(path):
             unrouted.append(values[0])
         elif key == "stray" and len(values) == 1:
             stray.append(values[0])
+        elif key == "fault" and len(values) == 5:
+            try:
+                faults.append((values[0], values[1], values[2], float(values[3]), float(values[4])))
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed fault: {line.strip()}")
         elif key == "layout" and len(values) == 1:
             pass
         else:
@@ -111,7 +116,24 @@ def read_connectivity(path):
         raise Unreadable(f"{path}: no {', '.join(missing)}")
     if not grids:
         raise Unreadable(f"{path}: no supply net")
-    return counts, grids, unrouted, stray
+    return counts, grids, unrouted, stray, faults
+
+
+def read_joins(path):
+    """Returns the intended joins of two pins of one cell as (net, layer, box, pins)."""
+    joins = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] != "join" or len(words) < 9:
+            raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
+        try:
+            box = tuple(float(value) for value in words[3:7])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: unparsed box: {line.strip()}")
+        joins.append((words[1], words[2], box, " ".join(words[7:])))
+    return joins
 
 
 def read_pending(path):
@@ -150,17 +172,32 @@ def check_antenna(path):
     return [f"the antenna report is not empty ({len(lines)} lines, first: {lines[0].strip()})"], None, []
 
 
-def check_connectivity(path):
-    counts, grids, unrouted, stray = read_connectivity(path)
-    failures = []
+def check_connectivity(path, joins_path=None):
+    counts, grids, unrouted, stray, faults = read_connectivity(path)
+    joins = read_joins(joins_path) if joins_path else []
+    failures, notes = [], []
+
+    # A metal-only ECO may join two pins of one cell on their own layer. The
+    # wiring check counts such a wire as a tie, which is accepted only where
+    # the ECO routed that join.
+    accepted = 0
+    for kind, net, layer, x, y in faults:
+        match = [join for join in joins if kind == "Tie" and join[0] == net and join[1] == layer
+                 and join[2][0] - 0.01 <= x <= join[2][2] + 0.01 and join[2][1] - 0.01 <= y <= join[2][3] + 0.01]
+        if match:
+            notes.append(f"tie on {net} {layer} at ({x}, {y}) is the ECO's join of {match[0][3]}")
+            accepted += 1
+        else:
+            failures.append(f"wiring fault {kind} on {net} {layer} at ({x}, {y})")
+    open_nets = None if counts["open_nets"] is None else counts["open_nets"] - accepted
     if counts["signal_nets"] == 0:
         failures.append("the layout has no signal net")
     if counts["unrouted_nets"]:
         failures.append(f"{counts['unrouted_nets']} unrouted nets, such as {', '.join(unrouted[:3])}")
-    if counts["open_nets"] is None:
+    if open_nets is None:
         failures.append("partly routed nets were not checked")
-    elif counts["open_nets"]:
-        failures.append(f"{counts['open_nets']} open or partly routed nets")
+    elif open_nets:
+        failures.append(f"{open_nets} open or partly routed nets")
     if counts["stray_supply_pins"]:
         failures.append(f"{counts['stray_supply_pins']} supply pins on no net of their kind, such as "
                         f"{', '.join(stray[:3])}")
@@ -169,7 +206,7 @@ def check_connectivity(path):
             failures.append(f"supply net {name} is not in one piece")
     summary = (f"{counts['signal_nets']} signal nets routed, {counts['supply_pins']} supply pins on their nets, "
                f"grid {', '.join(sorted(grids))} connected")
-    return failures, (None if failures else summary), []
+    return failures, (None if failures else summary), notes
 
 
 def check_slack(path, pending_path):
@@ -206,12 +243,13 @@ def main():
     parser.add_argument("--slack", type=pathlib.Path, required=True)
     parser.add_argument("--connectivity", type=pathlib.Path, required=True)
     parser.add_argument("--pending", type=pathlib.Path, required=True)
+    parser.add_argument("--joins", type=pathlib.Path)
     args = parser.parse_args()
 
     checks = [
         ("router DRC",   lambda: check_drc(args.drc)),
         ("antennas",     lambda: check_antenna(args.antenna)),
-        ("connectivity", lambda: check_connectivity(args.connectivity)),
+        ("connectivity", lambda: check_connectivity(args.connectivity, args.joins)),
         ("slack",        lambda: check_slack(args.slack, args.pending)),
     ]
 

@@ -30,6 +30,7 @@ foreach net [$block getNets] {
 
 # The layout tool's own wiring check finds partly routed nets, by metal alone.
 set open_nets unchecked
+set wiring_faults {}
 if {[info exists ::env(WIRING_TOOL_TCL)]} {
     source $::env(WIRING_TOOL_TCL)
 }
@@ -88,5 +89,8 @@ foreach name [lrange $unrouted 0 49] {
 }
 foreach pin [lrange $stray_pins 0 49] {
     puts $report "stray                 $pin"
+}
+foreach fault $wiring_faults {
+    puts $report "fault                 [join $fault]"
 }
 close $report
