@@ -31,7 +31,7 @@ include tools/tools.mk
 STAMP := python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
+.PHONY: all base-rtl synth synth-eco floorplan place cts route eco final metal-eco clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
         switch-sim-rtl switch-sim scan-shift xcheck netlist-sim-bad netlist-benches
 
 all: place
@@ -40,17 +40,47 @@ all: place
 # Synthesis
 # ===============================================================
 
+# rtl/ holds the RTL of the metal-only ECO. The base layout is built from the
+# RTL that the ECO patch gives back when it is applied in reverse.
+ECO_PATCH     := eco/release_1_3.patch
+BASE_RTL_DIR  := $(BUILD)/base_rtl
+BASE_RTL_LIST := $(BASE_RTL_DIR)/files.f
+
+$(BASE_RTL_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(ECO_PATCH)
+
+$(BASE_RTL_LIST): $(BASE_RTL_DIR)/inputs.stamp
+	rm -rf $(BASE_RTL_DIR)/rtl
+	cp -r rtl $(BASE_RTL_DIR)/rtl
+	patch -R -p1 -s -d $(BASE_RTL_DIR) < $(ECO_PATCH)
+	sed 's|^rtl/|$(BASE_RTL_DIR)/rtl/|' $(RTL_LIST) > $@
+
+base-rtl: $(BASE_RTL_LIST)
+
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_SLOW_LIBS) \
+$(SYNTH_DIR)/inputs.stamp: $(BASE_RTL_LIST) FORCE
+	@$(STAMP) $@ --list $(BASE_RTL_LIST) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_SLOW_LIBS) \
 	    --set "VC_COUNT=$(VC_COUNT)" --set "tool=$(SYNTH_VERSION)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
-	$(call run_synth,$(SYNTH_DIR))
+	RTL_LIST=$(BASE_RTL_LIST) $(call run_synth,$(SYNTH_DIR))
 
 synth: $(SYNTH_NETLIST)
+
+# The ECO's own RTL is synthesized too. The ECO is held to that netlist.
+SYNTH_ECO_DIR     := $(BUILD)/synth_eco
+SYNTH_ECO_NETLIST := $(SYNTH_ECO_DIR)/$(DESIGN_TOP).v
+
+$(SYNTH_ECO_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_SLOW_LIBS) \
+	    --set "VC_COUNT=$(VC_COUNT)" --set "tool=$(SYNTH_VERSION)"
+
+$(SYNTH_ECO_NETLIST): $(SYNTH_ECO_DIR)/inputs.stamp
+	$(call run_synth,$(SYNTH_ECO_DIR))
+
+synth-eco: $(SYNTH_ECO_NETLIST)
 
 # ===============================================================
 # Floorplan, pins and power grid
@@ -149,10 +179,46 @@ $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.stamp
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb
 
+# ===============================================================
+# Metal-only ECO
+# ===============================================================
+
+# The base's final layout is held, and the ECO moves pins between nets of
+# its cells. The new connections are routed with every other wire held, the
+# whole layout is checked, and the hand-off views are written again.
+METAL_ECO_DIR   := $(BUILD)/metal_eco
+METAL_ECO_EDITS := eco/connections.txt
+METAL_ECO_IN    := flow/metal_eco_route.tcl flow/metal_eco.tcl flow/final_gds.py flow/report.tcl \
+                   scripts/eco_def.py $(METAL_ECO_EDITS) $(PLAIN_TIMING_TCL)
+CELL_LEFS       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+ECO_DEF         := python3 scripts/eco_def.py
+
+$(METAL_ECO_DIR)/inputs.stamp: $(FINAL_DIR)/$(DESIGN_TOP).odb FORCE
+	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(METAL_ECO_IN) --set "tool=$(LAYOUT_VERSION)"
+
+$(METAL_ECO_DIR)/$(DESIGN_TOP).odb: $(METAL_ECO_DIR)/inputs.stamp
+	rm -rf $(@D)/reports
+	mkdir -p $(@D)/reports
+	$(ECO_DEF) patch $(FINAL_DIR)/$(DESIGN_TOP).def --edits $(METAL_ECO_EDITS) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    --output $(@D)/patched.def --scratch $(@D)/scratch.def --routed-list $(@D)/routed_nets.txt > $(@D)/edits.log \
+	    || { cat $(@D)/edits.log; exit 1; }
+	SCRATCH_DEF=$(@D)/scratch.def ROUTED_NETS=$(@D)/routed_nets.txt $(call run_layout,flow/metal_eco_route.tcl,$(@D))
+	$(ECO_DEF) scratch-drc $(@D)/reports/scratch_route_drc.rpt
+	$(ECO_DEF) splice $(@D)/patched.def --routed $(@D)/scratch_routed.def --nets $(@D)/routed_nets.txt \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --output $(@D)/spliced.def --joins $(@D)/reports/joins.txt \
+	    >> $(@D)/edits.log || { cat $(@D)/edits.log; exit 1; }
+	cat $(@D)/edits.log
+	$(LATE_CORNERS) ECO_DEF=$(@D)/spliced.def $(call run_layout,flow/metal_eco.tcl,$(@D))
+	$(ECO_DEF) compare $(FINAL_DIR)/$(DESIGN_TOP).def $(@D)/$(DESIGN_TOP).def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    --edits $(METAL_ECO_EDITS) > $(@D)/compare.log || { cat $(@D)/compare.log; exit 1; }
+	cat $(@D)/compare.log
+
+metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
+
 # Insertion and skew of every clock in every mode and corner, one session
 # each, from the final stage's SPEF of that corner. CLOCK_STAGE=cts reads the
 # tree stage with placement estimates instead.
-CLOCK_STAGE ?= final
+CLOCK_STAGE ?= metal_eco
 CLOCK_SPEF   = $(if $(filter cts,$(CLOCK_STAGE)),placement,$(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP)_$$corner.spef)
 clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
 	@for mode in high_rate low_rate scan_shift; do for corner in slow fast; do \
@@ -177,8 +243,8 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 picture: doc/layout.png
 
-doc/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
-	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
+	DEF=$(METAL_ECO_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
@@ -240,7 +306,8 @@ netlist-benches: $(SYNTH_NETLIST)
 # ===============================================================
 
 CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
-            final route-check clock-report check-floorplan-final equivalence
+            directed-tests metal-eco route-check clock-report check-floorplan-final equivalence \
+            equivalence-base-bad mask-xor
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -254,7 +321,8 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(CLOCK_DIR)
+	rm -rf $(BASE_RTL_DIR) $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
+	    $(FINAL_DIR) $(METAL_ECO_DIR) $(CLOCK_DIR)
 
 FORCE:
 
@@ -266,8 +334,8 @@ FORCE:
 
 # The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
 # can name another routed layout with the same files and reports.
-HANDOFF_DIR       ?= $(FINAL_DIR)
-HANDOFF_ROUTE_DIR ?= $(ECO_DIR)
+HANDOFF_DIR       ?= $(METAL_ECO_DIR)
+HANDOFF_ROUTE_DIR ?= $(METAL_ECO_DIR)
 HANDOFF_LAYOUT    := $(HANDOFF_DIR)/$(DESIGN_TOP).odb
 
 VIEWS_DIR    ?= $(BUILD)/views
@@ -331,7 +399,7 @@ HANDOFF_SPEF_SLOW := $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef
 SLOW_LIBERTY      := $(CELL_LIBERTY) $(SRAM_SLOW_LIBS)
 
 # The DEF is held to the settings only when it is the current layout's.
-READBACK_SETTINGS ?= $(if $(filter $(FINAL_DIR),$(HANDOFF_DIR)),flow/settings.tcl)
+READBACK_SETTINGS ?= $(if $(filter $(METAL_ECO_DIR),$(HANDOFF_DIR)),flow/settings.tcl)
 
 # The abstract is read with the technology LEF alone, and held to the DEF.
 lef-readback:
@@ -492,7 +560,7 @@ route-check: $(HANDOFF_LAYOUT)
 	python3 scripts/route_check.py \
 	    --drc $(HANDOFF_ROUTE_DIR)/reports/route_drc.rpt --antenna $(HANDOFF_ROUTE_DIR)/reports/antenna.rpt \
 	    --slack $(HANDOFF_DIR)/reports/clock_slack_plain.txt --connectivity $(ROUTE_CHECK_DIR)/connectivity.txt \
-	    --pending signoff/pending
+	    --pending signoff/pending $(if $(wildcard $(HANDOFF_ROUTE_DIR)/reports/joins.txt),--joins $(HANDOFF_ROUTE_DIR)/reports/joins.txt)
 
 # ===============================================================
 # Equivalence
@@ -525,6 +593,104 @@ equivalence: $(HANDOFF_LAYOUT)
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL in $$(cat $(EQUIV_DIR)/seconds) s"
 
 # ===============================================================
+# Mask XOR
+# ===============================================================
+
+.PHONY: mask-xor mask-xor-bad
+
+# The base's GDS and the ECO's are compared layer by layer. Every layer
+# outside MASK_XOR_ALLOW, the layers that the ECO's edits need, must show no
+# difference.
+MASK_XOR_DIR   ?= $(BUILD)/mask_xor
+BASE_GDS       ?= $(FINAL_DIR)/$(DESIGN_TOP).gds
+ECO_GDS        ?= $(METAL_ECO_DIR)/$(DESIGN_TOP).gds
+MASK_XOR_ALLOW ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+MASK_XOR_CELL  ?= sg13g2_inv_1
+PYTHON_EXE     ?= python3
+MASK_XOR        = timeout 1800 $(PYTHON_EXE) scripts/mask_xor.py --top $(DESIGN_TOP) $(addprefix --allow ,$(MASK_XOR_ALLOW))
+
+mask-xor: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
+	mkdir -p $(MASK_XOR_DIR)
+	$(MASK_XOR) --base $(BASE_GDS) --changed $(ECO_GDS) --out $(MASK_XOR_DIR)/mask_xor.txt
+
+# A copy of the base with one cell moved by one site must fail on Activ.
+# Exit code 2 (no verdict) or a timeout does not count as the expected failure.
+mask-xor-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	mkdir -p $(MASK_XOR_DIR)/bad
+	$(PYTHON_EXE) tests/mask_xor/bad_copy.py --base $(BASE_GDS) --top $(DESIGN_TOP) \
+	    --move-cell $(MASK_XOR_CELL) --out $(MASK_XOR_DIR)/bad/moved_cell.gds
+	@$(MASK_XOR) --base $(BASE_GDS) --changed $(MASK_XOR_DIR)/bad/moved_cell.gds \
+	    --out $(MASK_XOR_DIR)/bad/moved_cell.txt > $(MASK_XOR_DIR)/bad/moved_cell.log 2>&1; \
+	    test $$? -eq 1 || { echo "mask-xor-bad: the copy with $(MASK_XOR_CELL) moved by one site was not failed"; \
+	    cat $(MASK_XOR_DIR)/bad/moved_cell.log; exit 1; }
+	@grep -E " FAIL$$|^FAIL" $(MASK_XOR_DIR)/bad/moved_cell.txt
+	@grep -qE "^Activ .* FAIL$$" $(MASK_XOR_DIR)/bad/moved_cell.txt \
+	    || { echo "mask-xor-bad: Activ is not listed as changed"; exit 1; }
+	rm -f $(MASK_XOR_DIR)/bad/moved_cell.gds
+
+# ===============================================================
+# Directed tests
+# ===============================================================
+
+.PHONY: directed-tests directed-tests-base
+
+# Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
+# idle offer of release 1.2 needs a new cell to mend, so it stays an erratum
+# of 1.3. The base RTL also fails the drain window, which 1.3 mends.
+DIRECTED_KNOWN_FAILING      ?= idle_offer=d+1,d+2
+DIRECTED_KNOWN_FAILING_BASE ?= idle_offer=d+1,d+2 drain_window=last+0
+DIRECTED_DIR                := $(BUILD)/directed
+
+directed-tests:
+	python3 scripts/directed_sim.py --rtl $(RTL_LIST) --out $(DIRECTED_DIR)/rtl --jobs 2 \
+	    $(foreach case,$(DIRECTED_KNOWN_FAILING),--known-failing $(case))
+
+directed-tests-base: $(BASE_RTL_LIST)
+	python3 scripts/directed_sim.py --rtl $(BASE_RTL_LIST) --out $(DIRECTED_DIR)/base_rtl --jobs 2 \
+	    $(foreach case,$(DIRECTED_KNOWN_FAILING_BASE),--known-failing $(case))
+
+# ===============================================================
+# Lock-step simulation against release 1.1
+# ===============================================================
+
+.PHONY: lockstep lockstep-bad
+
+# Both RTL versions run side by side under every run of the testbench, and
+# every output port and every register of the same name in both must agree
+# at every clock edge. The RTL of release 1.1 is read from the history, so
+# these targets run from a full clone and stay out of CI. The reference takes
+# the ECO's drain window change too, so that the gating alone is compared.
+LOCKSTEP_REFERENCE ?= 3e82300
+LOCKSTEP_SEEDS     ?= 1
+LOCKSTEP_DIR       ?= $(BUILD)/lockstep
+LOCKSTEP_BAD       ?= config_bridge.sv:response_load
+LOCKSTEP_RUN        = python3 scripts/lockstep_sim.py --reference $(LOCKSTEP_REFERENCE) --jobs 3 \
+                          --reference-patch $(ECO_PATCH) --reference-patch-file ingest.sv \
+                          $(foreach seed,$(LOCKSTEP_SEEDS),--seed $(seed))
+
+lockstep:
+	$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)
+
+# Exit code 1 is a difference, which the copy without the reset term of the
+# bridge's answer gate must give. A run that cannot be judged exits 2.
+lockstep-bad:
+	$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)_bad --bad-enable $(LOCKSTEP_BAD); test $$? -eq 1
+
+# The base's final netlist must differ from the ECO's RTL, which shows that
+# the proof sees the edits. Only a difference found counts, not a check
+# that gave no answer.
+EQUIV_BASE_DIR := $(BUILD)/equivalence_base
+
+.PHONY: equivalence-base-bad
+equivalence-base-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	@! $(MAKE) --no-print-directory $(HELD_LAYOUTS) equivalence EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v \
+	    EQUIV_DIR=$(EQUIV_BASE_DIR) > $(BUILD)/equivalence_base.log 2>&1 \
+	    || { echo "equivalence-base-bad: the base netlist was proved equal to the RTL"; exit 1; }
+	@grep -F "$(EQUIV_DIFFERENCE)" $(EQUIV_BASE_DIR)/$(EQUIV_OUTPUT) \
+	    || { echo "equivalence-base-bad: the check ended without a difference"; tail -5 $(BUILD)/equivalence_base.log; exit 1; }
+	@echo "equivalence-base-bad: the base netlist differs from the RTL, in $$(tail -1 $(EQUIV_BASE_DIR)/seconds) s"
+
+# ===============================================================
 # Full sign-off
 # ===============================================================
 
@@ -533,24 +699,26 @@ FINAL_SIM_DIR ?= $(BUILD)/netlist_sim_final
 FINAL_SIM     := SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v SIM_DIR=$(FINAL_SIM_DIR)
 
 # The checks read the layout as it stands and never rebuild it.
-HELD_LAYOUTS  := -o $(HANDOFF_LAYOUT) -o $(PLACE_DIR)/$(DESIGN_TOP).odb
+HELD_LAYOUTS  := -o $(HANDOFF_LAYOUT) -o $(FINAL_DIR)/$(DESIGN_TOP).odb -o $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 # The release bars leave nothing open, and the figures are held to
 # runs/signoff.csv. SIGNOFF OPEN also exits 0, so the verdict line itself
 # is read. signoff-record writes the figures of a new layout to the record.
-signoff-run: $(HANDOFF_LAYOUT)
-	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
+SIGNOFF_VARS := -D layout=$(HANDOFF_DIR) -D base=$(FINAL_DIR) -D synth=$(SYNTH_ECO_DIR)
+
+signoff-run: $(HANDOFF_LAYOUT) $(SYNTH_ECO_NETLIST)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_VARS) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q "SIGNOFF PASS"
 
 # A release of over 10,000 cells leaves the kit's extra DRC rules out, so
 # they run in a DRC-only run of their own.
 signoff-drc-extra: $(HANDOFF_LAYOUT)
-	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --only drc --out $(BUILD)/signoff_drc 2>&1 | tee $(BUILD)/signoff_drc.log
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_VARS) --only drc --out $(BUILD)/signoff_drc 2>&1 | tee $(BUILD)/signoff_drc.log
 	grep -q "^PASS  drc " $(BUILD)/signoff_drc.log
 	! grep -q "extra rules were not run" $(BUILD)/signoff_drc.log
 
-signoff-record: $(HANDOFF_LAYOUT)
-	signoff run $(SIGNOFF_CFG) -D layout=$(HANDOFF_DIR) --record --out $(BUILD)/signoff_record 2>&1 | tee $(BUILD)/signoff_record.log
+signoff-record: $(HANDOFF_LAYOUT) $(SYNTH_ECO_NETLIST)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_VARS) --record --out $(BUILD)/signoff_record 2>&1 | tee $(BUILD)/signoff_record.log
 	tail -1 $(BUILD)/signoff_record.log | grep -q "SIGNOFF PASS"
 
 check-floorplan-final: $(HANDOFF_LAYOUT)
@@ -589,15 +757,16 @@ switch-probe: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
 
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final views-readback views-readback-bad \
-                  pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence
+                  pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence equivalence-base-bad \
+                  mask-xor mask-xor-bad directed-tests directed-tests-base
 
 # The layout is built first. The views and every check then run on it, so
 # that one failure does not hide another, and none runs on a layout left
 # from an earlier build.
 signoff:
 	@passed=0; failed=0; built=1; \
-	echo "=== final"; \
-	if $(MAKE) --no-print-directory final; then passed=1; else failed=1; built=0; echo "signoff: step final failed"; fi; \
+	echo "=== metal-eco"; \
+	if $(MAKE) --no-print-directory metal-eco synth-eco; then passed=1; else failed=1; built=0; echo "signoff: step metal-eco failed"; fi; \
 	for step in views $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \
 	    if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff: step $$step not run, since the layout did not build"; \

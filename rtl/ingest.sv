@@ -68,7 +68,9 @@ module ingest (
             beat_last     <= 1'b0;
         end else begin
             s_axis_tready <= 1'b1;
-            beat_valid    <= s_axis_tvalid & s_axis_tready;
+            // A beat of the drain window's last cycle is discarded here,
+            // since the window has ended when it would be judged.
+            beat_valid    <= s_axis_tvalid & ~drain_active;
             beat_data     <= s_axis_tdata;
             beat_file_id  <= s_axis_tuser;
             beat_last     <= s_axis_tlast;

@@ -78,7 +78,9 @@ module ogallala_pbm #(
     logic       lr_reset_n;
     logic [1:0] carrier_reset_n;
 
-    assign test_enable = test_mode | scan_en;
+    // The gates open for shift alone, so that capture clocks each group
+    // only under its own enable.
+    assign test_enable = scan_en;
 
     // Tree roots
     test_clock_mux u_tmux_mem (
