@@ -297,9 +297,10 @@ netlist-sim-bad: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	! $(SCAN_RUN) --work $(SIM_DIR)/scan_shift_bad --swap-scan-inputs
 	! $(XCHECK_RUN) --work $(SIM_DIR)/xcheck_bad --unreset-output
 
-netlist-benches: $(SYNTH_NETLIST)
+netlist-benches: $(SYNTH_NETLIST) $(HANDOFF_LAYOUT)
 	python3 scripts/scan_shift_sim.py generate --netlist $(SYNTH_NETLIST)
 	python3 scripts/xcheck_sim.py generate --netlist $(SYNTH_NETLIST)
+	python3 scripts/capture_sim.py generate --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v
 
 # ===============================================================
 # Landing checks
@@ -629,6 +630,29 @@ mask-xor-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	rm -f $(MASK_XOR_DIR)/bad/moved_cell.gds
 
 # ===============================================================
+# Capture test of the clock gate enables
+# ===============================================================
+
+.PHONY: capture-test capture-test-bad
+
+# Scan test of the final netlist: load the chains, one capture cycle with
+# test_mode high and scan_en low, unload. Each enable fault of every gate,
+# held at 0 and at 1, must change an unload or be listed with its reason in
+# tests/capture/listed_faults.txt.
+CAPTURE_NETLIST      ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+CAPTURE_BASE_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+CAPTURE_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
+CAPTURE_RUN           = python3 scripts/capture_sim.py run --chains $(CAPTURE_CHAINS) --liberty $(CELL_LIBERTY)
+
+capture-test: $(HANDOFF_LAYOUT)
+	$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(BUILD)/capture_test
+
+# The base holds every gate open in capture, so the test must detect no
+# enable fault there: the reason for release 1.3.
+capture-test-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	$(CAPTURE_RUN) --netlist $(CAPTURE_BASE_NETLIST) --work $(BUILD)/capture_test_bad --expect-none
+
+# ===============================================================
 # Directed tests
 # ===============================================================
 
@@ -758,7 +782,7 @@ switch-probe: $(HANDOFF_LAYOUT)
 
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final views-readback views-readback-bad \
                   pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence equivalence-base-bad \
-                  mask-xor mask-xor-bad directed-tests directed-tests-base
+                  mask-xor mask-xor-bad directed-tests directed-tests-base capture-test capture-test-bad
 
 # The layout is built first. The views and every check then run on it, so
 # that one failure does not hide another, and none runs on a layout left
