@@ -642,7 +642,9 @@ mask-xor-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
 CAPTURE_NETLIST      ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
 CAPTURE_BASE_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
 CAPTURE_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
-CAPTURE_RUN           = python3 scripts/capture_sim.py run --chains $(CAPTURE_CHAINS) --liberty $(CELL_LIBERTY)
+CAPTURE_JOBS         ?= 3
+CAPTURE_RUN           = python3 scripts/capture_sim.py run --chains $(CAPTURE_CHAINS) --liberty $(CELL_LIBERTY) \
+                        --jobs $(CAPTURE_JOBS)
 
 capture-test: $(HANDOFF_LAYOUT)
 	$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(BUILD)/capture_test
