@@ -288,8 +288,37 @@ K6    The enable budget left out the late      Low       The budget is written w
 K7    Counted as sinks, the gates' clock pins  Low       Gate clock pins are left out of the skew    The project's clock report, which takes
       would spread clk_mem by their lead of              spread and held by the gating checks.       register and macro clock pins (run 040).
       about 1 ns.
-K8    With test_mode or scan_en as the test    Low       None. The test enable follows the block's   Listed as a limit in the block
-      enable, a capture cycle cannot show a              architecture, and the block has no test     specification, section Gate cell and
-      fault in logic that feeds only an                  pattern set of its own.                     enables.
-      enable.
+K8    With test_mode or scan_en as the test    Low       Release 1.3 takes scan_en alone as the      The capture test on the final netlists:
+      enable, a capture cycle cannot show a              test enable. The OR that formed it takes    no enable fault detected on release 1.2,
+      fault in logic that feeds only an                  scan_en on both inputs, a metal-only        every one detected or listed with its
+      enable.                                            change (section Metal-only ECO of release   reason on release 1.3 (run 045).
+                                                         1.3).
 ====  =======================================  ========  ==========================================  ==========================================
+
+Reading of the RTL of release 1.2
+=================================
+
+One reading of the RTL of release 1.2 against the specifications, without
+simulation, found the two faults below. Each was decided by a directed test
+at the block's ports, swept in single-cycle steps, first on the RTL of
+release 1.2 (run 044).
+
+====  =======================================  ========  ==========================================  ==========================================
+Id    Failing case                             Severity  Fix                                         Covered by
+====  =======================================  ========  ==========================================  ==========================================
+E1    A block of an enabled VC closed one or   Low       Needs a new cell, so it is an erratum of    Directed test idle_offer: fails at d = +1
+      two cycles before the builder takes an             release 1.3. The fix for the next base      and +2 on the RTL of releases 1.2 and 1.3
+      idle header: the reader decides on                 revision is in the block specification,     and passes on the fixed RTL (run 044). It
+      ready_q, a registered copy of vc_ready,            section Metal-only ECO of release 1.3.      runs in CI as a known failing case.
+      so the idle CADU goes out ahead of the
+      full block.
+E2    A beat taken in the last cycle of the    Low       The input register takes a beat only        Directed test drain_window: fails at the
+      drain window is judged one cycle later,            while drain_active is low, one pin move     window's last cycle on the RTL of release
+      outside the window, and counted in                 in metal (release 1.3).                     1.2, passes on the RTL of release 1.3
+      DROPPED_BEATS with beat_dropped set.                                                           (run 044), and the final netlist of 1.3
+                                                                                                     is proved equal to that RTL (run 046).
+====  =======================================  ========  ==========================================  ==========================================
+
+The drain test also shows that s_axis_tready is still low in the first cycle
+of the window, which the Ogallala-PBM Interface Specification allows, since
+s_axis_tready rises within 4 clk_mem cycles after rst_mem_n rises.

@@ -250,8 +250,9 @@ the layout holds 324 of them, because the tree stage copies a gate whose
 registers spread over more than 400 um (run 040). The gating changes nothing
 at the ports. The port list, the clocks, the constraints and the port
 budgets are those of release 1.1, and no enable reaches the chip. The test
-enable of every gate is test_mode or scan_en, so every gate passes every
-clk_mem edge while either of them is high. Every enable also holds its gate
+enable of every gate is scan_en (test_mode or scan_en in release 1.2), so
+every gate passes every clk_mem edge while scan_en is high. Every enable also
+holds its gate
 open while the unit's synchronized reset is asserted. The clk_cfg registers,
 the carrier registers and every synchronizer stage are not gated. The gates'
 clock pins are not among the sinks of the insertion and skew figures above,
@@ -408,11 +409,34 @@ test_mode and scan_en must be held at 0 in operation. In scan shift, clk_scan
 drives all clock trees through the test clock muxes, and the block has 16
 chains on scan_in[15:0] and scan_out[15:0].
 
-The clock gates are open while test_mode or scan_en is high, so every gated
-register loads on every clock edge in shift and in capture. A capture cycle
-therefore does not exercise the functional enables, and a fault in logic that
-feeds only an enable is not seen by it. The block has no test pattern set of
-its own, and chip test must count this as a limit of its coverage.
+The clock gates are open while scan_en is high, so every gated register
+loads on every clock edge in shift. In capture (test_mode high, scan_en low)
+each gate follows its functional enable, and a gated register loads only
+where its load condition holds, as in operation. A capture pattern therefore
+tests the logic that feeds the enables, and a pattern generator must model
+each gate as a latch-based clock gate whose enable is sampled while the
+clock is low. test_mode alone no longer opens a gate. In release 1.2 the test
+enable was test_mode or scan_en, which opened every gate in capture too.
+
+A netlist simulation of scan test on the final netlist (16 chains loaded, one
+capture cycle, unload) detects every enable fault of the gates, held at 0 and
+at 1, except those listed with their reason in the project's capture test
+(runs record, run 045).
+
+Errata
+======
+
+Release 1.3 keeps one deviation from the Ogallala-PBM Block Specification,
+section Frame reader. When a block of an enabled VC is closed one or two
+clk_mem cycles before the frame builder takes an idle header, that idle CADU
+(VC 63) is still sent, and the full block goes out in the next frame. No
+data is lost or reordered. The deviation needs a new cell to mend and stays
+until the next base revision.
+
+Release 1.2 counted a beat taken in the last cycle of the drain window after
+rst_mem_n in DROPPED_BEATS and set IRQ_STATUS.beat_dropped. Release 1.3
+discards it without counting, as the Ogallala-PBM Interface Specification
+states.
 
 Metal fill
 ==========

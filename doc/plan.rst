@@ -180,7 +180,9 @@ At each frame boundary the reader takes the oldest full block of the next
 enabled VC of its stream, in rotating order from the VC after the last one
 sent. When no enabled VC holds a full block, it presents an idle frame, and
 it withdraws that header if a block of an enabled VC is closed before the
-builder takes it, so no idle frame is sent while a full block is queued. The
+builder takes it, so no idle frame is sent while a full block is queued.
+Releases 1.2 and 1.3 miss this by two cycles (erratum E1, section Metal-only
+ECO of release 1.3). The
 reader presents the frame header, then issues one read per data word of the
 block, at most one every second cycle, because the builder writes one 32-bit
 FIFO word per cycle and a 64-bit word fills two of them. Each read needs a
@@ -693,11 +695,12 @@ Gate cell and enables
 Each gate is the kit's sg13g2_slgcp_1 behind the clock_gate wrapper. Its
 enable is the group's load condition, written once in the unit, and the
 registers behind it load their next value on every edge that the gate passes,
-so they have no hold mux. The test enable is test_mode or scan_en, so the
-gate passes every edge in shift and in capture. In capture the functional
-enables therefore have no effect, and a fault in logic that feeds only an
-enable is not seen by a capture cycle. The block has no test pattern set of
-its own, so this is stated as a limit of the gating for chip test.
+so they have no hold mux. The test enable is scan_en, so the gate passes
+every edge in shift, and in capture (test_mode high, scan_en low) each group
+loads under its own enable, as in operation. A capture cycle therefore shows
+a fault in logic that feeds only an enable. Release 1.2 took test_mode or
+scan_en, which opened every gate in capture too (review item K8), and release
+1.3 mends that in metal.
 
 Every enable also holds while the unit's synchronized reset is asserted, so
 each gate passes the clock during reset. The registers behind a gate keep
@@ -913,7 +916,7 @@ Scan
 The block has 16 scan chains of nearly equal length, stitched by placement
 after the first global placement. A lockup latch stands wherever a chain
 passes from one tree to another, and no chain ends on a synchronizer's first
-stage. The clock gates take test_mode or scan_en on their test enable.
+stage. The clock gates take scan_en on their test enable.
 
 Layout stages
 =============
@@ -948,6 +951,84 @@ layout and mended there. The global-route share of Metal3 is 0.25, because
 rate FIFO pair on the first outline. The router keeps the congestion markers
 of an earlier global route and reports them for a route that stores none, so
 the route stage clears them before each global route.
+
+Metal-only ECO of release 1.3
+=============================
+
+Release 1.3 changes the design in metal only. The base layers of release 1.2
+(commit 0c7f992) are taken as made: no cell is added, removed, moved or
+resized, fill included. rtl/ holds the RTL of release 1.3, and one patch under
+eco/ states the change, so that the base's RTL is that patch applied in
+reverse. The base layout is built from that RTL with the flow above, and the
+ECO stage starts from the base's final DEF.
+
+Changes
+-------
+
+The two pin moves of the ECO are listed below. Each is the whole change of
+one RTL line.
+
+==================  ====  ====================  ====================================  ==========================
+Instance            Pin   Old net               New net                               RTL change
+==================  ====  ====================  ====================================  ==========================
+_07876_ (or2_1)     A     test_mode (buffered)  scan_en (scan_enable_15)              test_enable = scan_en
+u_ingest._1994_     B     s_axis_tready         ~drain_active (output of the drain    beat_valid takes
+(and2_2)                  register              flag's buffer load_slew167197)        s_axis_tvalid & ~drain_active
+==================  ====  ====================  ====================================  ==========================
+
+The first makes the OR that formed the test enable take scan_en on both
+inputs, so that the gates follow their enables in capture (review item K8).
+The second mends the drain window (erratum E2 of release 1.2). A beat taken
+in the window's last cycle reached the input register and was judged one
+cycle later, outside the window, so it was counted in DROPPED_BEATS and set
+IRQ_STATUS.beat_dropped. The input register now takes a beat only outside
+the window. s_axis_tready is high whenever the window has ended, so the new
+condition differs from the old one only in the window's last cycle.
+
+Routing of the new connections
+------------------------------
+
+The old net loses the via onto the moved pin, together with every wire that
+then leads nowhere. Where the old net goes on past that via, the via's upper
+metal is kept, so that its layer does not change. Each new connection is
+routed in a scratch session in which every other net is special, with its
+wires as special shapes, because the router otherwise moves the wires of
+nearby nets. A short connection runs to the nearest pin of its net. The OR's
+pins A and B face each other 0.24 um apart on Metal1, and the router joins
+them there. A long connection runs to the nearest Metal4 or Metal5 wire of
+its net on those two layers alone. The drain flag's new wire (587 um, of
+which 375 um on Metal5 and 212 um on Metal4) broke the antenna rule at the
+AND's input on Metal3 (ratio 337 against 200), and the base holds no spare
+diode, so its long pieces stand on the upper layers, which are made after
+the wire is joined to its driver. The new wires are spliced into the base's
+DEF, and the whole layout is checked again.
+
+Masks
+-----
+
+The layers that differ from release 1.2 are Metal1 to Metal5 and Via1 to
+Via4. Every front-end layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+those of release 1.2. The first change alone needs Metal1 and Via1. The
+drain window needs the others.
+
+Errata of release 1.3
+---------------------
+
+The idle offer (E1) is not mended. The reader decides in IDLE_OFFER on
+ready_q, a registered copy of vc_ready, and frame_valid is a register, so an
+idle header can still be taken one or two cycles after a block of an enabled
+VC is closed, and an idle CADU then goes out ahead of the full block. Moving
+the loads of ready_q onto vc_ready would be a pure rewiring (172 pin moves),
+but it mends the second of those cycles only. The next base revision
+replaces ready_q by vc_ready in the round-robin choice, renames the frame
+register to offer_valid and drives frame_valid as offer_valid and not
+(frame_idle and any_ready), tests any_ready ahead of frame_ready in
+IDLE_OFFER, and drops the frame_ready term from the choice load. The
+directed test of the idle offer stays in the project as a known failing
+case.
+
+The base layers hold no spare cells, so a change that needs a new cell
+cannot be made in metal on this base.
 
 RTL freeze
 ==========
