@@ -65,3 +65,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 042_views_1_2,3c30830,views,,,,,,
 043_release_1_2,0c7f992,signoff,0.735,0.000,0.042,0,0,1.361
 043_ci_release_1_2,0c7f992,final,-0.270,-121.581,0.061,0,0,1.361
+044_directed_tests,b7f52fe,rtl,,,,,,
+045_capture_test,651ff63,netlist,,,,,,
+046_metal_eco,651ff63,metal_eco,-0.269,-121.198,0.061,0,0,1.361
+047_lockstep,665e53a,rtl,,,,,,
+048_signoff_1_3,651ff63,signoff,0.735,0.000,0.042,0,0,1.361
