@@ -107,3 +107,15 @@ Capture test, ECO's netlist                643 of 656 detected, 13 listed, 2,174
 
 Every failing case of the read-back, the pin access trial and the new
 checks failed as it must.
+
+Record
+======
+
+``make signoff-record`` then ran the command with ``--record`` on the same
+layout, with signoff/pending empty, and ended SIGNOFF PASS with 30 groups
+(record not applicable in that run) in 59 minutes, the DRC with the kit's
+extra rules included. It wrote the figures of release 1.3 to
+runs/signoff.csv: setup slack 0.73541 ns, hold slack 0.041984 ns, power
+74.7122 mW, 42,922 synthesized cells (the netlist of the RTL of 1.3) and
+4.81887 m of wire.
+

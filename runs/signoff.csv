@@ -10,11 +10,11 @@ ogallala_pbm,core_area_um2,5.14689e+06
 ogallala_pbm,die_area_um2,5.24535e+06
 ogallala_pbm,excepted_endpoints,516
 ogallala_pbm,exceptions,22
-ogallala_pbm,hold_slack_ns,0.041986
+ogallala_pbm,hold_slack_ns,0.041984
 ogallala_pbm,max_delays_ns,8
 ogallala_pbm,period_ns,8
-ogallala_pbm,power_mw,74.7113
-ogallala_pbm,setup_slack_ns,0.735441
-ogallala_pbm,synth_cells,42887
+ogallala_pbm,power_mw,74.7122
+ogallala_pbm,setup_slack_ns,0.73541
+ogallala_pbm,synth_cells,42922
 ogallala_pbm,timed_endpoints,118023
-ogallala_pbm,wire_length_um,4.81829e+06
+ogallala_pbm,wire_length_um,4.81887e+06
