@@ -37,7 +37,7 @@ window, as intended.
 Results
 =======
 
-The run from /work/main (a full clone) on the RTL of release 1.3 took 42 s,
+The run from a full clone of the repository on the RTL of release 1.3 took 42 s,
 12 bench runs at seed 1, three at a time. Its summary is listed below.
 
 ====================================  ==============================
