@@ -22,7 +22,9 @@ CI
 
 The base it built has the final DEF of run 040 (SHA-256 beginning
 98a36ca18eed), and its ECO stage wrote the final DEF of run 046 (SHA-256
-beginning e3cb57376425).
+beginning e3cb57376425). On a clean checkout of commit 141aa0b, after the
+documents, records and signoff/pending had landed, it ended "ci: 17 passed,
+0 failed" again, in 27.7 minutes.
 
 Release run
 ===========
