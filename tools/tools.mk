@@ -109,6 +109,7 @@ endef
 # difference found
 EQUIV_OUTPUT     := eqcheck.out
 EQUIV_DIFFERENCE := Verdict: NOT-EQUIVALENT (exit 1)
+EQUIV_SUSPECT    := diagnosis: suspect:
 
 # The equivalence target under the checker's name. The alias is the first
 # rule that make reads, so the default goal is handed back to the Makefile.
