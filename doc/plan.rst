@@ -178,15 +178,23 @@ Frame reader
 
 At each frame boundary the reader takes the oldest full block of the next
 enabled VC of its stream, in rotating order from the VC after the last one
-sent. When no enabled VC holds a full block, it presents an idle frame, and
-it withdraws that header if a block of an enabled VC is closed before the
-builder takes it, so no idle frame is sent while a full block is queued.
-Releases 1.2 and 1.3 miss this by two cycles (erratum E1, section Metal-only
-ECO of release 1.3). The
-reader presents the frame header, then issues one read per data word of the
-block, at most one every second cycle, because the builder writes one 32-bit
-FIFO word per cycle and a 64-bit word fills two of them. Each read needs a
-lane credit. The block is freed when its last read is granted.
+sent. The choice reads the ready flags of the VC tables directly, in the
+cycle in which they change. When no enabled VC holds a full block, it
+presents an idle frame. The idle header is offered to the builder only while
+no enabled VC holds a full block. In the cycle in which a block of an
+enabled VC is closed, the offer falls, the builder cannot take the idle
+header, and the reader takes the block in its place, so no idle frame is
+sent while a full block is queued. The reader presents the frame header,
+then issues one read per data word of the block, at most one every second
+cycle, because the builder writes one 32-bit FIFO word per cycle and a
+64-bit word fills two of them. Each read needs a lane credit. The block is
+freed when its last read is granted.
+
+The offer is formed as the reader's frame register and not (frame_idle and
+any_ready), where any_ready is the OR of the ready flags. The path runs from
+the VC tables through the OR of 16 flags to the builder's header accept and
+its gate enables, across the strip to the notch, and its slack is reported
+on its own at placement and at sign-off.
 
 The header of a data frame travels to the builder over a narrow bus, because
 the reader and the builder stand on either side of the strip to the notch
@@ -1014,21 +1022,15 @@ drain window needs the others.
 Errata of release 1.3
 ---------------------
 
-The idle offer (E1) is not mended. The reader decides in IDLE_OFFER on
-ready_q, a registered copy of vc_ready, and frame_valid is a register, so an
-idle header can still be taken one or two cycles after a block of an enabled
-VC is closed, and an idle CADU then goes out ahead of the full block. Moving
-the loads of ready_q onto vc_ready would be a pure rewiring (172 pin moves),
-but it mends the second of those cycles only. The next base revision
-replaces ready_q by vc_ready in the round-robin choice, renames the frame
-register to offer_valid and drives frame_valid as offer_valid and not
-(frame_idle and any_ready), tests any_ready ahead of frame_ready in
-IDLE_OFFER, and drops the frame_ready term from the choice load. The
-directed test of the idle offer stays in the project as a known failing
-case.
-
-The base layers hold no spare cells, so a change that needs a new cell
-cannot be made in metal on this base.
+The idle offer (E1) is not mended in release 1.3. The reader decided in
+IDLE_OFFER on ready_q, a registered copy of the ready flags, and its frame
+register was the offer itself, so an idle header could still be taken one or
+two cycles after a block of an enabled VC was closed, and an idle CADU then
+went out ahead of the full block. Moving the loads of ready_q onto the ready
+flags would have been a pure rewiring (172 pin moves), but it mends the
+second of those cycles only. The strict fix needs new cells, and the base
+layers of release 1.3 hold none. Release 1.4 makes it as section Frame
+reader gives it.
 
 RTL freeze
 ==========
@@ -1051,3 +1053,12 @@ reset ends, which the removal check at every register's reset pin rules out
 in the layout, and with that edge held as reset it found no answer in 44
 minutes. A lock-step simulation of both RTLs under every bench run found no
 difference at any port or gated register.
+
+Release 1.4 changes the RTL once more, for erratum E1, whose reason is the
+directed test of the idle offer (run 044). The reader loses its 16 ready_q
+registers in each stream and reads the ready flags directly, its frame
+register keeps its name and is gated with not (frame_idle and any_ready) to
+form the offer, IDLE_OFFER tests any_ready ahead of frame_ready, and the
+frame_ready term leaves the choice load. Every other register keeps its name
+and function. The change is stated in eco/release_1_4.patch, which applied in
+reverse gives the RTL of release 1.3.

@@ -609,7 +609,7 @@ module ogallala_pbm #(
             .selected_words (selected_words),
             .selected_vcid  (selected_vcid),
             .selected_count (selected_count),
-            .frame_valid    (frame_valid[s]),
+            .offer_valid    (frame_valid[s]),
             .frame_ready    (frame_ready[s]),
             .frame_idle     (frame_idle[s]),
             .header_shift   (header_shift[s]),
