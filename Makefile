@@ -31,7 +31,7 @@ include tools/tools.mk
 STAMP := python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all base-rtl synth synth-eco floorplan place cts route eco final metal-eco clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
+.PHONY: all base-rtl synth synth-eco rtl-13 synth-13 offer-path floorplan place cts route eco final metal-eco clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
         switch-sim-rtl switch-sim scan-shift xcheck netlist-sim-bad netlist-benches
 
 all: place
@@ -40,19 +40,21 @@ all: place
 # Synthesis
 # ===============================================================
 
-# rtl/ holds the RTL of the metal-only ECO. The base layout is built from the
-# RTL that the ECO patch gives back when it is applied in reverse.
-ECO_PATCH     := eco/release_1_3.patch
+# The layout is built from a copy of rtl/. BASE_PATCH, where given, is
+# applied to that copy in reverse, which gives the RTL of an earlier release
+# (eco/release_1_4.patch gives that of 1.3, the spare-cell drill's base).
+BASE_PATCH    ?=
+ECO_PATCH_13  := eco/release_1_3.patch
 BASE_RTL_DIR  := $(BUILD)/base_rtl
 BASE_RTL_LIST := $(BASE_RTL_DIR)/files.f
 
 $(BASE_RTL_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(ECO_PATCH)
+	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(BASE_PATCH) --set "patch=$(BASE_PATCH)"
 
 $(BASE_RTL_LIST): $(BASE_RTL_DIR)/inputs.stamp
 	rm -rf $(BASE_RTL_DIR)/rtl
 	cp -r rtl $(BASE_RTL_DIR)/rtl
-	patch -R -p1 -s -d $(BASE_RTL_DIR) < $(ECO_PATCH)
+	$(if $(BASE_PATCH),patch -R -p1 -s -d $(BASE_RTL_DIR) < $(BASE_PATCH))
 	sed 's|^rtl/|$(BASE_RTL_DIR)/rtl/|' $(RTL_LIST) > $@
 
 base-rtl: $(BASE_RTL_LIST)
@@ -69,7 +71,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 synth: $(SYNTH_NETLIST)
 
-# The ECO's own RTL is synthesized too. The ECO is held to that netlist.
+# rtl/ itself is synthesized too, for a layout built from a patched copy:
+# the spare-cell drill is held to that netlist.
 SYNTH_ECO_DIR     := $(BUILD)/synth_eco
 SYNTH_ECO_NETLIST := $(SYNTH_ECO_DIR)/$(DESIGN_TOP).v
 
@@ -81,6 +84,33 @@ $(SYNTH_ECO_NETLIST): $(SYNTH_ECO_DIR)/inputs.stamp
 	$(call run_synth,$(SYNTH_ECO_DIR))
 
 synth-eco: $(SYNTH_ECO_NETLIST)
+
+# The RTL of release 1.3 and its synthesis, for the checks that must see
+# the change of 1.4.
+RTL_13_DIR        := $(BUILD)/rtl_13
+RTL_13_LIST       := $(RTL_13_DIR)/files.f
+SYNTH_13_DIR      := $(BUILD)/synth_13
+SYNTH_13_NETLIST  := $(SYNTH_13_DIR)/$(DESIGN_TOP).v
+RELEASE_14_PATCH  := eco/release_1_4.patch
+
+$(RTL_13_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(RELEASE_14_PATCH)
+
+$(RTL_13_LIST): $(RTL_13_DIR)/inputs.stamp
+	rm -rf $(RTL_13_DIR)/rtl
+	cp -r rtl $(RTL_13_DIR)/rtl
+	patch -R -p1 -s -d $(RTL_13_DIR) < $(RELEASE_14_PATCH)
+	sed 's|^rtl/|$(RTL_13_DIR)/rtl/|' $(RTL_LIST) > $@
+
+$(SYNTH_13_DIR)/inputs.stamp: $(RTL_13_LIST) FORCE
+	@$(STAMP) $@ --list $(RTL_13_LIST) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_SLOW_LIBS) \
+	    --set "VC_COUNT=$(VC_COUNT)" --set "tool=$(SYNTH_VERSION)"
+
+$(SYNTH_13_NETLIST): $(SYNTH_13_DIR)/inputs.stamp
+	RTL_LIST=$(RTL_13_LIST) $(call run_synth,$(SYNTH_13_DIR))
+
+rtl-13: $(RTL_13_LIST)
+synth-13: $(SYNTH_13_NETLIST)
 
 # ===============================================================
 # Floorplan, pins and power grid
@@ -184,10 +214,11 @@ final: $(FINAL_DIR)/$(DESIGN_TOP).odb
 # ===============================================================
 
 # The base's final layout is held, and the ECO moves pins between nets of
-# its cells. The new connections are routed with every other wire held, the
-# whole layout is checked, and the hand-off views are written again.
+# its cells and onto spare cells. The new connections are routed with every
+# other wire held, the whole layout is checked, and the views are written
+# again. Release 1.4 uses it in the spare-cell drill alone.
 METAL_ECO_DIR   := $(BUILD)/metal_eco
-METAL_ECO_EDITS := eco/connections.txt
+METAL_ECO_EDITS ?= eco/connections.txt
 METAL_ECO_IN    := flow/metal_eco_route.tcl flow/metal_eco.tcl flow/final_gds.py flow/report.tcl \
                    scripts/eco_def.py $(METAL_ECO_EDITS) $(PLAIN_TIMING_TCL)
 CELL_LEFS       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
@@ -218,7 +249,7 @@ metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
 # Insertion and skew of every clock in every mode and corner, one session
 # each, from the final stage's SPEF of that corner. CLOCK_STAGE=cts reads the
 # tree stage with placement estimates instead.
-CLOCK_STAGE ?= metal_eco
+CLOCK_STAGE ?= final
 CLOCK_SPEF   = $(if $(filter cts,$(CLOCK_STAGE)),placement,$(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP)_$$corner.spef)
 clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
 	@for mode in high_rate low_rate scan_shift; do for corner in slow fast; do \
@@ -229,6 +260,21 @@ clock-report: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
 	done; done
 	python3 scripts/clock_report.py $(CLOCK_DIR) $(if $(filter cts,$(CLOCK_STAGE)),--estimates) \
 	    --out $(CLOCK_DIR)/clock_report.txt
+
+# Slack of the paths from the VC tables' ready flags into the readers and,
+# through the offer, into the builders, in every mode and corner, one
+# session each. OFFER_STAGE=place reads the placement with estimates.
+OFFER_STAGE ?= final
+OFFER_DIR    = $(BUILD)/offer_path/$(OFFER_STAGE)
+OFFER_SPEF   = $(if $(filter place,$(OFFER_STAGE)),placement,$(BUILD)/$(OFFER_STAGE)/$(DESIGN_TOP)_$$corner.spef)
+offer-path: $(BUILD)/$(OFFER_STAGE)/$(DESIGN_TOP).odb
+	@for mode in high_rate low_rate scan_shift; do for corner in slow fast; do \
+	    mkdir -p $(OFFER_DIR)/$$mode/$$corner; \
+	    LAYOUT_DB=$(BUILD)/$(OFFER_STAGE)/$(DESIGN_TOP).odb LAYOUT_SPEF=$(OFFER_SPEF) CLOCK_CORNER=$$corner \
+	    MODE_NAME=$$mode MODE_SDC=constraints/$$mode.sdc \
+	    $(call run_layout,scripts/offer_path.tcl,$(OFFER_DIR)/$$mode/$$corner) || exit 1; \
+	done; done
+	python3 scripts/offer_path.py $(OFFER_DIR) --modes high_rate low_rate scan_shift --out $(OFFER_DIR)/offer_path.txt
 
 # ===============================================================
 # Checks and pictures
@@ -243,8 +289,8 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
 picture: doc/layout.png
 
-doc/layout.png: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
-	DEF=$(METAL_ECO_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).odb scripts/picture.tcl
+	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
@@ -307,8 +353,8 @@ netlist-benches: $(SYNTH_NETLIST) $(HANDOFF_LAYOUT)
 # ===============================================================
 
 CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
-            directed-tests metal-eco route-check clock-report check-floorplan-final equivalence \
-            equivalence-base-bad mask-xor
+            directed-tests directed-tests-13 final route-check clock-report check-floorplan-final offer-path \
+            equivalence equivalence-13-bad
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -322,7 +368,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BASE_RTL_DIR) $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
+	rm -rf $(BASE_RTL_DIR) $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(RTL_13_DIR) $(SYNTH_13_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
 	    $(FINAL_DIR) $(METAL_ECO_DIR) $(CLOCK_DIR)
 
 FORCE:
@@ -335,8 +381,8 @@ FORCE:
 
 # The hand-off reads the final layout. HANDOFF_DIR and HANDOFF_ROUTE_DIR
 # can name another routed layout with the same files and reports.
-HANDOFF_DIR       ?= $(METAL_ECO_DIR)
-HANDOFF_ROUTE_DIR ?= $(METAL_ECO_DIR)
+HANDOFF_DIR       ?= $(FINAL_DIR)
+HANDOFF_ROUTE_DIR ?= $(ECO_DIR)
 HANDOFF_LAYOUT    := $(HANDOFF_DIR)/$(DESIGN_TOP).odb
 
 VIEWS_DIR    ?= $(BUILD)/views
@@ -400,7 +446,7 @@ HANDOFF_SPEF_SLOW := $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef
 SLOW_LIBERTY      := $(CELL_LIBERTY) $(SRAM_SLOW_LIBS)
 
 # The DEF is held to the settings only when it is the current layout's.
-READBACK_SETTINGS ?= $(if $(filter $(METAL_ECO_DIR),$(HANDOFF_DIR)),flow/settings.tcl)
+READBACK_SETTINGS ?= $(if $(filter $(FINAL_DIR),$(HANDOFF_DIR)),flow/settings.tcl)
 
 # The abstract is read with the technology LEF alone, and held to the DEF.
 lef-readback:
@@ -658,22 +704,21 @@ capture-test-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
 # Directed tests
 # ===============================================================
 
-.PHONY: directed-tests directed-tests-base
+.PHONY: directed-tests directed-tests-13
 
 # Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
-# idle offer of release 1.2 needs a new cell to mend, so it stays an erratum
-# of 1.3. The base RTL also fails the drain window, which 1.3 mends.
-DIRECTED_KNOWN_FAILING      ?= idle_offer=d+1,d+2
-DIRECTED_KNOWN_FAILING_BASE ?= idle_offer=d+1,d+2 drain_window=last+0
-DIRECTED_DIR                := $(BUILD)/directed
+# RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends.
+DIRECTED_KNOWN_FAILING    ?=
+DIRECTED_KNOWN_FAILING_13 ?= idle_offer=d+1,d+2
+DIRECTED_DIR              := $(BUILD)/directed
 
 directed-tests:
 	python3 scripts/directed_sim.py --rtl $(RTL_LIST) --out $(DIRECTED_DIR)/rtl --jobs 2 \
 	    $(foreach case,$(DIRECTED_KNOWN_FAILING),--known-failing $(case))
 
-directed-tests-base: $(BASE_RTL_LIST)
-	python3 scripts/directed_sim.py --rtl $(BASE_RTL_LIST) --out $(DIRECTED_DIR)/base_rtl --jobs 2 \
-	    $(foreach case,$(DIRECTED_KNOWN_FAILING_BASE),--known-failing $(case))
+directed-tests-13: $(RTL_13_LIST)
+	python3 scripts/directed_sim.py --rtl $(RTL_13_LIST) --out $(DIRECTED_DIR)/rtl_13 --jobs 2 \
+	    $(foreach case,$(DIRECTED_KNOWN_FAILING_13),--known-failing $(case))
 
 # ===============================================================
 # Lock-step simulation against release 1.1
@@ -691,7 +736,7 @@ LOCKSTEP_SEEDS     ?= 1
 LOCKSTEP_DIR       ?= $(BUILD)/lockstep
 LOCKSTEP_BAD       ?= config_bridge.sv:response_load
 LOCKSTEP_RUN        = python3 scripts/lockstep_sim.py --reference $(LOCKSTEP_REFERENCE) --jobs 3 \
-                          --reference-patch $(ECO_PATCH) --reference-patch-file ingest.sv \
+                          --reference-patch $(ECO_PATCH_13) --reference-patch-file ingest.sv \
                           $(foreach seed,$(LOCKSTEP_SEEDS),--seed $(seed))
 
 lockstep:
@@ -702,19 +747,26 @@ lockstep:
 lockstep-bad:
 	$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)_bad --bad-enable $(LOCKSTEP_BAD); test $$? -eq 1
 
-# The base's final netlist must differ from the ECO's RTL, which shows that
-# the proof sees the edits. Only a difference found counts, not a check
-# that gave no answer.
-EQUIV_BASE_DIR := $(BUILD)/equivalence_base
+# The synthesized netlist of release 1.3 must differ from the RTL of 1.4,
+# with every suspect inside a frame reader, which shows that the proof sees
+# the change of 1.4 and nothing else. Only a difference found counts, not a
+# check that gave no answer.
+EQUIV_13_DIR := $(BUILD)/equivalence_13
 
-.PHONY: equivalence-base-bad
-equivalence-base-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
-	@! $(MAKE) --no-print-directory $(HELD_LAYOUTS) equivalence EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v \
-	    EQUIV_DIR=$(EQUIV_BASE_DIR) > $(BUILD)/equivalence_base.log 2>&1 \
-	    || { echo "equivalence-base-bad: the base netlist was proved equal to the RTL"; exit 1; }
-	@grep -F "$(EQUIV_DIFFERENCE)" $(EQUIV_BASE_DIR)/$(EQUIV_OUTPUT) \
-	    || { echo "equivalence-base-bad: the check ended without a difference"; tail -5 $(BUILD)/equivalence_base.log; exit 1; }
-	@echo "equivalence-base-bad: the base netlist differs from the RTL, in $$(tail -1 $(EQUIV_BASE_DIR)/seconds) s"
+.PHONY: equivalence-13-bad
+equivalence-13-bad: $(SYNTH_13_NETLIST)
+	@! $(MAKE) --no-print-directory $(HELD_LAYOUTS) equivalence EQUIV_NETLIST=$(SYNTH_13_NETLIST) \
+	    EQUIV_HINTS=$(SYNTH_13_DIR)/stages EQUIV_DIR=$(EQUIV_13_DIR) > $(BUILD)/equivalence_13.log 2>&1 \
+	    || { echo "equivalence-13-bad: the netlist of 1.3 was proved equal to the RTL"; exit 1; }
+	@grep -F "$(EQUIV_DIFFERENCE)" $(EQUIV_13_DIR)/$(EQUIV_OUTPUT) \
+	    || { echo "equivalence-13-bad: the check ended without a difference"; tail -5 $(BUILD)/equivalence_13.log; exit 1; }
+	@grep -F "$(EQUIV_SUSPECT)" $(EQUIV_13_DIR)/$(EQUIV_OUTPUT) | sed 's/.*$(EQUIV_SUSPECT) *//' > $(EQUIV_13_DIR)/suspects.txt
+	@test -s $(EQUIV_13_DIR)/suspects.txt || { echo "equivalence-13-bad: no suspect named"; exit 1; }
+	@cat $(EQUIV_13_DIR)/suspects.txt
+	@! grep -v -E '^g_stream\[[0-3]\]\.u_reader\.' $(EQUIV_13_DIR)/suspects.txt \
+	    || { echo "equivalence-13-bad: a suspect lies outside the frame readers"; exit 1; }
+	@echo "equivalence-13-bad: the netlist of 1.3 differs from the RTL inside the frame readers alone," \
+	    "$$(wc -l < $(EQUIV_13_DIR)/suspects.txt) suspects, in $$(tail -1 $(EQUIV_13_DIR)/seconds) s"
 
 # ===============================================================
 # Full sign-off
@@ -730,9 +782,9 @@ HELD_LAYOUTS  := -o $(HANDOFF_LAYOUT) -o $(FINAL_DIR)/$(DESIGN_TOP).odb -o $(PLA
 # The release bars leave nothing open, and the figures are held to
 # runs/signoff.csv. SIGNOFF OPEN also exits 0, so the verdict line itself
 # is read. signoff-record writes the figures of a new layout to the record.
-SIGNOFF_VARS := -D layout=$(HANDOFF_DIR) -D base=$(FINAL_DIR) -D synth=$(SYNTH_ECO_DIR)
+SIGNOFF_VARS := -D layout=$(HANDOFF_DIR) -D synth=$(SYNTH_DIR)
 
-signoff-run: $(HANDOFF_LAYOUT) $(SYNTH_ECO_NETLIST)
+signoff-run: $(HANDOFF_LAYOUT) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_VARS) --release --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -q "SIGNOFF PASS"
 
@@ -743,7 +795,7 @@ signoff-drc-extra: $(HANDOFF_LAYOUT)
 	grep -q "^PASS  drc " $(BUILD)/signoff_drc.log
 	! grep -q "extra rules were not run" $(BUILD)/signoff_drc.log
 
-signoff-record: $(HANDOFF_LAYOUT) $(SYNTH_ECO_NETLIST)
+signoff-record: $(HANDOFF_LAYOUT) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_VARS) --record --out $(BUILD)/signoff_record 2>&1 | tee $(BUILD)/signoff_record.log
 	tail -1 $(BUILD)/signoff_record.log | grep -q "SIGNOFF PASS"
 
@@ -782,17 +834,18 @@ switch-sim-final-bad: $(HANDOFF_LAYOUT)
 switch-probe: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
 
-SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final views-readback views-readback-bad \
-                  pin-access-bad xcheck-final scan-shift-final switch-sim-final equivalence equivalence-base-bad \
-                  mask-xor mask-xor-bad directed-tests directed-tests-base capture-test capture-test-bad
+SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final offer-path \
+                  views-readback views-readback-bad pin-access-bad xcheck-final scan-shift-final switch-sim-final \
+                  equivalence equivalence-13-bad mask-xor-bad directed-tests directed-tests-13 \
+                  capture-test capture-test-bad
 
 # The layout is built first. The views and every check then run on it, so
 # that one failure does not hide another, and none runs on a layout left
 # from an earlier build.
 signoff:
 	@passed=0; failed=0; built=1; \
-	echo "=== metal-eco"; \
-	if $(MAKE) --no-print-directory metal-eco synth-eco; then passed=1; else failed=1; built=0; echo "signoff: step metal-eco failed"; fi; \
+	echo "=== final"; \
+	if $(MAKE) --no-print-directory final; then passed=1; else failed=1; built=0; echo "signoff: step final failed"; fi; \
 	for step in views $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step"; \
 	    if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff: step $$step not run, since the layout did not build"; \
