@@ -5,32 +5,16 @@
 include = "signoff/ogallala_pbm.limits.toml"
 design  = "design.json"
 
-# The layout is the metal-only ECO of release 1.3 on the base layout of
-# release 1.2. The folder can be pointed at an earlier stage
-# (-D layout=build/place) for the checks that need no routing.
+# The folder can be pointed at an earlier stage (-D layout=build/place)
+# for the checks that need no routing.
 [vars]
-layout = "build/metal_eco"
-base   = "build/final"
-synth  = "build/synth_eco"
+layout = "build/final"
+synth  = "build/synth"
 
 [files]
 synth = "$synth/ogallala_pbm.v"
 def   = "$layout/ogallala_pbm.def"
 gds   = "$layout/ogallala_pbm.gds"
-
-# ==================================================================
-# Metal-only ECO
-# ==================================================================
-
-# The base layers and every cell of release 1.2 stay as they are made. The
-# edits move two pins between nets. The test enable's join stays on Metal1,
-# and the drain flag's new wire of about 0.6 mm needs Metal1 to Metal5, so
-# the layers listed here, the top metals and their vias, are held.
-[frozen]
-start  = "$base/ogallala_pbm.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 mends the test enable of the clock gates and the drain window in metal only, on the base layers of release 1.2"
 
 # ==================================================================
 # Modes
@@ -135,16 +119,9 @@ reason = "carrier rate and switch status, read in clk_mem as single register bit
 
 # The 3:2 box of the L that 62% utilization gives for the gated netlist,
 # 2,805 x 1,870 um (Ogallala-PBM Block Specification, section Utilization).
-# The ECO of release 1.3 holds the power of release 1.2 at the high_rate
-# workload (74.7 mW) within 1%.
 [[goal]]
 figure = "die_area_um2"
 max    = 5245350
-
-[[goal]]
-figure = "power_mw"
-min    = 73.95
-max    = 75.44
 
 # ==================================================================
 # Power
