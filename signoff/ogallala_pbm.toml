@@ -118,10 +118,15 @@ reason = "carrier rate and switch status, read in clk_mem as single register bit
 # ==================================================================
 
 # The 3:2 box of the L that 62% utilization gives for the gated netlist,
-# 2,805 x 1,870 um (Ogallala-PBM Block Specification, section Utilization).
+# 2,805 x 1,870 um (Ogallala-PBM Block Specification, section Utilization),
+# and the power target of the clock gating at the high_rate workload.
 [[goal]]
 figure = "die_area_um2"
 max    = 5245350
+
+[[goal]]
+figure = "power_mw"
+max    = 85
 
 # ==================================================================
 # Power
