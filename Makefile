@@ -704,7 +704,7 @@ capture-test-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
 # Directed tests
 # ===============================================================
 
-.PHONY: directed-tests directed-tests-13
+.PHONY: directed-tests directed-tests-13 directed-netlist directed-netlist-13
 
 # Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
 # RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends.
@@ -720,6 +720,19 @@ directed-tests-13: $(RTL_13_LIST)
 	python3 scripts/directed_sim.py --rtl $(RTL_13_LIST) --out $(DIRECTED_DIR)/rtl_13 --jobs 2 \
 	    $(foreach case,$(DIRECTED_KNOWN_FAILING_13),--known-failing $(case))
 
+# The idle offer bench reads the builder's state register, the reader's
+# frame_idle register and the VC tables' full-block counts by instance name,
+# so the final netlist has its own run. The synthesis of the RTL of 1.3 must
+# fail it in the steps of erratum E1.
+DIRECTED_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+
+directed-netlist: $(HANDOFF_LAYOUT)
+	python3 scripts/directed_sim.py --netlist $(DIRECTED_NETLIST) --out $(DIRECTED_DIR)/netlist
+
+directed-netlist-13: $(SYNTH_13_NETLIST)
+	python3 scripts/directed_sim.py --netlist $(SYNTH_13_NETLIST) --out $(DIRECTED_DIR)/netlist_13 \
+	    --known-failing idle_offer=d+1,d+2
+
 # ===============================================================
 # Lock-step simulation against release 1.1
 # ===============================================================
@@ -730,13 +743,15 @@ directed-tests-13: $(RTL_13_LIST)
 # every output port and every register of the same name in both must agree
 # at every clock edge. The RTL of release 1.1 is read from the history, so
 # these targets run from a full clone and stay out of CI. The reference takes
-# the ECO's drain window change too, so that the gating alone is compared.
+# the drain window change of 1.3 and the idle offer fix of 1.4 as patches, so
+# that the gating alone is compared.
 LOCKSTEP_REFERENCE ?= 3e82300
 LOCKSTEP_SEEDS     ?= 1
 LOCKSTEP_DIR       ?= $(BUILD)/lockstep
 LOCKSTEP_BAD       ?= config_bridge.sv:response_load
+LOCKSTEP_PATCH_14  := tests/lockstep/release_1_4_reference.patch
 LOCKSTEP_RUN        = python3 scripts/lockstep_sim.py --reference $(LOCKSTEP_REFERENCE) --jobs 3 \
-                          --reference-patch $(ECO_PATCH_13) --reference-patch-file ingest.sv \
+                          --reference-patch $(ECO_PATCH_13)=ingest.sv --reference-patch $(LOCKSTEP_PATCH_14) \
                           $(foreach seed,$(LOCKSTEP_SEEDS),--seed $(seed))
 
 lockstep:
@@ -837,6 +852,7 @@ switch-probe: $(HANDOFF_LAYOUT)
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final offer-path \
                   views-readback views-readback-bad pin-access-bad xcheck-final scan-shift-final switch-sim-final \
                   equivalence equivalence-13-bad mask-xor-bad directed-tests directed-tests-13 \
+                  directed-netlist directed-netlist-13 \
                   capture-test capture-test-bad
 
 # The layout is built first. The views and every check then run on it, so

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# directed_sim.py : directed RTL benches, run and judged
+# directed_sim.py : directed benches, run and judged
 # ---------------------------------------------------------------
-"""Run the directed benches of tb/directed on an RTL file list and judge them.
+"""Run the directed benches of tb/directed on an RTL file list or a netlist and judge them.
 
 The simulator command is taken from the environment. DIRECTED_SIM is a
 template with the fields {files}, {top}, {seed} and {plusargs}. Without it,
@@ -12,6 +12,11 @@ A test named with --known-failing is a known failing case: it passes only if
 its bench runs to the end and reports failing steps, and it fails if the bench
 passes or cannot run. With TEST=STEP,STEP the failing steps must be exactly
 those.
+
+With --netlist the idle offer bench runs on a flat gate-level netlist. Its top
+is renamed, and a generated module of the block's name around it gives the
+bench the handshake and full-block names that it reads, taken from register
+instances of the netlist. The bench's checks at port 0 are unchanged.
 """
 
 import argparse
@@ -37,6 +42,14 @@ TESTS = {
     "idle_offer":   ("idle_offer_tb", "IDLE"),
     "drain_window": ("drain_window_tb", "DRAIN"),
 }
+
+# Netlist runs
+NETLIST_TESTS = ["idle_offer"]
+DESIGN_TOP    = "ogallala_pbm"
+NETLIST_TOP   = "ogallala_pbm_netlist"
+STREAMS       = 4
+BUILD_WAIT    = 0
+BUILD_MARKER  = 1
 
 
 class RunError(Exception):
@@ -78,6 +91,145 @@ def rtl_files(file_list):
     if not files:
         raise RunError(f"file list is empty: {list_path}")
     return files
+
+
+# ===============================================================
+# Netlist
+# ===============================================================
+
+NETLIST_INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+NETLIST_PIN      = re.compile(r"\.([A-Za-z_]\w*)\s*\(")
+NETLIST_PORT     = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", re.M)
+FLOP_CELL        = re.compile(r"^sg13g2_s?dfr")
+
+
+class Netlist:
+    """Ports and flop instances of a flat netlist, flops keyed by register
+    bit (the instance name ahead of its first '$')."""
+
+    def __init__(self, path):
+        self.path = pathlib.Path(path).resolve()
+        if not self.path.is_file():
+            raise RunError(f"netlist missing: {self.path}")
+        self.text = self.path.read_text()
+        modules = re.findall(r"^\s*module\s+(\w+)", self.text, re.M)
+        if modules != [DESIGN_TOP]:
+            raise RunError(f"{self.path}: expected the one flat module {DESIGN_TOP}, found {', '.join(modules) or 'none'}")
+        header_end = self.text.find(";", self.text.find("module"))
+        body_end = self.text.find("endmodule")
+        body = self.text[header_end + 1:body_end]
+
+        self.ports = []
+        for match in NETLIST_PORT.finditer(body):
+            direction, width, names = match.groups()
+            for name in names.split(","):
+                self.ports.append((direction, re.sub(r"\s+", "", width or ""), name.strip()))
+        if not self.ports:
+            raise RunError(f"{self.path}: no port declarations")
+
+        self.flops = {}
+        for match in NETLIST_INSTANCE.finditer(body):
+            cell, name, pins = match.groups()
+            if not FLOP_CELL.match(cell):
+                continue
+            name = name.lstrip("\\")
+            bit = name.split("$", 1)[0]
+            self.flops.setdefault(bit, []).append((name, cell, set(NETLIST_PIN.findall(pins))))
+
+    def pin(self, register_bit, pin):
+        found = self.flops.get(register_bit, [])
+        if len(found) != 1:
+            raise RunError(f"{self.path}: {len(found)} flop instances of register bit {register_bit}, expected 1")
+        name, cell, pins = found[0]
+        if pin not in pins:
+            raise RunError(f"{self.path}: {name} ({cell}) has no pin {pin}")
+        return f"u_netlist.\\{name} .{pin}"
+
+    def vc_count(self, stream):
+        prefix = f"g_stream[{stream}].u_vc_table.full_count["
+        bits = sorted(int(bit[len(prefix):-1]) for bit in self.flops if bit.startswith(prefix))
+        if not bits or bits != list(range(len(bits))) or len(bits) % 4:
+            raise RunError(f"{self.path}: the full-block counts of stream {stream} are not whole 4-bit flop groups")
+        return len(bits) // 4
+
+
+def bus(references):
+    return "{" + ", ".join(references) + "}"
+
+
+# The builder's state register leaves BUILD_WAIT only when it takes a header,
+# so its Q and D pins give the take in its own cycle, as the handshake does.
+def wrapper_text(netlist):
+    vc_count = netlist.vc_count(0)
+    for stream in range(1, STREAMS):
+        if netlist.vc_count(stream) != vc_count:
+            raise RunError(f"{netlist.path}: streams hold different numbers of VCs")
+    lines = [
+        "// ---------------------------------------------------------------",
+        f"// {DESIGN_TOP}.sv : netlist with the directed bench's unit names",
+        "// ---------------------------------------------------------------",
+        f"// Written by scripts/directed_sim.py from {netlist.path}. Do not edit.",
+        "",
+        "`timescale 1ns/1ps",
+        "",
+        f"module {DESIGN_TOP} (",
+    ]
+    lines.append(",\n".join(f"    {direction:6} logic {width:7} {name}" for direction, width, name in netlist.ports))
+    lines += [
+        ");",
+        "",
+        f"    {NETLIST_TOP} u_netlist (.*);",
+        "",
+        f"    logic [{STREAMS - 1}:0] frame_valid;",
+        f"    logic [{STREAMS - 1}:0] frame_ready;",
+        f"    logic [{STREAMS - 1}:0] frame_idle;",
+        f"    logic [{STREAMS - 1}:0][{vc_count - 1}:0][3:0] stream_full_count;",
+        "",
+        "    // A header is taken where the builder's state register holds",
+        "    // BUILD_WAIT and its D pins BUILD_MARKER, so frame_valid here is",
+        "    // the take and means nothing without frame_ready.",
+    ]
+    for stream in range(STREAMS):
+        state = [f"g_stream[{stream}].u_builder.state[{bit}]" for bit in (2, 1, 0)]
+        lines += [
+            "",
+            f"    // Stream {stream}",
+            f"    assign frame_ready[{stream}] = {bus(netlist.pin(bit, 'Q') for bit in state)} == 3'd{BUILD_WAIT};",
+            f"    assign frame_valid[{stream}] = {bus(netlist.pin(bit, 'D') for bit in state)} == 3'd{BUILD_MARKER};",
+            f"    assign frame_idle[{stream}]  = {netlist.pin(f'g_stream[{stream}].u_reader.frame_idle', 'Q')};",
+        ]
+        for vc in range(vc_count):
+            counts = [f"g_stream[{stream}].u_vc_table.full_count[{4 * vc + bit}]" for bit in (3, 2, 1, 0)]
+            lines.append(f"    assign stream_full_count[{stream}][{vc}] = {bus(netlist.pin(bit, 'Q') for bit in counts)};")
+    lines += [
+        "",
+        f"    for (genvar s = 0; s < {STREAMS}; s++) begin : g_stream",
+        "        if (1) begin : u_vc_table",
+        f"            wire [{vc_count - 1}:0][3:0] full_count = stream_full_count[s];",
+        "        end",
+        "    end",
+        "",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def netlist_files(netlist_path, folder):
+    netlist = Netlist(netlist_path)
+    wrapper = wrapper_text(netlist)
+    renamed_text, count = re.subn(r"^(\s*module\s+)" + DESIGN_TOP + r"\b", r"\g<1>" + NETLIST_TOP, netlist.text,
+                                  count=1, flags=re.M)
+    if count != 1:
+        raise RunError(f"{netlist.path}: module {DESIGN_TOP} not renamed")
+    folder.mkdir(parents=True, exist_ok=True)
+    renamed = folder / f"{NETLIST_TOP}.v"
+    renamed.write_text(renamed_text)
+    wrapper_path = folder / f"{DESIGN_TOP}.sv"
+    wrapper_path.write_text(wrapper)
+    print(f"directed_sim: netlist {netlist.path}, {len(netlist.ports)} ports, {len(netlist.flops)} flop bits, "
+          f"handshake names in {wrapper_path}")
+    return [renamed, wrapper_path]
 
 
 def simulator_command(files_path, top, seed, plusargs):
@@ -331,28 +483,35 @@ def summary_table(runs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rtl", default=str(ROOT / "rtl" / "files.f"), help="RTL file list (default rtl/files.f)")
+    parser.add_argument("--netlist", help="flat gate-level netlist to run in place of the RTL (idle_offer only)")
     parser.add_argument("--test", action="append", choices=sorted(TESTS), help="test to run; repeatable (default all)")
     parser.add_argument("--known-failing", action="append", default=[], metavar="TEST[=STEP,...]",
                         help="known failing case: passes only if the test fails, in exactly the steps given if "
                              "any; repeatable")
     parser.add_argument("--seed", type=int, default=1, help="simulator seed")
     parser.add_argument("--jobs", type=int, default=1, choices=(1, 2), help="simulations at a time")
-    parser.add_argument("--out", help="folder of the runs (default build/directed/rtl)")
+    parser.add_argument("--out", help="folder of the runs (default build/directed/rtl, or build/directed/netlist)")
     parser.add_argument("--timeout", type=int, default=900, help="wall-clock limit of each run in seconds")
     parser.add_argument("--watchdog-us", type=float, default=3000.0, help="simulated time limit of each bench in us")
     args = parser.parse_args()
 
-    names = args.test or list(TESTS)
+    names = args.test or (NETLIST_TESTS if args.netlist else list(TESTS))
+    if args.netlist and set(names) - set(NETLIST_TESTS):
+        parser.error(f"a netlist runs only {', '.join(NETLIST_TESTS)}")
     known = {}
     for entry in args.known_failing:
         name, _, steps = entry.partition("=")
         if name not in TESTS:
             parser.error(f"unknown known failing test {name}")
         known[name] = [step for step in steps.split(",") if step] or None
-    base = pathlib.Path(args.out).resolve() if args.out else ROOT / "build" / "directed" / "rtl"
+    default_out = ROOT / "build" / "directed" / ("netlist" if args.netlist else "rtl")
+    base = pathlib.Path(args.out).resolve() if args.out else default_out
 
     try:
-        design_files = rtl_files(args.rtl)
+        if args.netlist:
+            design_files = netlist_files(args.netlist, base / "netlist")
+        else:
+            design_files = rtl_files(args.rtl)
     except RunError as error:
         print(f"directed_sim: FAIL: {error}")
         return 1
@@ -362,7 +521,8 @@ def main():
         folder = base / name
         folder.mkdir(parents=True, exist_ok=True)
         runs.append(Run(name, folder, name in known, known.get(name)))
-    print(f"directed_sim: RTL from {pathlib.Path(args.rtl).resolve()}")
+    if not args.netlist:
+        print(f"directed_sim: RTL from {pathlib.Path(args.rtl).resolve()}")
     if known:
         print(f"directed_sim: known failing cases: {', '.join(args.known_failing)}")
     run_all(args, runs, design_files)

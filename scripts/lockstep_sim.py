@@ -74,24 +74,29 @@ def reference_sources(repository, commit, folder):
 
 
 # A functional change made since the reference is applied to it too, so that
-# the comparison shows the rest alone. Only the named files' parts of the
-# patch are taken.
+# the comparison shows the rest alone. Where files are named, only their
+# parts of the patch are taken.
 def patch_reference(repository, patch_path, names, folder):
     path = Path(patch_path) if Path(patch_path).is_absolute() else repository / patch_path
     if not path.is_file():
         raise RunError(f"patch missing: {path}")
-    parts = re.split(r"(?m)^(?=--- )", path.read_text())
-    taken = [part for part in parts if part.startswith("--- ")
-             and Path(part.splitlines()[0].split()[1]).name in (names or [])]
-    if len(taken) != len(names or []):
-        raise RunError(f"{path} does not hold a part for each of {', '.join(names or [])}")
+    parts = [part for part in re.split(r"(?m)^(?=--- )", path.read_text()) if part.startswith("--- ")]
+    if names:
+        taken = [part for part in parts if Path(part.splitlines()[0].split()[1]).name in names]
+        if len(taken) != len(names):
+            raise RunError(f"{path} does not hold a part for each of {', '.join(names)}")
+    else:
+        taken = parts
+    if not taken:
+        raise RunError(f"{path} holds no file part")
     text = "".join(taken)
-    (folder / "reference.patch").write_text(text)
+    (folder / f"{path.stem}.patch").write_text(text)
     result = subprocess.run(["patch", "-p1", "--forward", "-s", "-d", str(folder)], input=text,
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RunError(f"the reference does not take {path}: {result.stdout.strip()} {result.stderr.strip()}")
-    print(f"lockstep: reference patched with the parts of {patch_path} for {', '.join(names)}")
+    files = ", ".join(Path(part.splitlines()[0].split()[1]).name for part in taken)
+    print(f"lockstep: reference patched with {patch_path} ({files})")
 
 
 def current_sources(repository, file_list, folder):
@@ -551,8 +556,10 @@ def prepare(arguments, work):
     head = git(repository, "rev-parse", "--short", "HEAD").strip()
     changed = len(list_lines(git(repository, "status", "--porcelain", "--", "rtl")))
     print(f"lockstep: reference is {FILE_LIST} at {arguments.reference}, {len(sources['reference'])} files")
-    if arguments.reference_patch:
-        patch_reference(repository, arguments.reference_patch, arguments.reference_patch_file, work / "reference")
+    for entry in arguments.reference_patch:
+        patch_path, _, listed = entry.partition("=")
+        names = [name for name in listed.split(",") if name] or arguments.reference_patch_file
+        patch_reference(repository, patch_path, names, work / "reference")
     print(f"lockstep: current is {arguments.current} in the work tree at {head}, {len(sources['current'])} files, "
           f"{changed} of rtl/ changed since {head}")
     if arguments.bad_enable:
@@ -603,9 +610,11 @@ def main():
     parser.add_argument("--test", action="append", help="bench run, repeatable (all of design.json when absent)")
     parser.add_argument("--jobs", type=int, default=3, help="simulations at once")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one simulation")
-    parser.add_argument("--reference-patch", help="patch whose parts for --reference-patch-file go onto the reference")
+    parser.add_argument("--reference-patch", action="append", default=[], metavar="PATCH[=NAME,...]",
+                        help="patch to apply to the reference, repeatable, in order; with =NAME,... only the parts "
+                             "for those files")
     parser.add_argument("--reference-patch-file", action="append", metavar="NAME",
-                        help="file of the patch to apply to the reference, repeatable")
+                        help="file whose part is taken from each --reference-patch that names none, repeatable")
     parser.add_argument("--bad-enable", metavar="FILE:SIGNAL",
                         help="take the reset term out of this clock gate enable in a copy of the current RTL")
     arguments = parser.parse_args()
