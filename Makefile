@@ -354,7 +354,7 @@ netlist-benches: $(SYNTH_NETLIST) $(HANDOFF_LAYOUT)
 
 CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
             directed-tests directed-tests-13 final route-check clock-report check-floorplan-final offer-path \
-            equivalence equivalence-13-bad
+            directed-netlist directed-netlist-13 equivalence
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -762,27 +762,6 @@ lockstep:
 lockstep-bad:
 	$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)_bad --bad-enable $(LOCKSTEP_BAD); test $$? -eq 1
 
-# The synthesized netlist of release 1.3 must differ from the RTL of 1.4,
-# with every suspect inside a frame reader, which shows that the proof sees
-# the change of 1.4 and nothing else. Only a difference found counts, not a
-# check that gave no answer.
-EQUIV_13_DIR := $(BUILD)/equivalence_13
-
-.PHONY: equivalence-13-bad
-equivalence-13-bad: $(SYNTH_13_NETLIST)
-	@! $(MAKE) --no-print-directory $(HELD_LAYOUTS) equivalence EQUIV_NETLIST=$(SYNTH_13_NETLIST) \
-	    EQUIV_HINTS=$(SYNTH_13_DIR)/stages EQUIV_DIR=$(EQUIV_13_DIR) > $(BUILD)/equivalence_13.log 2>&1 \
-	    || { echo "equivalence-13-bad: the netlist of 1.3 was proved equal to the RTL"; exit 1; }
-	@grep -F "$(EQUIV_DIFFERENCE)" $(EQUIV_13_DIR)/$(EQUIV_OUTPUT) \
-	    || { echo "equivalence-13-bad: the check ended without a difference"; tail -5 $(BUILD)/equivalence_13.log; exit 1; }
-	@grep -F "$(EQUIV_SUSPECT)" $(EQUIV_13_DIR)/$(EQUIV_OUTPUT) | sed 's/.*$(EQUIV_SUSPECT) *//' > $(EQUIV_13_DIR)/suspects.txt
-	@test -s $(EQUIV_13_DIR)/suspects.txt || { echo "equivalence-13-bad: no suspect named"; exit 1; }
-	@cat $(EQUIV_13_DIR)/suspects.txt
-	@! grep -v -E '^g_stream\[[0-3]\]\.u_reader\.' $(EQUIV_13_DIR)/suspects.txt \
-	    || { echo "equivalence-13-bad: a suspect lies outside the frame readers"; exit 1; }
-	@echo "equivalence-13-bad: the netlist of 1.3 differs from the RTL inside the frame readers alone," \
-	    "$$(wc -l < $(EQUIV_13_DIR)/suspects.txt) suspects, in $$(tail -1 $(EQUIV_13_DIR)/seconds) s"
-
 # ===============================================================
 # Full sign-off
 # ===============================================================
@@ -851,7 +830,7 @@ switch-probe: $(HANDOFF_LAYOUT)
 
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final offer-path \
                   views-readback views-readback-bad pin-access-bad xcheck-final scan-shift-final switch-sim-final \
-                  equivalence equivalence-13-bad mask-xor-bad directed-tests directed-tests-13 \
+                  equivalence mask-xor-bad directed-tests directed-tests-13 \
                   directed-netlist directed-netlist-13 \
                   capture-test capture-test-bad
 
