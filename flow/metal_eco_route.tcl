@@ -10,15 +10,15 @@ source $flow_dir/load.tcl
 # stops on a held layout read from the database.
 read_def $::env(SCRATCH_DEF)
 set block [ord::get_db_block]
-# One line a net: name, the old pin that the new wire joins, and the
-# distance to it in um.
+# One line a net: name, the old pin or driver that the new wire joins, the
+# distance in um, and the layers (upper or all).
 set routed_nets {}
 set long_nets {}
 set listing [open $::env(ROUTED_NETS)]
 foreach line [split [string trim [read $listing]] \n] {
-    lassign $line name instance pin distance
+    lassign $line name instance pin distance layers
     lappend routed_nets $name
-    if {$distance > 50} {
+    if {$layers eq "upper" || ($layers eq "" && $distance > 50)} {
         lappend long_nets $name
     }
 }

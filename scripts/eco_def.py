@@ -13,10 +13,15 @@
   compare  lists what differs between two DEF files: cells, pins, special
            nets, and each net whose pins or wires changed, with the layers
 
-The edit list has one move a line: instance, pin, old net, new net.
+The edit list has one move a line: instance, pin, old net, new net. An old
+net of "-" names a pin on no net, such as a spare cell's open output; where
+its new net is not in the layout, that line starts the net, and later lines
+may move pins onto it. A spare input leaves its tie net as any pin leaves
+its old net.
 """
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -40,6 +45,8 @@ class Library:
         self.via_rects = {}
         self.widths = {}
         self.layer_order = []
+        self.directions = {}
+        self.areas = {}
         for path in lef_paths:
             self.read(Path(path))
 
@@ -63,6 +70,8 @@ class Library:
                     self.layer_order.append(tech_layer)
             elif key == "WIDTH" and tech_layer is not None and tech_layer not in self.widths:
                 self.widths[tech_layer] = round(float(words[1]) * self.units)
+            elif key == "AREA" and tech_layer is not None and len(words) == 2:
+                self.areas[tech_layer] = float(words[1])
             elif key == "END" and tech_layer is not None and len(words) >= 2 and words[1] == tech_layer:
                 tech_layer = None
             elif key == "END" and len(words) >= 2:
@@ -84,6 +93,8 @@ class Library:
                     self.sizes[macro] = (float(words[1]), float(words[3]))
                 elif key == "PIN":
                     pin = words[1]
+                elif pin is not None and key == "DIRECTION" and not in_port:
+                    self.directions[(macro, pin)] = words[1].upper()
                 elif pin is not None and key == "PORT":
                     in_port = True
                 elif in_port and key == "LAYER":
@@ -204,6 +215,7 @@ def with_pins(header, pins):
     return f"- {name} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins)
 
 
+PATH_STATEMENT = re.compile(r"^(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)$")
 VIA_STATEMENT = re.compile(r"^(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)$")
 
 
@@ -329,10 +341,13 @@ def trim(wiring, pin_shapes, library):
     """Removes the statements that lead to no pin and no other wire, repeatedly."""
     elements = [Element(statement, library) for statement in wiring]
     removed = []
+    stubs = set()
     changed = True
     while changed:
         changed = False
         for element in list(elements):
+            if element in stubs:
+                continue
             others = [other for other in elements if other is not element]
             attached = 0
             for layer, x, y in element.terminals():
@@ -343,11 +358,74 @@ def trim(wiring, pin_shapes, library):
                             and not (element.via and other.rect and other.points[0] == element.points[-1])]
                 if on_pin or touching:
                     attached += 1
+                else:
+                    loose = (x, y)
             if attached < min(2, len(element.terminals())) or (len(element.terminals()) == 1 and not attached):
+                shorter = shortened(element, others, loose, library) if attached == 1 else None
+                stub = None if shorter is not None or attached != 1 else area_stub(element, others, loose, library)
+                if stub is element:
+                    stubs.add(element)
+                    continue
                 elements.remove(element)
                 removed.append(element.statement)
+                for kept in (shorter, stub):
+                    if kept is not None:
+                        elements.append(kept)
+                        if kept is stub:
+                            stubs.add(stub)
                 changed = True
     return [element.statement for element in elements], removed
+
+
+def area_stub(element, others, loose, library):
+    """The start of a wire that alone gives a via stack its metal area.
+
+    A via stack that passes through a layer, and whose wire on that layer is
+    cut away, keeps only the vias' pads there, which are below the layer's
+    minimum area, so a stub of the wire stays (the whole wire where it is
+    shorter).
+    """
+    if element.via or element.rect or len(element.points) != 2 or not PATH_STATEMENT.match(element.statement):
+        return None
+    if element.layer not in library.areas or element.layer not in library.widths:
+        return None
+    (x0, y0), (x1, y1) = element.points
+    start = (x1, y1) if loose == (x0, y0) else (x0, y0)
+    joined = [other for other in others if other.touches(element.layer, *start)]
+    if not joined or any(not other.via for other in joined):
+        return None
+    if not ({other.via_layers.index(element.layer) for other in joined if element.layer in other.via_layers} >= {0, 1}):
+        return None
+    length = math.ceil(library.areas[element.layer] * library.units ** 2 / library.widths[element.layer] / 10) * 10
+    if abs(x1 - x0) + abs(y1 - y0) <= length:
+        return element
+    step = (0 if loose[0] == start[0] else length * (1 if loose[0] > start[0] else -1),
+            0 if loose[1] == start[1] else length * (1 if loose[1] > start[1] else -1))
+    end = (f"{start[0] + step[0]}" if step[0] else "*", f"{start[1] + step[1]}" if step[1] else "*")
+    return Element(f"{element.layer} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )", library)
+
+
+def shortened(element, others, loose, library):
+    """A straight wire cut back from its loose end to the last wire joined to it.
+
+    Other wires that join a straight wire part way along stay joined, so only
+    the piece beyond them leads nowhere.
+    """
+    if element.via or element.rect or len(element.points) != 2 or not PATH_STATEMENT.match(element.statement):
+        return None
+    (x0, y0), (x1, y1) = element.points
+    kept_end = (x1, y1) if loose == (x0, y0) else (x0, y0)
+    joins = []
+    for other in others:
+        for layer, x, y in other.terminals():
+            inside = min(x0, x1) <= x <= max(x0, x1) and min(y0, y1) <= y <= max(y0, y1)
+            if layer == element.layer and inside and (x, y) not in ((x0, y0), (x1, y1)):
+                joins.append((abs(x - loose[0]) + abs(y - loose[1]), x, y))
+    if not joins:
+        return None
+    _, x, y = min(joins)
+    end = (f"{x}" if x != kept_end[0] else "*", f"{y}" if y != kept_end[1] else "*")
+    return Element(f"{element.layer} ( {kept_end[0]} {kept_end[1]} ) ( {end[0]} {end[1]} )", library)
 
 
 def pin_shapes_of(design, library, pins):
@@ -360,6 +438,15 @@ def pin_shapes_of(design, library, pins):
     return shapes
 
 
+OPEN = "-"
+SPARE = re.compile(r"^spare_\d\d_")
+
+
+def def_name(name):
+    """A name as the DEF spells it, with its brackets escaped."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def read_edits(path):
     edits = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -367,12 +454,64 @@ def read_edits(path):
         if not line:
             continue
         words = line.split()
+        if len(words) == 5 and words[3] == "->":
+            del words[3]
         if len(words) != 4:
             sys.exit(f"eco_def.py: {path}:{number}: expected instance, pin, old net and new net")
-        edits.append(tuple(words))
+        if words[3] == OPEN:
+            sys.exit(f"eco_def.py: {path}:{number}: a pin can only leave a net by moving to another")
+        edits.append(tuple(def_name(word) for word in words))
     if not edits:
         sys.exit(f"eco_def.py: {path} holds no edit")
     return edits
+
+
+def started_nets(edits, existing):
+    """Nets that the edits start at a pin on no net, in order."""
+    started = []
+    for _, _, old, new in edits:
+        if old == OPEN and new not in existing and new not in started:
+            started.append(new)
+    return started
+
+
+def pin_centre(design, library, instance, pin):
+    master, location, orientation = design.cell(instance)
+    shape = placed_shapes(library, master, pin, location, orientation)[0]
+    return (shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2
+
+
+def spare_report(design, library, edits):
+    """Each spare cell of the edits, its nets and its farthest pin (dx+dy)."""
+    net_of = {}
+    for name, entry in design.nets.items():
+        for pin in pins_of(split_entry(entry)[0]):
+            net_of[pin] = name
+    spares = []
+    for instance, _, _, _ in edits:
+        if SPARE.match(instance) and instance not in spares:
+            spares.append(instance)
+    for instance in spares:
+        master = design.cell(instance)[0]
+        joined = []
+        farthest = (0.0, None)
+        for (macro, pin), _ in sorted(library.pins.items()):
+            if macro != master or (instance, pin) not in net_of:
+                continue
+            net = net_of[(instance, pin)]
+            joined.append(f"{pin} {net}")
+            x, y = pin_centre(design, library, instance, pin)
+            for other, other_pin in pins_of(split_entry(design.nets[net])[0]):
+                if other in ("PIN", instance) or re.match(r"^spare_\d\d_tie", other):
+                    continue
+                ox, oy = pin_centre(design, library, other, other_pin)
+                distance = (abs(ox - x) + abs(oy - y)) / library.units
+                if distance > farthest[0]:
+                    farthest = (distance, f"{other} {other_pin}")
+        x, y = design.cell(instance)[1]
+        print(f"eco_def.py: spare {instance} {master} at ({x / library.units:.2f}, {y / library.units:.2f}): "
+              f"{', '.join(joined)}; farthest pin {farthest[1]} at {farthest[0]:.1f} um (dx+dy)")
+    print(f"eco_def.py: {len(spares)} spare cells used")
 
 
 # ===============================================================
@@ -384,12 +523,34 @@ def patch(arguments):
     design = Def(arguments.input)
     added = {}
 
-    for instance, pin, old, new in read_edits(arguments.edits):
+    edits = read_edits(arguments.edits)
+    started = started_nets(edits, design.nets)
+    on_nets = {pin for entry in design.nets.values() for pin in pins_of(split_entry(entry)[0])}
+
+    for instance, pin, old, new in edits:
         for net in (old, new):
-            if net not in design.nets:
+            if net != OPEN and net not in design.nets and net not in started:
                 sys.exit(f"eco_def.py: no net {net}")
         master, location, orientation = design.cell(instance)
         shapes = placed_shapes(library, master, pin, location, orientation)
+
+        # A pin on no net joins its new net alone. The first such pin of a
+        # net that the layout lacks starts that net.
+        if old == OPEN:
+            if (instance, pin) in on_nets:
+                sys.exit(f"eco_def.py: {instance} {pin} is on a net, not open")
+            if new not in design.nets:
+                design.nets[new] = join_entry(f"- {new}", "+ USE SIGNAL", [])
+                design.order.append(new)
+                print(f"eco_def.py: {new} started at {instance} {pin}")
+            header, attributes, wiring = split_entry(design.nets[new])
+            added.setdefault(new, []).append((instance, pin, shapes))
+            design.nets[new] = join_entry(with_pins(header, pins_of(header) + [(instance, pin)]), attributes, wiring)
+            on_nets.add((instance, pin))
+            print(f"eco_def.py: {instance} {pin} joined {new}")
+            continue
+        if new not in design.nets:
+            sys.exit(f"eco_def.py: {new} is started by no earlier line")
 
         # Old net: the pin leaves, and so does each via down onto it, with
         # every wire that then leads nowhere. Where the net goes on past the
@@ -406,9 +567,13 @@ def patch(arguments):
         for statement in vias:
             print(f"eco_def.py: {old}: removed {statement} on {instance} {pin}")
         wiring = [statement for index, statement in enumerate(wiring) if index not in dropped]
+        before = set(wiring)
         wiring, trimmed = trim(wiring, pin_shapes_of(design, library, pins), library)
         for statement in trimmed:
             print(f"eco_def.py: {old}: removed {statement}, which led to {instance} {pin} alone")
+        for statement in wiring:
+            if statement not in before:
+                print(f"eco_def.py: {old}: kept {statement}, the part of the cut wire that stays")
         elements = [Element(statement, library) for statement in wiring]
         for statement in vias:
             via = Element(statement, library)
@@ -427,6 +592,17 @@ def patch(arguments):
         design.nets[new] = join_entry(with_pins(header, pins + [(instance, pin)]), attributes, wiring)
         print(f"eco_def.py: {instance} {pin} moved from {old} to {new}")
 
+    # Drivers of the new and touched nets
+    touched = started + [net for edit in edits for net in edit[2:] if net != OPEN and net not in started]
+    for net in dict.fromkeys(touched):
+        pins = pins_of(split_entry(design.nets[net])[0])
+        drivers = [entry for entry in pins if entry[0] != "PIN"
+                   and library.directions.get((design.cell(entry[0])[0], entry[1])) == "OUTPUT"]
+        if len(drivers) > 1 or (net in started and len(drivers) != 1):
+            sys.exit(f"eco_def.py: {net} has {len(drivers)} drivers: "
+                     + ", ".join(" ".join(entry) for entry in drivers))
+    spare_report(design, library, edits)
+
     design.write(arguments.output)
 
     # Scratch: each new connection runs from the new pins to the nearest old
@@ -438,6 +614,19 @@ def patch(arguments):
     for net, new_pins in added.items():
         header, attributes, wiring = split_entry(scratch.nets[net])
         new_names = [(instance, pin) for instance, pin, _ in new_pins]
+
+        # A new net is routed whole, from its driver.
+        if net in started:
+            driver = next(entry for entry in new_names
+                          if library.directions.get((scratch.cell(entry[0])[0], entry[1])) == "OUTPUT")
+            x, y = pin_centre(scratch, library, *driver)
+            length = max((abs(pin_centre(scratch, library, *entry)[0] - x)
+                          + abs(pin_centre(scratch, library, *entry)[1] - y)) / library.units
+                         for entry in new_names)
+            anchors[net] = (driver, length, "upper" if length > JOIN_LENGTH else "all")
+            print(f"eco_def.py: scratch {net}: {len(new_names)} pins from {' '.join(driver)}, "
+                  f"farthest {length:.1f} um, on {anchors[net][2]} layers")
+            continue
         old_pins = [entry for entry in pins_of(header) if entry not in new_names and entry[0] != "PIN"]
         if not old_pins:
             sys.exit(f"eco_def.py: {net} has no cell pin to join")
@@ -455,10 +644,11 @@ def patch(arguments):
         # A long connection ends on the nearest upper-metal wire of its net
         # rather than on a pin, so that it meets the net where it is made
         # last. A port of the scratch layout stands there, on the wire.
-        if length > JOIN_LENGTH:
-            point = nearest_upper_wire(wiring, library, centre)
-            if point is None:
-                sys.exit(f"eco_def.py: {net} has no wire on {' or '.join(UPPER_LAYERS)} to join")
+        point = nearest_upper_wire(wiring, library, centre) if length > JOIN_LENGTH else None
+        if length > JOIN_LENGTH and point is None:
+            print(f"eco_def.py: {net} has no wire on {' or '.join(UPPER_LAYERS)}, so its {length:.1f} um "
+                  f"connection runs to its nearest pin on every layer")
+        if point is not None:
             layer, x, y = point
             port = f"eco_join_{len(anchors)}"
             scratch.ports.append(f"    - {port} + NET {net} + DIRECTION INPUT + USE SIGNAL\n"
@@ -470,7 +660,7 @@ def patch(arguments):
             scratch.nets[held] = join_entry(f"- {held} " + " ".join(f"( {i} {p} )" for i, p in held_pins),
                                             attributes, wiring)
             scratch.order.insert(scratch.order.index(net) + 1, held)
-            anchors[net] = (("PIN", port), length)
+            anchors[net] = (("PIN", port), length, "upper")
             print(f"eco_def.py: scratch {net}: {', '.join(' '.join(entry) for entry in new_names)} "
                   f"to its {layer} wire at ({x / library.units}, {y / library.units})")
             continue
@@ -484,19 +674,16 @@ def patch(arguments):
         scratch.nets[held] = join_entry(f"- {held} " + " ".join(f"( {i} {p} )" for i, p in held_pins),
                                         attributes, held_wiring)
         scratch.order.insert(scratch.order.index(net) + 1, held)
-        anchors[net] = (anchor, distance(anchor) / library.units)
+        anchors[net] = (anchor, distance(anchor) / library.units, "all")
         print(f"eco_def.py: scratch {net}: {', '.join(' '.join(entry) for entry in new_names)} to {' '.join(anchor)}")
     scratch.write(arguments.scratch)
-    Path(arguments.routed_list).write_text("".join(f"{net} {anchor[0]} {anchor[1]} {length:.1f}\n"
-                                                   for net, (anchor, length) in anchors.items()))
+    Path(arguments.routed_list).write_text("".join(f"{net} {anchor[0]} {anchor[1]} {length:.1f} {layers}\n"
+                                                   for net, (anchor, length, layers) in anchors.items()))
 
 
 # ===============================================================
 # splice
 # ===============================================================
-
-PATH_STATEMENT = re.compile(r"^(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)$")
-
 
 def splice(arguments):
     library = Library(arguments.lef)
@@ -504,7 +691,7 @@ def splice(arguments):
     routed = Def(arguments.routed)
     joins = []
     for line in Path(arguments.nets).read_text().splitlines():
-        net, instance, pin, _ = line.split()
+        net, instance, pin = line.split()[:3]
         routed_header, _, new_wiring = split_entry(routed.nets[net])
         routed_header = " ".join(f"( {i} {p} )" for i, p in pins_of(routed_header) if i != "PIN")
         if not new_wiring:
@@ -620,20 +807,26 @@ def compare(arguments):
         print(f"compare: {name:<12} {'same' if same else 'DIFFERS'}")
         failures += not same
 
+    edits = read_edits(arguments.edits) if arguments.edits is not None else []
+    started = started_nets(edits, base.nets)
     added = sorted(set(changed.nets) - set(base.nets))
     removed = sorted(set(base.nets) - set(changed.nets))
     for name in added:
-        print(f"compare: net {name} added")
+        print(f"compare: net {name} added{'' if name in started else ', not started by the edits'}")
     for name in removed:
         print(f"compare: net {name} removed")
-    failures += len(added) + len(removed)
+    for name in started:
+        if name not in changed.nets:
+            print(f"FAIL compare: {name} of the edits is not in the layout")
+    failures += len([name for name in added if name not in started]) + len(removed)
+    failures += len([name for name in started if name not in changed.nets])
 
     layers = set()
     touched = []
-    for name in base.order:
-        if name not in changed.nets or base.nets[name] == changed.nets[name]:
+    for name in base.order + [name for name in started if name in changed.nets]:
+        if name not in changed.nets or base.nets.get(name) == changed.nets[name]:
             continue
-        base_header, _, base_wiring = split_entry(base.nets[name])
+        base_header, _, base_wiring = split_entry(base.nets.get(name, f"- {name} ;"))
         header, _, wiring = split_entry(changed.nets[name])
         gone = sorted(set(pins_of(base_header)) - set(pins_of(header)))
         new = sorted(set(pins_of(header)) - set(pins_of(base_header)))
@@ -653,6 +846,9 @@ def compare(arguments):
         for statement in wires_new:
             print(f"compare:   + {statement}")
     order = [layer for layer in library.layer_order if layer in layers]
+    new_nets = [name for name in touched if name not in base.nets]
+    touched = [name for name in touched if name in base.nets]
+    print(f"compare: {len(new_nets)} new nets: {' '.join(new_nets) or 'none'}")
     print(f"compare: {len(touched)} nets touched: {' '.join(touched)}")
     print(f"compare: layers of the changed wire statements: {' '.join(order) or 'none'}")
     if arguments.allow is not None:
@@ -661,10 +857,28 @@ def compare(arguments):
             print(f"FAIL compare: wires changed on {' '.join(outside)}, outside {' '.join(arguments.allow)}")
             failures += 1
     if arguments.edits is not None:
-        expected = sorted({net for edit in read_edits(arguments.edits) for net in edit[2:]})
+        expected = sorted({net for edit in edits for net in edit[2:] if net != OPEN and net not in started})
         if sorted(touched) != expected:
             print(f"FAIL compare: touched nets {' '.join(sorted(touched))}, expected {' '.join(expected)}")
             failures += 1
+
+        # Pins of each net as the edits give them
+        pins = {name: set(pins_of(split_entry(base.nets[name])[0])) for name in expected}
+        pins.update({name: set() for name in started})
+        for instance, pin, old, new in edits:
+            if old != OPEN:
+                pins[old].discard((instance, pin))
+            pins[new].add((instance, pin))
+        for name, wanted in sorted(pins.items()):
+            if name not in changed.nets:
+                continue
+            found = set(pins_of(split_entry(changed.nets[name])[0]))
+            if found != wanted:
+                extra = " ".join(" ".join(entry) for entry in sorted(found - wanted))
+                missing = " ".join(" ".join(entry) for entry in sorted(wanted - found))
+                print(f"FAIL compare: pins of {name} differ from the edits (extra: {extra or 'none'}, "
+                      f"missing: {missing or 'none'})")
+                failures += 1
     if failures:
         print(f"FAIL compare: {failures} differences outside the edits")
         sys.exit(1)
