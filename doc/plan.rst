@@ -960,6 +960,63 @@ rate FIFO pair on the first outline. The router keeps the congestion markers
 of an earlier global route and reports them for a route that stores none, so
 the route stage clears them before each global route.
 
+Spare cells
+===========
+
+From release 1.4 the base layers hold spare cells, so that a later change
+of a few gates can be made in metal alone. They stand in clusters, each of
+the mix below, on the standard-cell rows.
+
+The mix of one cluster is listed below. The block's ECOs change enables,
+state machines and counters, which are two-input gates, AND-OR terms, a
+selector, a parity or carry term, a register and a gate of its clock, with
+inverters and a buffer for polarity and drive. Two antenna diodes let a
+long new wire be protected at its gate.
+
+================  ==================  =====  ==========================================
+Function          Cell                Count  Inputs
+================  ==================  =====  ==========================================
+NAND2             sg13g2_nand2_1      2      tied low
+NOR2              sg13g2_nor2_1       2      tied low
+AND2              sg13g2_and2_1       2      tied low
+Inverter          sg13g2_inv_1        2      tied low
+Buffer            sg13g2_buf_4        2      tied low
+AOI21             sg13g2_a21oi_1      1      tied low
+OAI21             sg13g2_o21ai_1      1      tied low
+MUX2              sg13g2_mux2_1       1      tied low
+XOR2              sg13g2_xor2_1       1      tied low
+Reset flop        sg13g2_dfrbpq_1     1      D and CLK tied low, RESET_B tied high
+Clock gate        sg13g2_slgcp_1      1      GATE, SCE and CLK tied low
+Antenna diode     sg13g2_antennanp    2      none
+Tie low           sg13g2_tielo        4      at most 8 spare inputs each
+Tie high          sg13g2_tiehi        1      the flop's RESET_B
+================  ==================  =====  ==========================================
+
+A cluster is 23 cells of 264.9 um2. Its outputs are left open. The flop's
+reset is held inactive and its clock pin is tied low, like the clock gate's,
+so that neither counts in the skew, insertion or power of a clock tree. An
+ECO that needs the flop or the gate connects its clock pin to the nearest
+clk_mem leaf net, which adds one sink to that leaf. The spare flops are in
+no scan chain. No tie drives more than 8 spare inputs, the kit's fanout
+limit, because spare cells and their tie nets are kept from repair, which
+would otherwise split them. The tie nets are routed on Metal2 and above like
+every signal, so each spare input joins its tie net by a Via1 of its own,
+which an ECO cuts.
+
+The clusters stand on a staggered grid of 200 um: rows of sites 200 um
+apart, sites 400 um apart in a row, and every other row shifted by 200 um,
+so that the diamonds of 200 um (width plus height) round the sites tile the
+plane. The grid's phase is the one of four by four that needs fewest
+clusters, each grid point goes to the nearest row position, and further
+clusters fill the row positions that the macros and the L's edges leave out
+of reach, until every row position lies within 200 um of a cluster. A
+cluster's cells are created after repair at placement and legalized with the
+design's own cells, then locked and marked dont_touch, so that no repair,
+resizing, buffer removal or filler pass changes them. The plan gives 65
+clusters, more than the 50 that the grid alone would need on an open L,
+because the bank columns, the FIFO pairs and the notch leave narrow strips
+of rows that need their own clusters.
+
 Metal-only ECO of release 1.3
 =============================
 

@@ -417,13 +417,27 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 2
 
-# The repeaters are locked once legal, or the wire length improvement slides
-# them along their nets out of the column gap.
+# Spare cells join after repair, which they must not feed, and are legalized
+# with the design's own cells.
+source $flow_dir/spare_cells.tcl
+
+# The repeaters and the spare cells are locked once legal, or the wire length
+# improvement slides them along their nets.
 detailed_placement
-foreach repeater $placed_repeaters {
-    $repeater setPlacementStatus LOCKED
+foreach inst [concat $placed_repeaters $spare_cells] {
+    $inst setPlacementStatus LOCKED
 }
 improve_placement
+
+file mkdir $::env(STAGE_DIR)/reports
+set report [open $::env(STAGE_DIR)/reports/spare_cells.txt w]
+puts $report [join {instance master cluster x_um y_um} "\t"]
+foreach inst $spare_cells {
+    lassign [$inst getLocation] x y
+    puts $report [join [list [$inst getName] [[$inst getMaster] getName] [lindex [split [$inst getName] _] 1] \
+                            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] "\t"]
+}
+close $report
 check_placement -verbose
 global_connect
 

@@ -193,6 +193,36 @@ proc floorplan_regions {west_column east_column} {
 }
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+# One cluster of kit cells on a staggered grid of spare_pitch, so that every
+# row position lies within spare_reach (width plus height) of a cluster. The
+# mix gives each cluster the gates of the block's enables, state machines
+# and counters (Ogallala-PBM Block Specification, section Spare cells). An
+# entry is function, master, count and the inputs tied high; every other
+# input is tied low, with at most spare_tie_loads inputs on one tie.
+set spare_pitch            200.0
+set spare_reach            200.0
+set spare_phases           4
+set spare_row_margin       20.0
+set spare_tie_loads        8
+set spare_mix {
+    {nand2 sg13g2_nand2_1   2 {}}
+    {nor2  sg13g2_nor2_1    2 {}}
+    {and2  sg13g2_and2_1    2 {}}
+    {inv   sg13g2_inv_1     2 {}}
+    {buf   sg13g2_buf_4     2 {}}
+    {aoi21 sg13g2_a21oi_1   1 {}}
+    {oai21 sg13g2_o21ai_1   1 {}}
+    {mux2  sg13g2_mux2_1    1 {}}
+    {xor2  sg13g2_xor2_1    1 {}}
+    {dff   sg13g2_dfrbpq_1  1 {RESET_B}}
+    {icg   sg13g2_slgcp_1   1 {}}
+    {diode sg13g2_antennanp 2 {}}
+}
+
+# ===============================================================
 # Routing
 # ===============================================================
 
