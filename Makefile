@@ -133,7 +133,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 # ===============================================================
 
 PLACE_DIR := $(BUILD)/place
-PLACE_IN  := flow/place.tcl flow/steering.tcl flow/report.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_IN  := flow/place.tcl flow/steering.tcl flow/spare_cells.tcl scripts/spare_sites.py flow/report.tcl $(wildcard flow/scan_stitch.tcl)
 
 $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(PLACE_IN) --set "tool=$(LAYOUT_VERSION)"
@@ -246,6 +246,58 @@ $(METAL_ECO_DIR)/$(DESIGN_TOP).odb: $(METAL_ECO_DIR)/inputs.stamp
 
 metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
 
+# ===============================================================
+# Spare-cell drill
+# ===============================================================
+
+# The drill base is the RTL of 1.3 built with the spare cells of 1.4, in a
+# build folder of its own. Its fix of the idle offer is the committed edit
+# list, which is checked against the base before the stage runs, and which
+# uses spare cells and pin moves alone. The drill stays out of CI.
+DRILL_BUILD   ?= $(BUILD)/drill
+DRILL_EDITS   := eco/drill_edits.txt
+DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH)
+DRILL_CFG     := signoff/drill.toml
+DRILL_HELD    := -o $(DRILL_BUILD)/final/$(DESIGN_TOP).odb -o $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).odb
+
+.PHONY: drill drill-base drill-edits-check drill-eco drill-mask-xor drill-signoff
+
+drill-base:
+	$(DRILL_MAKE) final synth-eco
+
+drill-edits-check: drill-base
+	python3 scripts/drill_edits.py $(DRILL_BUILD)/final/$(DESIGN_TOP).def --liberty $(CELL_LIBERTY) \
+	    --output $(DRILL_BUILD)/drill_edits.txt
+	diff $(DRILL_EDITS) $(DRILL_BUILD)/drill_edits.txt
+
+drill-eco: drill-edits-check
+	$(DRILL_MAKE) metal-eco METAL_ECO_EDITS=$(DRILL_EDITS)
+	python3 scripts/drill_edits.py $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).def --liberty $(CELL_LIBERTY) --scan-only
+
+drill-mask-xor:
+	$(DRILL_MAKE) $(DRILL_HELD) mask-xor
+
+# Frozen against the drill base's final DEF, and equiv and rtl against the
+# synthesis of rtl/, the RTL of 1.4.
+drill-signoff:
+	signoff run $(DRILL_CFG) -D layout=$(DRILL_BUILD)/metal_eco -D base=$(DRILL_BUILD)/final \
+	    -D synth=$(DRILL_BUILD)/synth_eco --only frozen,equiv,rtl --out $(DRILL_BUILD)/signoff 2>&1 \
+	    | tee $(DRILL_BUILD)/signoff.log
+	tail -1 $(DRILL_BUILD)/signoff.log | grep -q "SIGNOFF PARTIAL"
+	! grep -q "^FAIL" $(DRILL_BUILD)/signoff.log
+
+DRILL_STEPS := drill-eco drill-mask-xor drill-signoff
+
+drill:
+	@passed=0; failed=0; \
+	for step in $(DRILL_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "drill: step $$step failed"; fi; \
+	done; \
+	echo "drill: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Insertion and skew of every clock in every mode and corner, one session
 # each, from the final stage's SPEF of that corner. CLOCK_STAGE=cts reads the
 # tree stage with placement estimates instead.
@@ -279,6 +331,27 @@ offer-path: $(BUILD)/$(OFFER_STAGE)/$(DESIGN_TOP).odb
 # ===============================================================
 # Checks and pictures
 # ===============================================================
+
+# Spare cells of the final layout, held to their placement and to the plan.
+# The failing case is a copy with one spare cell moved by one site and not
+# fixed.
+SPARE_DEF       ?= $(HANDOFF_DIR)/$(DESIGN_TOP).def
+SPARE_REFERENCE ?= $(PLACE_DIR)/$(DESIGN_TOP).def
+SPARE_BAD_DIR   := $(BUILD)/spare_report_bad
+SPARE_REPORT     = python3 scripts/spare_report.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+.PHONY: spare-report spare-report-bad
+spare-report: $(HANDOFF_LAYOUT)
+	$(SPARE_REPORT) --def $(SPARE_DEF) --reference $(SPARE_REFERENCE) --routed
+
+spare-report-bad: $(HANDOFF_LAYOUT)
+	mkdir -p $(SPARE_BAD_DIR)
+	python3 tests/spares/bad_copy.py $(SPARE_DEF) --out $(SPARE_BAD_DIR)/moved.def
+	@! $(SPARE_REPORT) --def $(SPARE_BAD_DIR)/moved.def --reference $(SPARE_REFERENCE) --routed \
+	    > $(SPARE_BAD_DIR)/moved.log 2>&1 || { echo "spare-report-bad: the moved spare cell passed"; exit 1; }
+	@grep "FAIL: spare_00_nand2_0" $(SPARE_BAD_DIR)/moved.log
+	rm -f $(SPARE_BAD_DIR)/moved.def
 
 SCAN_CHAINS := $(if $(wildcard flow/scan_stitch.tcl),16,0)
 
@@ -354,7 +427,7 @@ netlist-benches: $(SYNTH_NETLIST) $(HANDOFF_LAYOUT)
 
 CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
             directed-tests directed-tests-13 final route-check clock-report check-floorplan-final offer-path \
-            directed-netlist directed-netlist-13 equivalence
+            directed-netlist directed-netlist-13 spare-report spare-report-bad equivalence
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -829,6 +902,7 @@ switch-probe: $(HANDOFF_LAYOUT)
 	$(SWITCH_FINAL) $(PROBE_ARGS) --out $(BUILD)/switch_probe
 
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final offer-path \
+                  spare-report spare-report-bad \
                   views-readback views-readback-bad pin-access-bad xcheck-final scan-shift-final switch-sim-final \
                   equivalence mask-xor-bad directed-tests directed-tests-13 \
                   directed-netlist directed-netlist-13 \
