@@ -256,8 +256,14 @@ metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
 # uses spare cells and pin moves alone. The drill stays out of CI.
 DRILL_BUILD   ?= $(BUILD)/drill
 DRILL_EDITS   := eco/drill_edits.txt
-DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH)
+DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH) \
+                 ROUTE_CROWDED_ALLOWED=$(DRILL_CROWDED_ALLOWED)
 DRILL_CFG     := signoff/drill.toml
+
+# The drill base's global route leaves two cells a track over at the lane
+# select's west edge, where the read data turn north (run 052). They are
+# let through to the detailed router, whose check judges them.
+DRILL_CROWDED_ALLOWED ?= 2
 DRILL_HELD    := -o $(DRILL_BUILD)/final/$(DESIGN_TOP).odb -o $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).odb
 
 .PHONY: drill drill-base drill-edits-check drill-eco drill-mask-xor drill-signoff
@@ -665,6 +671,38 @@ pin-access-bad:
 	    || { echo "pin-access-bad: no failure names $(PIN_ACCESS_BAD_PIN)"; exit 1; }
 
 # ===============================================================
+# Abstract compare
+# ===============================================================
+
+.PHONY: abstract-compare abstract-compare-bad
+
+# Release 1.4 keeps the outline and every pin shape of release 1.3. The
+# reference is the listing of the abstract of 1.3, written by
+#   python3 scripts/abstract_compare.py listing LEF --release 1.3 --out FILE
+# from a build of that release, so no build of 1.3 is needed here.
+COMPARE_LEF       ?= $(VIEW_LEF)
+COMPARE_REFERENCE ?= tests/abstract/release_1_3_pins.txt
+COMPARE_BAD_DIR   ?= $(BUILD)/abstract_compare_bad
+COMPARE_BAD_PIN   ?= s_axis_tready
+ABSTRACT_COMPARE   = python3 scripts/abstract_compare.py compare --reference $(COMPARE_REFERENCE)
+
+abstract-compare:
+	$(ABSTRACT_COMPARE) --abstract $(COMPARE_LEF)
+
+# A copy of the abstract with one pin moved by one pin pitch (2 um) must end
+# with a difference (exit 1, not 2) that names the pin.
+abstract-compare-bad:
+	mkdir -p $(COMPARE_BAD_DIR)
+	python3 tests/abstract/bad_copy.py --lef $(COMPARE_LEF) --pin $(COMPARE_BAD_PIN) --dy 2.0 \
+	    --out $(COMPARE_BAD_DIR)/moved_pin.lef
+	@status=0; $(ABSTRACT_COMPARE) --abstract $(COMPARE_BAD_DIR)/moved_pin.lef > $(COMPARE_BAD_DIR)/moved_pin.txt \
+	    || status=$$?; \
+	cat $(COMPARE_BAD_DIR)/moved_pin.txt; \
+	test $$status -eq 1 || { echo "abstract-compare-bad: the compare ended with $$status, not 1"; exit 1; }; \
+	grep -q "^difference: pin $(COMPARE_BAD_PIN): " $(COMPARE_BAD_DIR)/moved_pin.txt \
+	    || { echo "abstract-compare-bad: no difference names $(COMPARE_BAD_PIN)"; exit 1; }
+
+# ===============================================================
 # Route check
 # ===============================================================
 
@@ -903,7 +941,8 @@ switch-probe: $(HANDOFF_LAYOUT)
 
 SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-floorplan-final offer-path \
                   spare-report spare-report-bad \
-                  views-readback views-readback-bad pin-access-bad xcheck-final scan-shift-final switch-sim-final \
+                  views-readback views-readback-bad pin-access-bad abstract-compare abstract-compare-bad \
+                  xcheck-final scan-shift-final switch-sim-final \
                   equivalence mask-xor-bad directed-tests directed-tests-13 \
                   directed-netlist directed-netlist-13 \
                   capture-test capture-test-bad

@@ -92,7 +92,10 @@ report_tns -digits 3 >> $report_dir/global_route_slack.txt
 
 write_db $::env(STAGE_DIR)/global_route.odb
 write_def $::env(STAGE_DIR)/global_route.def
-if {$overflow > 0} {
+# A build may let a few crowded cells through to the detailed router, whose
+# own check then judges them (ROUTE_CROWDED_ALLOWED, 0 unless given).
+set allowed [expr {[info exists ::env(ROUTE_CROWDED_ALLOWED)] ? $::env(ROUTE_CROWDED_ALLOWED) : 0}]
+if {$overflow > $allowed} {
     error "global route leaves $overflow crowded cells (see $congestion); detailed route not started"
 }
 
