@@ -10,6 +10,7 @@ design  = "design.json"
 [vars]
 layout = "build/final"
 synth  = "build/synth"
+views  = "build/views"
 
 [files]
 synth = "$synth/ogallala_pbm.v"
@@ -127,6 +128,27 @@ max    = 5245350
 [[goal]]
 figure = "power_mw"
 max    = 85
+
+# ==================================================================
+# Faults of the project's own checks
+# ==================================================================
+
+# The abstract keeps every pin of release 1.3, and a pin moved by one
+# pitch must fail the compare.
+[[fault]]
+name    = "moved_pin"
+build   = "python3 tests/abstract/bad_copy.py --lef $views/ogallala_pbm.lef --pin s_axis_tready --dy 2.0 --out $views/ogallala_pbm.lef"
+command = "make abstract-compare COMPARE_LEF=$views/ogallala_pbm.lef"
+says    = "difference: pin s_axis_tready"
+needs   = ["$views/ogallala_pbm.lef"]
+
+# A reader that offers its frame register ungated must fail the directed
+# test of the idle offer (erratum E1 of release 1.3, in part).
+[[fault]]
+name    = "ungated_offer"
+patch   = "tests/faults/no_offer_gate.patch"
+command = "make directed-tests"
+says    = "idle_offer: FAIL"
 
 # ==================================================================
 # Power
