@@ -164,6 +164,13 @@ place-congestion: $(PLACE_DIR)/$(DESIGN_TOP).odb
 # The tree stage and later ones time both corners.
 LATE_CORNERS := TIMING_CORNERS="slow fast"
 
+# With the spare cells, global routing leaves one or two cells a track over
+# at the mouths of the bank pin channels, where placement changes decide
+# which (runs 051, 052). Up to two are let through to the detailed router,
+# whose check judges them.
+ROUTE_CROWDED_ALLOWED ?= 2
+export ROUTE_CROWDED_ALLOWED
+
 CTS_DIR   := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR   := $(BUILD)/eco
@@ -184,7 +191,8 @@ $(CTS_DIR)/$(DESIGN_TOP).odb: $(CTS_DIR)/inputs.stamp
 cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 
 $(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/$(DESIGN_TOP).odb FORCE
-	@$(STAMP) $@ $(CTS_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(ROUTE_IN) --set "tool=$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(CTS_DIR)/$(DESIGN_TOP).def $(LAYOUT_COMMON) $(ROUTE_IN) --set "tool=$(LAYOUT_VERSION)" \
+	    --set "crowded=$(ROUTE_CROWDED_ALLOWED)"
 
 $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.stamp
 	$(LATE_CORNERS) PREVIOUS_DIR=$(CTS_DIR) $(call run_layout,flow/route.tcl,$(@D))
@@ -256,20 +264,19 @@ metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
 # uses spare cells and pin moves alone. The drill stays out of CI.
 DRILL_BUILD   ?= $(BUILD)/drill
 DRILL_EDITS   := eco/drill_edits.txt
-DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH) \
-                 ROUTE_CROWDED_ALLOWED=$(DRILL_CROWDED_ALLOWED)
+DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH)
 DRILL_CFG     := signoff/drill.toml
-
-# The drill base's global route leaves two cells a track over at the lane
-# select's west edge, where the read data turn north (run 052). They are
-# let through to the detailed router, whose check judges them.
-DRILL_CROWDED_ALLOWED ?= 2
 DRILL_HELD    := -o $(DRILL_BUILD)/final/$(DESIGN_TOP).odb -o $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).odb
+
+# make -o does not reach a sub-make, so a drill base that must not be built
+# again is held with DRILL_HOLD_BASE=1, which each sub-make takes as -o.
+DRILL_HOLD_BASE ?=
+DRILL_BASE_HELD  = $(if $(DRILL_HOLD_BASE),-o $(DRILL_BUILD)/final/$(DESIGN_TOP).odb)
 
 .PHONY: drill drill-base drill-edits-check drill-eco drill-mask-xor drill-signoff
 
 drill-base:
-	$(DRILL_MAKE) final synth-eco
+	$(DRILL_MAKE) $(DRILL_BASE_HELD) final synth-eco
 
 drill-edits-check: drill-base
 	python3 scripts/drill_edits.py $(DRILL_BUILD)/final/$(DESIGN_TOP).def --liberty $(CELL_LIBERTY) \
@@ -277,7 +284,7 @@ drill-edits-check: drill-base
 	diff $(DRILL_EDITS) $(DRILL_BUILD)/drill_edits.txt
 
 drill-eco: drill-edits-check
-	$(DRILL_MAKE) metal-eco METAL_ECO_EDITS=$(DRILL_EDITS)
+	$(DRILL_MAKE) $(DRILL_BASE_HELD) metal-eco METAL_ECO_EDITS=$(DRILL_EDITS)
 	python3 scripts/drill_edits.py $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).def --liberty $(CELL_LIBERTY) --scan-only
 
 drill-mask-xor:
@@ -795,9 +802,9 @@ mask-xor-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
 # Scan test of the final netlist: load the chains, one capture cycle with
 # test_mode high and scan_en low, unload. Each enable fault of every gate,
 # held at 0 and at 1, must change an unload or be listed with its reason in
-# tests/capture/listed_faults.txt.
+# tests/capture/listed_faults.txt. Spare clock gates with their output open
+# are counted and set aside, and spare flops stand in no chain.
 CAPTURE_NETLIST      ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
-CAPTURE_BASE_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
 CAPTURE_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
 CAPTURE_JOBS         ?= 3
 CAPTURE_RUN           = python3 scripts/capture_sim.py run --chains $(CAPTURE_CHAINS) --liberty $(CELL_LIBERTY) \
@@ -806,10 +813,17 @@ CAPTURE_RUN           = python3 scripts/capture_sim.py run --chains $(CAPTURE_CH
 capture-test: $(HANDOFF_LAYOUT)
 	$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(BUILD)/capture_test
 
-# The base holds every gate open in capture, so the test must detect no
-# enable fault there: the reason for release 1.3.
-capture-test-bad: $(FINAL_DIR)/$(DESIGN_TOP).odb
-	$(CAPTURE_RUN) --netlist $(CAPTURE_BASE_NETLIST) --work $(BUILD)/capture_test_bad --expect-none
+# A copy of the final netlist whose clock gates take test_mode or scan_en
+# as their test enable, as release 1.2 did, holds every gate open in
+# capture, so the test must detect no enable fault there.
+CAPTURE_BAD_DIR     ?= $(BUILD)/capture_test_bad
+CAPTURE_BAD_NETLIST := $(CAPTURE_BAD_DIR)/test_mode_enable.v
+
+capture-test-bad: $(HANDOFF_LAYOUT)
+	mkdir -p $(CAPTURE_BAD_DIR)
+	python3 tests/capture/bad_copy.py --netlist $(CAPTURE_NETLIST) --liberty $(CELL_LIBERTY) \
+	    --out $(CAPTURE_BAD_NETLIST)
+	$(CAPTURE_RUN) --netlist $(CAPTURE_BAD_NETLIST) --work $(CAPTURE_BAD_DIR) --expect-none
 
 # ===============================================================
 # Directed tests

@@ -31,6 +31,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 TEST_MUX = re.compile(r"^sg13g2_mux2_")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|dlygate|or2)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+SPARE_GATE = re.compile(r"spare_\d{2}_icg_\d+")
+SPARE_FLOP = re.compile(r"spare_\d{2}_dff_\d+")
 REASONS = ("test-clock-mux", "constant-enable", "held-by-logic")
 
 
@@ -215,8 +217,15 @@ class Design:
         self.netlist = netlist
         self.library = library
         self.macros = macro_outputs()
-        self.gates = [name for name, (cell, _) in netlist.instances.items() if cell in library.gates]
+        found = [name for name, (cell, _) in netlist.instances.items() if cell in library.gates]
+
+        # A spare clock gate drives no net and is not faulted. One that an
+        # ECO has taken into use drives a net and is tested as any other.
+        self.spare_gates = [name for name in found if SPARE_GATE.fullmatch(name)
+                            and not netlist.instances[name][1].get(library.gates[netlist.instances[name][0]]["out"])]
+        self.gates = [name for name in found if name not in set(self.spare_gates)]
         self.roles = {name: library.gates[netlist.instances[name][0]] for name in self.gates}
+        self.spare_flops = [name for name in netlist.instances if SPARE_FLOP.fullmatch(name)]
         self.driver = {}
         self.loads = {}
         for name, (cell, pins) in netlist.instances.items():
@@ -235,6 +244,17 @@ class Design:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
+    # Spare gates whose enable, test and clock pins all come from tie cells
+    def tied_spares(self):
+        tied = []
+        for name in self.spare_gates:
+            cell, pins = self.netlist.instances[name]
+            roles = self.library.gates[cell]
+            if all(pins.get(roles[role]) and TIE.match(self.source(pins[roles[role]])[1])
+                   for role in ("enable", "test", "clock")):
+                tied.append(name)
+        return tied
+
     def enable_net(self, name):
         return self.netlist.instances[name][1][self.roles[name]["enable"]]
 
@@ -249,7 +269,8 @@ class Design:
         return net, "port"
 
     # Every cell pin that the gated clock reaches through the tree's
-    # buffers, inverters, delay cells and joining OR gates
+    # buffers, inverters, delay cells and joining OR gates, spare flops left
+    # out
     def clock_sinks(self, name):
         start = self.netlist.instances[name][1][self.roles[name]["out"]]
         sinks = []
@@ -264,7 +285,7 @@ class Design:
                 cell, pins = self.netlist.instances[load]
                 if CLOCK_PASS.match(cell):
                     pending.append(pins.get("X") or pins.get("Y"))
-                else:
+                elif not SPARE_FLOP.fullmatch(load):
                     sinks.append((load, cell, pin))
         return sinks
 
@@ -504,12 +525,41 @@ def detections(model, targets, values, width, only=None):
 # Every fault is wanted detected by a number of patterns. Wants are met
 # from random candidates, or, where none meets one, from every assignment
 # of the gate's cone, or else of the enable's cone with the rest drawn at
-# random, if that reads at most ENUMERATED flops. A pattern is built from
-# the rarest wants first: each takes the values of its gate's cone from a
-# candidate that agrees with what the pattern already holds, and the rest
-# of the load is random.
+# random, if that reads at most ENUMERATED flops, or else from a load that
+# the SMT solver finds. A pattern is built from the rarest wants first:
+# each takes the values of its gate's cone from a candidate that agrees
+# with what the pattern already holds, and the rest of the load is random.
 ENUMERATED = 22
 DRAWS = 8
+
+
+# A load of the cone's variables that sets the enable against the stuck
+# value and gives a flop of the gate a D unlike its load. The solver leaves
+# unknown sources free, so its load is kept only where the model, with
+# those sources unknown, also sees the detection.
+def solved_pool(model, targets, want, cone):
+    index, value = want
+    enable, flops = targets[index]
+    if not flops:
+        return None
+    lines, terms, loads = model.smt([enable] + [d_net for d_net, _ in flops], cone)
+    changes = " ".join(f"(xor {terms[d_net]} {loads[own]})" for d_net, own in flops)
+    against = terms[enable] if value == 0 else f"(not {terms[enable]})"
+    script = "\n".join(lines + [f"(assert {against})", f"(assert (or false {changes}))", "(check-sat)",
+                                f"(get-value ({' '.join(loads[variable] for variable in cone)}))"])
+    try:
+        answer = subprocess.run(["z3", "-in", "-T:300"], input=script, capture_output=True, text=True).stdout
+    except FileNotFoundError:
+        raise SystemExit("capture: the SMT solver z3 is not installed")
+    verdict = answer.split()[:1]
+    if verdict not in (["sat"], ["unsat"]):
+        raise SystemExit(f"capture: the SMT solver gave no answer ({answer[:40].strip()})")
+    if verdict == ["unsat"]:
+        return None
+    found = dict(re.findall(r"\((load_\d+_\d+) (true|false)\)", answer))
+    pool = {variable: 1 if found.get(loads[variable]) == "true" else 0 for variable in cone}
+    mask = detections(model, targets, pool, 1, only=index)[want]
+    return (pool, mask, 1) if mask else None
 
 
 def choose_patterns(model, targets, cycles, seed, activations, candidates, most):
@@ -544,6 +594,8 @@ def choose_patterns(model, targets, cycles, seed, activations, candidates, most)
                 if mask:
                     pools[want] = (pool, mask, total)
                     break
+        if not pools[want][1]:
+            pools[want] = solved_pool(model, targets, want, cones[index]) or pools[want]
         if not pools[want][1]:
             unreached.append(want)
     covered = {want: 0 for want in pools}
@@ -727,6 +779,8 @@ def check_listed(entries, design, model, path):
         where = f"{path}:{number}"
         if stuck is None:
             failures.append(f"{where}: {text}")
+        elif instance in design.spare_gates:
+            failures.append(f"{where}: {instance} is a spare clock gate, which is not faulted")
         elif instance not in design.roles:
             failures.append(f"{where}: {instance} is not a clock gate of the netlist")
         elif reason not in REASONS:
@@ -1118,8 +1172,13 @@ def run(arguments):
     library = Library(arguments.liberty)
     netlist = Netlist(arguments.netlist, arguments.top)
     chains = read_chains(arguments.chains)
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and not SPARE_FLOP.fullmatch(name)}
     recorded = [flop for chain in chains.values() for flop in chain["flops"]]
+    chained_spares = sorted(flop for flop in recorded if SPARE_FLOP.fullmatch(flop))
+    if chained_spares:
+        raise SystemExit(f"capture: the chain record holds {len(chained_spares)} spare flops, "
+                         f"such as {chained_spares[0]}")
     if set(recorded) != scan_flops or len(recorded) != len(scan_flops):
         raise SystemExit(f"capture: the chain record and the netlist's {len(scan_flops)} scan flops do not agree")
     design = Design(netlist, library)
@@ -1142,6 +1201,9 @@ def run(arguments):
     lengths = work / "capture_lengths.hex"
     lengths.write_text("".join(f"{chains[index]['shift']:x}\n" for index in range(CHAIN_COUNT)))
     print(f"capture: {netlist.path}: {len(design.gates)} clock gates, {2 * len(design.gates)} faults")
+    print(f"capture: {len(design.spare_gates)} spare clock gates not faulted "
+          f"({len(design.tied_spares())} with enable, test and clock tied), "
+          f"{len(design.spare_flops)} spare flops in no chain")
     print(f"capture: {len(patterns)} patterns of {rows} shift cycles (seed {arguments.seed}), which in the model "
           f"detect every fault at least {arguments.activations} times but {len(unreached)} that none detects")
     for index, value in unreached:
@@ -1286,6 +1348,9 @@ def run(arguments):
         run_list = ",".join(str(row[0]) for row in rows_run) or "-"
         table.append(f"{gate:4d} {name:<64} {value:5d} {enable:>12} {run_list:<12} "
                      f"{bits:5d} {chain:>5} {row_number:>4}  {result}")
+    for name in design.spare_gates:
+        table.append(f"{'-':>4} {name:<64} {'-':>5} {'-':>12} {'-':<12} {'-':>5} {'-':>5} {'-':>4}  "
+                     f"spare, output open, not faulted")
     table_path = work / "capture_faults.txt"
     table_path.write_text("\n".join(table) + "\n")
 
