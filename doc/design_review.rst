@@ -306,11 +306,11 @@ release 1.2 (run 044).
 ====  =======================================  ========  ==========================================  ==========================================
 Id    Failing case                             Severity  Fix                                         Covered by
 ====  =======================================  ========  ==========================================  ==========================================
-E1    A block of an enabled VC closed one or   Low       Needs a new cell, so it is an erratum of    Directed test idle_offer: fails at d = +1
-      two cycles before the builder takes an             release 1.3. The fix for the next base      and +2 on the RTL of releases 1.2 and 1.3
-      idle header: the reader decides on                 revision is in the block specification,     and passes on the fixed RTL (run 044). It
-      ready_q, a registered copy of vc_ready,            section Metal-only ECO of release 1.3.      runs in CI as a known failing case.
-      so the idle CADU goes out ahead of the
+E1    A block of an enabled VC closed one or   Low       Needs a new cell, so it was an erratum of   Directed test idle_offer: fails at d = +1
+      two cycles before the builder takes an             release 1.3. Release 1.4 reads the ready    and +2 on the RTL of releases 1.2 and 1.3
+      idle header: the reader decides on                 flags directly and gates the offer with     (run 044), passes at every step on the
+      ready_q, a registered copy of vc_ready,            not (frame_idle and any_ready) (section     RTL and netlists of 1.4 (run 050).
+      so the idle CADU goes out ahead of the             Frame reader).
       full block.
 E2    A beat taken in the last cycle of the    Low       The input register takes a beat only        Directed test drain_window: fails at the
       drain window is judged one cycle later,            while drain_active is low, one pin move     window's last cycle on the RTL of release
@@ -322,3 +322,43 @@ E2    A beat taken in the last cycle of the    Low       The input register take
 The drain test also shows that s_axis_tready is still low in the first cycle
 of the window, which the Ogallala-PBM Interface Specification allows, since
 s_axis_tready rises within 4 clk_mem cycles after rst_mem_n rises.
+
+Reading of the plan of release 1.4
+==================================
+
+One reading of the plan of release 1.4 against the specification and the
+RTL, without simulation, found no fault in the fix of E1 as the
+specification gives it, and the five faults below in the spare-cell plan,
+the drill and the tests. E1 itself is closed in release 1.4: the directed
+test passes at every step on the RTL and the netlists of 1.4 (run 050).
+
+====  =======================================  ========  ==========================================  ==========================================
+Id    Failing case                             Severity  Fix                                         Covered by
+====  =======================================  ========  ==========================================  ==========================================
+S1    Clusters within 150 um and utilization   High      A staggered grid of 200 um, every row       The spare-cell placement record: 65
+      of at most 62.0% left about 11,800 um2             position within 200 um of a cluster, and    clusters, farthest row position 192 um,
+      for about 90 clusters of 229 um2.                  the specification's 62% within half a       utilization after the tree within the
+                                                         point (section Spare cells).                half point (run 051).
+S2    The metal-ECO stage of 1.3 stops on a    High      The stage starts a net at a spare's open    The drill (run 052) and the stage's unit
+      spare cell: its output is on no net,               output, cuts a spare input off its tie      tests, 12 of whose 13 new cases fail on
+      there is no old pin to join, its                   net with its own Via1, and its compare      the stage of 1.3.
+      compare fails every new net, and a                 accepts exactly the nets that the edit
+      spare input joined on Metal1 has no                list starts.
+      via to cut.
+S3    Two ties a cluster would drive up to     Medium    Five tie-low cells and one tie-high cell    Sign-off's electrical group and the
+      35 spare inputs against the fanout                 a cluster, at most 8 spare inputs on one.   spare report (at most 8 on one tie, run
+      limit of 8, and dont_touch keeps                                                               051).
+      repair off them.
+S4    The drill judged against its base must   Medium    The drill has its own sign-off              The drill's record, with its failing case
+      fail equiv, and against the RTL of 1.4             configuration (frozen against the drill     first (run 052).
+      it holds a frame register and 64                   base, equiv and rtl against the
+      ready_q flops that the new RTL lacks.              synthesis of the RTL of 1.4); the RTL of
+                                                         1.4 keeps the frame register's name, and
+                                                         the ready_q flops left feed only scan
+                                                         data.
+S5    The idle offer test reads hierarchical   Medium    A netlist mode that reads the builder's     The directed test's record: passes on the
+      names that the flat netlist lacks.                 state register, the reader's frame_idle     netlists of 1.4, fails at d+1, d+2 on
+                                                         register and the VC tables' full counts     those of 1.3 (runs 050, 053).
+                                                         by instance name.
+====  =======================================  ========  ==========================================  ==========================================
+

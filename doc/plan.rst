@@ -941,8 +941,9 @@ Floorplan      L outline, macros, pins, supply grid, scan flops
 Placement      Regions, held bank output registers, scan stitching, repair
 Clock trees    The designed trees of the clock structure, then setup and hold
                repair with a hold margin of 0.1 ns at the fast corner
-Routing        Global route with repair on its parasitics, a stop while any
-               global-route cell is crowded, antenna repair, detailed route
+Routing        Global route with repair on its parasitics, a stop while more
+               than two global-route cells are crowded, antenna repair,
+               detailed route
 ECO            Hold in scan_shift, timed with the scan_shift constraints on
                extracted parasitics, mended by delay cells at the register
                inputs and an incremental route of the touched nets
@@ -958,7 +959,11 @@ layout and mended there. The global-route share of Metal3 is 0.25, because
 0.30 left one global-route cell one track over at the corner of the east
 rate FIFO pair on the first outline. The router keeps the congestion markers
 of an earlier global route and reports them for a route that stores none, so
-the route stage clears them before each global route.
+the route stage clears them before each global route. From release 1.4 up to
+two crowded cells, each one track over, are let through to the detailed
+router, whose violation check judges them. With the spare cells the global
+route leaves one or two such cells at the mouths of the bank pin channels,
+and which cells they are follows small changes of the placement.
 
 Spare cells
 ===========
@@ -967,36 +972,45 @@ From release 1.4 the base layers hold spare cells, so that a later change
 of a few gates can be made in metal alone. They stand in clusters, each of
 the mix below, on the standard-cell rows.
 
-The mix of one cluster is listed below. The block's ECOs change enables,
-state machines and counters, which are two-input gates, AND-OR terms, a
-selector, a parity or carry term, a register and a gate of its clock, with
-inverters and a buffer for polarity and drive. Two antenna diodes let a
+The mix of one cluster is listed below. The plan had two each of the NAND2,
+NOR2, AND2, inverter and buffer, but with them the layout held 62.62% after
+the tree and repair (run 051), over the half point of the utilization rule, so
+the second copies of these plainest gates were dropped, and a change that
+needs two of one kind takes the second from the next cluster. The block's ECOs
+change enables, state machines and counters, which are two-input gates, AND-OR
+terms, a selector, a parity or carry term, a register and a gate of its clock,
+with inverters and a buffer for polarity and drive. Two antenna diodes let a
 long new wire be protected at its gate.
 
 ================  ==================  =====  ==========================================
 Function          Cell                Count  Inputs
 ================  ==================  =====  ==========================================
-NAND2             sg13g2_nand2_1      2      tied low
-NOR2              sg13g2_nor2_1       2      tied low
-AND2              sg13g2_and2_1       2      tied low
-Inverter          sg13g2_inv_1        2      tied low
-Buffer            sg13g2_buf_4        2      tied low
+NAND2             sg13g2_nand2_1      1      tied low
+NOR2              sg13g2_nor2_1       1      tied low
+AND2              sg13g2_and2_1       1      tied low
+Inverter          sg13g2_inv_1        1      tied low
+Buffer            sg13g2_buf_4        1      tied low
 AOI21             sg13g2_a21oi_1      1      tied low
 OAI21             sg13g2_o21ai_1      1      tied low
 MUX2              sg13g2_mux2_1       1      tied low
 XOR2              sg13g2_xor2_1       1      tied low
-Reset flop        sg13g2_dfrbpq_1     1      D and CLK tied low, RESET_B tied high
+Reset flop        sg13g2_dfrbpq_1     1      D tied low, RESET_B tied high, CLK on a
+                                             clk_mem leaf
 Clock gate        sg13g2_slgcp_1      1      GATE, SCE and CLK tied low
-Antenna diode     sg13g2_antennanp    2      none
+Antenna diode     sg13g2_antennanp    2      tied low
 Tie low           sg13g2_tielo        4      at most 8 spare inputs each
 Tie high          sg13g2_tiehi        1      the flop's RESET_B
 ================  ==================  =====  ==========================================
 
-A cluster is 23 cells of 264.9 um2. Its outputs are left open. The flop's
-reset is held inactive and its clock pin is tied low, like the clock gate's,
-so that neither counts in the skew, insertion or power of a clock tree. An
-ECO that needs the flop or the gate connects its clock pin to the nearest
-clk_mem leaf net, which adds one sink to that leaf. The spare flops are in
+A cluster is 18 cells of 221.4 um2. Its outputs are left open. The flop's
+reset is held inactive, and its clock pin joins the leaf net of the nearest
+register of clk_mem once the trees are built, which is most often a gated
+leaf. Sign-off requires every register to be clocked in every mode, and one
+more sink on a leaf that is already balanced costs little. An ECO that needs
+the flop on the free-running clock moves its clock pin to an ungated leaf. The clock gate's clock pin is tied low, so
+the gate adds nothing to a tree until an ECO joins it to one. The diodes'
+pins are tied low too, so that no pin of the block is left undriven, and an
+ECO cuts a diode off its tie before it joins a net. The spare flops are in
 no scan chain. No tie drives more than 8 spare inputs, the kit's fanout
 limit, because spare cells and their tie nets are kept from repair, which
 would otherwise split them. The tie nets are routed on Metal2 and above like

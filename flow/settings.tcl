@@ -200,24 +200,28 @@ proc floorplan_regions {west_column east_column} {
 # row position lies within spare_reach (width plus height) of a cluster. The
 # mix gives each cluster the gates of the block's enables, state machines
 # and counters (Ogallala-PBM Block Specification, section Spare cells). An
-# entry is function, master, count and the inputs tied high; every other
-# input is tied low, with at most spare_tie_loads inputs on one tie.
+# entry is function, master, count, the inputs tied high and the inputs that
+# the clock tree stage joins to a clk_mem leaf; every other input is tied
+# low, with at most spare_tie_loads inputs on one tie.
 set spare_pitch            200.0
 set spare_reach            200.0
 set spare_phases           4
 set spare_row_margin       20.0
 set spare_tie_loads        8
+set spare_lane_clearance   100.0
+# The second copies of the plain gates were dropped to keep utilization
+# within half a point of 62% (run 051).
 set spare_mix {
-    {nand2 sg13g2_nand2_1   2 {}}
-    {nor2  sg13g2_nor2_1    2 {}}
-    {and2  sg13g2_and2_1    2 {}}
-    {inv   sg13g2_inv_1     2 {}}
-    {buf   sg13g2_buf_4     2 {}}
+    {nand2 sg13g2_nand2_1   1 {}}
+    {nor2  sg13g2_nor2_1    1 {}}
+    {and2  sg13g2_and2_1    1 {}}
+    {inv   sg13g2_inv_1     1 {}}
+    {buf   sg13g2_buf_4     1 {}}
     {aoi21 sg13g2_a21oi_1   1 {}}
     {oai21 sg13g2_o21ai_1   1 {}}
     {mux2  sg13g2_mux2_1    1 {}}
     {xor2  sg13g2_xor2_1    1 {}}
-    {dff   sg13g2_dfrbpq_1  1 {RESET_B}}
+    {dff   sg13g2_dfrbpq_1  1 {RESET_B} {CLK}}
     {icg   sg13g2_slgcp_1   1 {}}
     {diode sg13g2_antennanp 2 {}}
 }

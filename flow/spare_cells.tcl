@@ -51,8 +51,14 @@ foreach row $row_boxes {
 }
 close $file
 set script [file join [file dirname [info script]] .. scripts spare_sites.py]
+# No cluster stands in the lane select or in the last spare_lane_clearance
+# of the east bank pair's pin channel before it, where the read data of all
+# banks turn north and global routing has the least room.
+lassign $lane_select_span lane_y0 lane_y1
+set keep_out [list [expr {[ord::dbu_to_microns $lane_west] - $spare_lane_clearance}] $lane_y0 \
+                   [expr {[ord::dbu_to_microns $lane_west] + $lane_select_width}] $lane_y1]
 puts [exec python3 $script $rows_file --reach $spare_reach --pitch $spare_pitch --phases $spare_phases \
-          --margin $spare_row_margin --out $sites_file]
+          --margin $spare_row_margin --keep-out {*}$keep_out --out $sites_file]
 set sites {}
 set margin [ord::microns_to_dbu $spare_row_margin]
 set file [open $sites_file]
@@ -69,15 +75,16 @@ if {[llength $sites] == 0} {
 # Clusters
 # ===============================================================
 
-# Cells of one cluster as function, master, count, inputs tied low and
-# inputs tied high. The flop's reset is held inactive, and its clock and the
-# clock gate's inputs are tied low, so that they stay off the clock trees.
-proc spare_input_pins {master_name high_pins} {
+# Cells of one cluster as function, master, count, inputs tied high and
+# inputs left for the clock tree stage; every other input is tied low. The
+# flop's reset is held inactive, and its clock pin joins a clk_mem leaf once
+# the trees are built.
+proc spare_input_pins {master_name skipped} {
     set low {}
     set master [[ord::get_db] findMaster $master_name]
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && $name ni $high_pins} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && $name ni $skipped} {
             lappend low $name
         }
     }
@@ -95,7 +102,7 @@ foreach site $sites {
     set high_pins {}
     set members {}
     foreach entry $spare_mix {
-        lassign $entry function master_name count high
+        lassign $entry function master_name count high tree
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no master $master_name"
@@ -103,7 +110,7 @@ foreach site $sites {
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block $master spare_${tag}_${function}_$index]
             lappend members $inst
-            foreach pin [spare_input_pins $master_name $high] {
+            foreach pin [spare_input_pins $master_name [concat $high $tree]] {
                 lappend low_pins [$inst findITerm $pin]
             }
             foreach pin $high {

@@ -108,7 +108,7 @@ def main():
     parser.add_argument("--routed", action="store_true")
     parser.add_argument("--reach", type=float, default=200.0)
     parser.add_argument("--tie-loads", type=int, default=8)
-    parser.add_argument("--mix", default="nand2:2,nor2:2,and2:2,inv:2,buf:2,aoi21:1,oai21:1,mux2:1,xor2:1,"
+    parser.add_argument("--mix", default="nand2:1,nor2:1,and2:1,inv:1,buf:1,aoi21:1,oai21:1,mux2:1,xor2:1,"
                                          "dff:1,icg:1,diode:2")
     parser.add_argument("--step", type=float, default=5.0)
     args = parser.parse_args()

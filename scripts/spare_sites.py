@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--margin", type=float, default=20.0)
     parser.add_argument("--pitch", type=float, default=200.0)
     parser.add_argument("--phases", type=int, default=6)
+    parser.add_argument("--keep-out", nargs=4, type=float, action="append", default=[],
+                        metavar=("X0", "Y0", "X1", "Y1"), help="a box that holds no site")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -49,7 +51,8 @@ def main():
             best = int(distance.argmin())
             if distance[best] <= args.grid:
                 candidates.add((round(float(cx[best]), 2), float(wide[best, 1])))
-    candidates = np.array(sorted(candidates))
+    candidates = np.array(sorted(c for c in candidates
+                                 if not any(x0 <= c[0] <= x1 and y0 <= c[1] <= y1 for x0, y0, x1, y1 in args.keep_out)))
 
     reach = (np.abs(samples[:, None, 0] - candidates[None, :, 0])
              + np.abs(samples[:, None, 1] - candidates[None, :, 1])) <= args.reach
