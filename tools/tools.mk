@@ -65,9 +65,10 @@ export WIRING_TOOL_TCL := $(CURDIR)/tools/hooks/wiring_check.tcl
 # Equivalence
 # ===============================================================
 
-EQUIV_JOB     := tools/eqcheck_job.yaml
-EQUIV_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
-EQUIV_BUDGET  := 1800
+EQUIV_JOB       := tools/eqcheck_job.yaml
+EQUIV_DRILL_JOB := tools/eqcheck_drill_job.yaml
+EQUIV_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+EQUIV_BUDGET    := 1800
 
 # Lock-step bench of two RTL versions, read by scripts/lockstep_sim.py
 export LOCKSTEP_SIM       := poppy sim -nospecify --threads 4 -f {files} --top {top} --seed {seed} {plusargs}
