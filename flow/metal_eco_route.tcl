@@ -35,8 +35,11 @@ set held_nets 0
 set held_shapes 0
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
+
+# The list is read as Tcl, which takes the escapes out of bus names such as
+# g_stream\[0\], while the database keeps them, so they are compared without.
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $routed_nets [$net getName]] >= 0} {
+    if {[$net isSpecial] || [lsearch -exact $routed_nets [string map {\\ {}} [$net getName]]] >= 0} {
         continue
     }
     set wire [$net getWire]
@@ -85,7 +88,7 @@ detailed_route -output_drc $::env(STAGE_DIR)/reports/scratch_route_drc.rpt -bott
 # are odd in width and the writer refuses them. The splice takes the new
 # connections alone.
 foreach net [$block getNets] {
-    if {[lsearch -exact $routed_nets [$net getName]] < 0 && ![$net isSpecial]} {
+    if {[lsearch -exact $routed_nets [string map {\\ {}} [$net getName]]] < 0 && ![$net isSpecial]} {
         error "metal_eco: [$net getName] was not held"
     }
 }

@@ -7,8 +7,9 @@
 For each stream the loads of the reader's ready_q flops move onto the flops'
 D nets, a spare NAND2 forms ~(frame_idle & any_ready), and two spare AND2s
 gate the reader's frame_valid register towards the builder and the builder's
-frame_ready towards the reader. Nets are found by structure and by the
-Liberty functions of the cells, spare cells by their names.
+frame_ready towards the reader (an inverter and a NAND2 where the reader
+reads ~frame_ready). Nets are found by structure and by the Liberty
+functions of the cells, spare cells by their names.
 """
 
 import argparse
@@ -558,9 +559,18 @@ def stream_edits(netlist, stream, spares, used):
         fail(f"stream {stream}: {len(ready_roots)} nets into the reader decode the builder's state, "
              f"expected frame_ready alone: {' '.join(plain(net) for net, _ in ready_roots)}")
     ready_net, ready_moves = ready_roots[0]
-    ready_moves = upright(ready_moves, f"stream {stream} frame_ready")
-    if not rarely_true(netlist, ready_net):
-        fail(f"stream {stream}: {plain(ready_net)} is true in most states, so it is not frame_ready")
+
+    # Synthesis may hand the reader frame_ready, its complement (a net true
+    # in most states), or both. A load that reads frame_ready takes
+    # frame_ready & idle_ready from a spare AND2, one that reads the
+    # complement takes ~(frame_ready & idle_ready) from a spare NAND2. Where
+    # no net carries frame_ready itself, a spare inverter makes it.
+    root_upright = rarely_true(netlist, ready_net)
+    positive = [(i, p, old) for i, p, old, inverted in ready_moves if inverted != root_upright]
+    negative = [(i, p, old) for i, p, old, inverted in ready_moves if inverted == root_upright]
+    moved = {(i, p) for i, p, _ in offer_moves} | {(i, p) for i, p, _, _ in ready_moves}
+    ready_copies = copies(netlist, ready_net, moved, not root_upright)
+    complement_copies = copies(netlist, ready_net, moved, root_upright)
 
     # Spare choice
     inverter = None
@@ -570,10 +580,18 @@ def stream_edits(netlist, stream, spares, used):
         inverter = nearest_spare(netlist, spares["inv"], used, [netlist.driver(complements[0])[0]])
         nand = nearest_spare(netlist, spares["nand2"], used, [idle_flop, inverter])
     offer = nearest_spare(netlist, spares["and2"], used, [valid_flop] + [i for i, _, _ in offer_moves])
-    ready = nearest_spare(netlist, spares["and2"], used,
-                          [netlist.driver(ready_net)[0]] + [i for i, _, _ in ready_moves])
+    ready_driver = netlist.driver(ready_net)[0]
+    ready_inverter = ready_and = ready_nand = None
+    if not ready_copies:
+        ready_inverter = nearest_spare(netlist, spares["inv"], used,
+                                       [ready_driver] + [i for i, _, _, _ in ready_moves])
+    if positive:
+        ready_and = nearest_spare(netlist, spares["and2"], used,
+                                  [ready_inverter or ready_driver] + [i for i, _, _ in positive])
+    if negative:
+        ready_nand = nearest_spare(netlist, spares["nand2"], used,
+                                   [ready_inverter or ready_driver] + [i for i, _, _ in negative])
 
-    moved = {(i, p) for i, p, _ in offer_moves + ready_moves}
     if candidates:
         any_ready = nearest_net(netlist, candidates, nand)
     else:
@@ -581,11 +599,15 @@ def stream_edits(netlist, stream, spares, used):
         any_ready = f"eco_s{stream}_any_ready"
     idle_copy = nearest_net(netlist, copies(netlist, idle_net, set()), nand)
     valid_copy = nearest_net(netlist, copies(netlist, valid_net, moved), offer)
-    ready_copy = nearest_net(netlist, copies(netlist, ready_net, moved), ready)
 
     idle_ready = f"eco_s{stream}_idle_ready"
     offer_valid = f"eco_s{stream}_offer_valid"
     frame_ready = f"eco_s{stream}_frame_ready"
+    frame_ready_n = f"eco_s{stream}_frame_ready_n"
+    builder_ready = f"eco_s{stream}_builder_ready"
+
+    def ready_source(instance):
+        return builder_ready if ready_inverter else nearest_net(netlist, ready_copies, instance)
 
     def gate(instance, output, *inputs):
         cell = netlist.cell(instance)
@@ -608,16 +630,38 @@ def stream_edits(netlist, stream, spares, used):
     lines.extend(gate(offer, offer_valid, valid_copy, idle_ready))
     lines.extend(f"{plain(i)}  {p}  {plain(old)}  {offer_valid}" for i, p, old in offer_moves)
     lines.append("")
-    lines.append("# Frame ready to the reader: frame_ready & idle_ready")
-    lines.extend(gate(ready, frame_ready, ready_copy, idle_ready))
-    lines.extend(f"{plain(i)}  {p}  {plain(old)}  {frame_ready}" for i, p, old in ready_moves)
-    lines.append("")
+    if ready_inverter:
+        lines.append(f"# frame_ready: the inverse of {plain(nearest_net(netlist, complement_copies, ready_inverter))}")
+        lines.extend(gate(ready_inverter, builder_ready, nearest_net(netlist, complement_copies, ready_inverter)))
+        lines.append("")
+    if ready_and:
+        lines.append("# Frame ready to the reader: frame_ready & idle_ready")
+        lines.extend(gate(ready_and, frame_ready, ready_source(ready_and), idle_ready))
+        lines.extend(f"{plain(i)}  {p}  {plain(old)}  {frame_ready}" for i, p, old in positive)
+        lines.append("")
+    if ready_nand:
+        lines.append("# Loads of ~frame_ready in the reader: ~(frame_ready & idle_ready)")
+        lines.extend(gate(ready_nand, frame_ready_n, ready_source(ready_nand), idle_ready))
+        lines.extend(f"{plain(i)}  {p}  {plain(old)}  {frame_ready_n}" for i, p, old in negative)
+        lines.append("")
 
     found = f"{len(candidates)} nets found" if candidates else f"inverse of {plain(not_ready)}"
+    spares_used = filter(None, (inverter, nand, offer, ready_inverter, ready_and, ready_nand))
     summary = (f"stream {stream}: {len(flops)} ready_q flops, any_ready {plain(any_ready)} "
-               f"({found}), spares {' '.join(filter(None, (inverter, nand, offer, ready)))}, "
-               f"{len(offer_moves)} offer and {len(ready_moves)} ready loads")
+               f"({found}), spares {' '.join(spares_used)}, {len(offer_moves)} offer loads, "
+               f"{len(positive)} frame_ready and {len(negative)} ~frame_ready loads")
     return lines, summary
+
+
+def scan_loads(netlist, net):
+    """Loads of net that are not scan data, through buffers and inverters such as hold buffers."""
+    others = []
+    for instance, pin in netlist.loads(net):
+        if instance != "PIN" and repeater(netlist.cell(instance)) is not None and netlist.output_net(instance):
+            others.extend(scan_loads(netlist, netlist.output_net(instance)))
+        elif not is_scan_input(netlist, instance, pin):
+            others.append((instance, pin))
+    return others
 
 
 def scan_only(netlist):
@@ -626,7 +670,7 @@ def scan_only(netlist):
     flops = [name for name in netlist.master if re.match(r"g_stream\[\d+\]\.u_reader\.ready_q\[\d+\]\$", plain(name))]
     for instance in sorted(flops, key=plain):
         q = flop_net(netlist, instance, "Q")
-        others = [(i, p) for i, p in netlist.loads(q) if not is_scan_input(netlist, i, p)]
+        others = scan_loads(netlist, q)
         if others:
             print(f"FAIL drill_edits.py: {plain(instance)} drives {' '.join(f'{plain(i)}/{p}' for i, p in others)}")
             failures += 1

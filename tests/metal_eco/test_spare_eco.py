@@ -220,6 +220,30 @@ def test_drill_takes_the_inverse_where_only_the_nor_exists(tmp_path):
     assert "spare_00_nand2_0 B spare_00_lo_0 eco_s0_any_ready" in lines
 
 
+def test_drill_inverts_a_frame_ready_that_the_reader_reads_inverted(tmp_path):
+    text = (CASES / "drill.def").read_text()
+    text = (text.replace("    - _0101_ and2", "    - _0101_ nand2").replace("( _0101_ X )", "( _0101_ Y )")
+                .replace("COMPONENTS 22 ;", "COMPONENTS 24 ;\n    - spare_00_inv_0 inv + FIXED ( 58000 30000 ) N ;"
+                         "\n    - spare_00_nand2_1 nand2 + FIXED ( 62000 30000 ) N ;")
+                .replace("( spare_00_and2_1 B )",
+                         "( spare_00_and2_1 B ) ( spare_00_inv_0 A ) ( spare_00_nand2_1 A ) ( spare_00_nand2_1 B )"))
+    inverted = tmp_path / "inverted.def"
+    inverted.write_text(text)
+    result = drill_edits(tmp_path, inverted)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 frame_ready and 1 ~frame_ready loads" in result.stdout
+    lines = drill_lines(tmp_path)
+    assert lines[-6:] == [
+        "spare_00_inv_0 Y - eco_s0_builder_ready",
+        "spare_00_inv_0 A spare_00_lo_0 ready",
+        "spare_00_nand2_1 Y - eco_s0_frame_ready_n",
+        "spare_00_nand2_1 A spare_00_lo_0 eco_s0_builder_ready",
+        "spare_00_nand2_1 B spare_00_lo_0 eco_s0_idle_ready",
+        "load_slew1 A ready eco_s0_frame_ready_n",
+    ]
+    assert not any("spare_00_and2_0" in line for line in lines)
+
+
 def test_drill_fails_without_an_or_of_the_ready_bits(tmp_path):
     result = drill_edits(tmp_path, variant(tmp_path, "    - g_stream\\[0\\].u_reader._0001_ nor2",
                                            "    - g_stream\\[0\\].u_reader._0001_ nand2"))
@@ -255,6 +279,22 @@ def test_ready_flops_after_the_moves_drive_scan_data_alone(tmp_path):
     moved = tmp_path / "moved.def"
     moved.write_text(text)
     result = scan_only(moved)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 ready_q flops, 2 of them on scan data alone" in result.stdout
+
+
+def test_ready_flops_may_reach_scan_data_through_a_hold_buffer(tmp_path):
+    text = (CASES / "drill.def").read_text()
+    for load in ("( g_stream\\[0\\].u_reader._0001_ A ) ", "( g_stream\\[0\\].u_reader._0001_ B ) ",
+                 "( g_stream\\[0\\].u_reader._0003_ B ) "):
+        text = text.replace(load, "", 1)
+    scan_data = "( g_stream\\[0\\].u_reader.ready_q\\[1\\]$_DFF_PN0_ SCD )"
+    text = (text.replace(scan_data, "( hold1 A )")
+                .replace("END COMPONENTS", "    - hold1 buf + PLACED ( 15000 10000 ) N ;\nEND COMPONENTS")
+                .replace("END NETS", f"    - held_scan ( hold1 X ) {scan_data} + USE SIGNAL ;\nEND NETS"))
+    held = tmp_path / "held.def"
+    held.write_text(text)
+    result = scan_only(held)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "2 ready_q flops, 2 of them on scan data alone" in result.stdout
 
