@@ -73,5 +73,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 049_release_1_3,651ff63,signoff,0.735,0.000,0.042,0,0,1.361
 049_ci_release_1_3,aaa91a2,metal_eco,-0.269,-121.198,0.061,0,0,1.361
 050_idle_offer_fix,f64d50e,rtl,,,,,,
-051_spare_layout,e9bcc0e,final,-0.306,,0.069,1,0,1.370
+051_spare_layout,e9bcc0e,final,-0.278,-128.725,0.075,1,0,1.370
 052_spare_drill,3e327fa,metal_eco,,,,,,
