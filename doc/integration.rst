@@ -426,17 +426,36 @@ at 1, except those listed with their reason in the project's capture test
 Errata
 ======
 
-Release 1.3 keeps one deviation from the Ogallala-PBM Block Specification,
-section Frame reader. When a block of an enabled VC is closed one or two
-clk_mem cycles before the frame builder takes an idle header, that idle CADU
-(VC 63) is still sent, and the full block goes out in the next frame. No
-data is lost or reordered. The deviation needs a new cell to mend and stays
-until the next base revision.
+Release 1.4 has no known deviation from the Ogallala-PBM Block
+Specification. Release 1.3 kept one, in section Frame reader: when a block
+of an enabled VC was closed one or two clk_mem cycles before the frame
+builder took an idle header, that idle CADU (VC 63) was still sent, and the
+full block went out in the next frame. No data was lost or reordered.
+Release 1.4 mends it in the RTL (run 050).
 
 Release 1.2 counted a beat taken in the last cycle of the drain window after
 rst_mem_n in DROPPED_BEATS and set IRQ_STATUS.beat_dropped. Release 1.3
 discards it without counting, as the Ogallala-PBM Interface Specification
 states.
+
+Spare cells
+===========
+
+From release 1.4 the block holds 66 clusters of spare cells in its base
+layers, for changes of a few gates in metal alone. Each cluster has one
+NAND2, NOR2, AND2, inverter, buf_4, AOI21, OAI21, MUX2 and XOR2, one reset
+flop, one clock gate, two antenna diodes and their ties, as the Ogallala-PBM
+Block Specification, section Spare cells, gives them. Every row position of
+the block lies within 200 um (width plus height) of a cluster (193.8 um at
+most, run 051). The cells are named spare_CC_function_n, with CC the
+cluster, in the netlist and the DEF that are handed over, so an ECO finds
+them by name. Their outputs are open, their inputs are tied, each on a Via1
+of its own, and each flop's clock pin is on a clk_mem leaf. They are fixed
+in place and are not in the scan chains.
+
+The spare cells change nothing at the block's pins. The abstract of release
+1.4 has the outline and every pin shape of release 1.3, which the project's
+abstract compare holds it to (runs 051 and 053).
 
 Metal fill
 ==========

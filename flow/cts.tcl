@@ -592,8 +592,9 @@ foreach gate [concat {*}[dict values $mem_gates]] {
 # that clk_mem reaches through buffers and clock gates, so that the flop is
 # clocked in every mode and adds one sink to a leaf that is already
 # balanced. Most registers stand behind a gate, and the ungated leaves lie
-# too far apart to serve every cluster. The held nets of the trunks and the
-# gates' pads are left alone.
+# too far apart to serve every cluster. A leaf takes one only while it
+# drives fewer than spare_leaf_loads pins, the kit's fanout limit, and the
+# held nets of the trunks and the gates' pads are left alone.
 proc mem_leaf {net} {
     set visited {}
     while {$net ne "NULL" && $net ni $visited} {
@@ -635,7 +636,8 @@ foreach inst [$block getInsts] {
     }
     set net [$clock_pin getNet]
     if {![dict exists $leaf_ok [$net getName]]} {
-        dict set leaf_ok [$net getName] [expr {![$net isDoNotTouch] && [mem_leaf $net]}]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        dict set leaf_ok [$net getName] [expr {$loads < $spare_leaf_loads && ![$net isDoNotTouch] && [mem_leaf $net]}]
     }
     if {[dict get $leaf_ok [$net getName]]} {
         lassign [$inst getLocation] x y
@@ -661,6 +663,9 @@ foreach inst [$block getInsts] {
         error "no clk_mem leaf for [$inst getName]"
     }
     move_pins [list [$inst findITerm CLK]] $best
+    if {[llength [$best getITerms]] - 1 >= $spare_leaf_loads} {
+        set leaf_sinks [lsearch -all -inline -not -index 2 $leaf_sinks $best]
+    }
     incr joined
     puts [format "cts: %-18s on %-28s %7.1f um from its nearest sink" [$inst getName] [$best getName] \
               [ord::dbu_to_microns $best_distance]]

@@ -209,6 +209,7 @@ set spare_phases           4
 set spare_row_margin       20.0
 set spare_tie_loads        8
 set spare_lane_clearance   100.0
+set spare_leaf_loads       8
 # The second copies of the plain gates were dropped to keep utilization
 # within half a point of 62% (run 051).
 set spare_mix {
