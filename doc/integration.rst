@@ -450,7 +450,8 @@ the block lies within 200 um (width plus height) of a cluster (193.8 um at
 most, run 051). The cells are named spare_CC_function_n, with CC the
 cluster, in the netlist and the DEF that are handed over, so an ECO finds
 them by name. Their outputs are open, their inputs are tied, each on a Via1
-of its own, and each flop's clock pin is on a clk_mem leaf. They are fixed
+of its own, and each flop's clock pin is on a leaf of a clk_mem tree, most often a
+gated one. They are fixed
 in place and are not in the scan chains.
 
 The spare cells change nothing at the block's pins. The abstract of release

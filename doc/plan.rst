@@ -1003,19 +1003,20 @@ Tie high          sg13g2_tiehi        1      the flop's RESET_B
 ================  ==================  =====  ==========================================
 
 A cluster is 18 cells of 221.4 um2. Its outputs are left open. The flop's
-reset is held inactive, and its clock pin joins the leaf net of the nearest
-register of clk_mem once the trees are built, which is most often a gated
-leaf. Sign-off requires every register to be clocked in every mode, and one
-more sink on a leaf that is already balanced costs little. An ECO that needs
-the flop on the free-running clock moves its clock pin to an ungated leaf. The clock gate's clock pin is tied low, so
-the gate adds nothing to a tree until an ECO joins it to one. The diodes'
-pins are tied low too, so that no pin of the block is left undriven, and an
-ECO cuts a diode off its tie before it joins a net. The spare flops are in
-no scan chain. No tie drives more than 8 spare inputs, the kit's fanout
-limit, because spare cells and their tie nets are kept from repair, which
-would otherwise split them. The tie nets are routed on Metal2 and above like
-every signal, so each spare input joins its tie net by a Via1 of its own,
-which an ECO cuts.
+reset is held inactive, and at placement its clock pin joins the clock net of
+the nearest register, most often a gated one, so that the tree builder gives
+it a leaf like any register and keeps the fanout limit. Sign-off requires
+every register to be clocked in every mode, from the placed layout on, and one
+more sink on a tree costs little. The flop is kept from repair once the trees
+are built. An ECO that needs it on the free-running clock moves its clock pin
+to an ungated leaf. The clock gate's clock pin is tied low, so the gate adds
+nothing to a tree until an ECO joins it to one. The diodes' pins are tied low
+too, so that no pin of the block is left undriven, and an ECO cuts a diode off
+its tie before it joins a net. The spare flops are in no scan chain. No tie
+drives more than 8 spare inputs, the kit's fanout limit, because spare cells
+and their tie nets are kept from repair, which would otherwise split them. The
+tie nets are routed on Metal2 and above like every signal, so each spare input
+joins its tie net by a Via1 of its own, which an ECO cuts.
 
 The clusters stand on a staggered grid of 200 um: rows of sites 200 um
 apart, sites 400 um apart in a row, and every other row shifted by 200 um,

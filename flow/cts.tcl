@@ -588,89 +588,16 @@ foreach gate [concat {*}[dict values $mem_gates]] {
 # Spare flops
 # ===============================================================
 
-# Each spare flop's clock pin joins the leaf net of the nearest register
-# that clk_mem reaches through buffers and clock gates, so that the flop is
-# clocked in every mode and adds one sink to a leaf that is already
-# balanced. Most registers stand behind a gate, and the ungated leaves lie
-# too far apart to serve every cluster. A leaf takes one only while it
-# drives fewer than spare_leaf_loads pins, the kit's fanout limit, and the
-# held nets of the trunks and the gates' pads are left alone.
-proc mem_leaf {net} {
-    set visited {}
-    while {$net ne "NULL" && $net ni $visited} {
-        lappend visited $net
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq {}} {
-            return 0
-        }
-        if {[string match u_tmux_mem.* [$driver getName]]} {
-            return 1
-        }
-        set master [[$driver getMaster] getName]
-        if {[regexp {^sg13g2_s?lgcp_} $master]} {
-            set net [[$driver findITerm CLK] getNet]
-            continue
-        }
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-set leaf_ok [dict create]
-set leaf_sinks {}
+# The spare flops hang on clk_mem nets from placement, so the tree builder
+# gives them leaves like any register. They are kept from repair only now.
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {![dict exists $leaf_ok [$net getName]]} {
-        set loads [expr {[llength [$net getITerms]] - 1}]
-        dict set leaf_ok [$net getName] [expr {$loads < $spare_leaf_loads && ![$net isDoNotTouch] && [mem_leaf $net]}]
-    }
-    if {[dict get $leaf_ok [$net getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaf_sinks [list $x $y $net]
+    if {[string match spare_*_dff_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
     }
 }
-set joined 0
-foreach inst [$block getInsts] {
-    if {![string match spare_*_dff_* [$inst getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set best {}
-    set best_distance {}
-    foreach sink $leaf_sinks {
-        set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best_distance $distance
-            set best [lindex $sink 2]
-        }
-    }
-    if {$best eq {}} {
-        error "no clk_mem leaf for [$inst getName]"
-    }
-    move_pins [list [$inst findITerm CLK]] $best
-    if {[llength [$best getITerms]] - 1 >= $spare_leaf_loads} {
-        set leaf_sinks [lsearch -all -inline -not -index 2 $leaf_sinks $best]
-    }
-    incr joined
-    puts [format "cts: %-18s on %-28s %7.1f um from its nearest sink" [$inst getName] [$best getName] \
-              [ord::dbu_to_microns $best_distance]]
-}
-puts "cts: $joined spare flops joined to clk_mem leaves"
+puts "cts: $spare_flops spare flops on the trees"
 
 # ===============================================================
 # Repair after the tree

@@ -378,9 +378,28 @@ puts "place: $repeaters read data repeaters in the column gap"
 # since the stitching, the trees and the repeaters have to rewire them.
 # A chain that ends on one of them drives its scan_out port from the bank
 # array, and repair leaves that port wire unbuffered, so the port gets its
-# own buffer beside the register.
+# own buffer beside the register. A chain that starts on one gets a buffer
+# beside its scan_in pin, which the port buffering leaves out, so that the
+# timing models do not see a millimetre of wire behind the pin.
 set port_buffers 0
 foreach register $held_registers {
+    foreach iterm [$register getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach bterm [[$iterm getNet] getBTerms] {
+                set port_name [string map {[ _ ] {}} [$bterm getName]]
+                set port_net [odb::dbNet_create $block ${port_name}_held]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${port_name}_held_buffer]
+                set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+                $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $port_net
+                [$buffer findITerm X] connect $port_net
+                incr port_buffers
+            }
+        }
+    }
     $register setDoNotTouch 1
     foreach iterm [$register getITerms] {
         if {[[$iterm getMTerm] getName] eq "D"} {

@@ -200,16 +200,16 @@ proc floorplan_regions {west_column east_column} {
 # row position lies within spare_reach (width plus height) of a cluster. The
 # mix gives each cluster the gates of the block's enables, state machines
 # and counters (Ogallala-PBM Block Specification, section Spare cells). An
-# entry is function, master, count, the inputs tied high and the inputs that
-# the clock tree stage joins to a clk_mem leaf; every other input is tied
-# low, with at most spare_tie_loads inputs on one tie.
+# entry is function, master, count, the inputs tied high and the inputs
+# left untied (the flop's clock, which joins the nearest register's clock
+# net); every other input is tied low, with at most spare_tie_loads inputs
+# on one tie.
 set spare_pitch            200.0
 set spare_reach            200.0
 set spare_phases           4
 set spare_row_margin       20.0
 set spare_tie_loads        8
 set spare_lane_clearance   100.0
-set spare_leaf_loads       8
 # The second copies of the plain gates were dropped to keep utilization
 # within half a point of 62% (run 051).
 set spare_mix {

@@ -76,9 +76,11 @@ if {[llength $sites] == 0} {
 # ===============================================================
 
 # Cells of one cluster as function, master, count, inputs tied high and
-# inputs left for the clock tree stage; every other input is tied low. The
-# flop's reset is held inactive, and its clock pin joins a clk_mem leaf once
-# the trees are built.
+# inputs left untied; every other input is tied low. The flop's reset is
+# held inactive, and its clock pin joins the clock net of the nearest
+# register, so that the tree builder gives it a leaf. The flop is kept from
+# repair only once the trees are built, since the builder must move its
+# clock pin.
 proc spare_input_pins {master_name skipped} {
     set low {}
     set master [[ord::get_db] findMaster $master_name]
@@ -89,6 +91,19 @@ proc spare_input_pins {master_name skipped} {
         }
     }
     return $low
+}
+
+# Clock nets of the design's registers, for the spare flops
+set register_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lassign [$inst getLocation] rx ry
+        lappend register_clocks [list $rx $ry [$clock_pin getNet]]
+    }
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -146,7 +161,18 @@ foreach site $sites {
         $inst setOrient $corient
         $inst setLocation $cx $cy
         $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
+        if {[string match spare_*_dff_* [$inst getName]]} {
+            set nearest {}
+            foreach entry $register_clocks {
+                set distance [expr {abs([lindex $entry 0] - $cx) + abs([lindex $entry 1] - $cy)}]
+                if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance [lindex $entry 2]]
+                }
+            }
+            [$inst findITerm CLK] connect [lindex $nearest 1]
+        } else {
+            $inst setDoNotTouch 1
+        }
         incr line
         if {$line % 3 == 0} {
             incr offset $width
