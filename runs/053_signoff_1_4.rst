@@ -65,6 +65,8 @@ Timing models, read back           8,116 figures within 3.9 ps, 54 not
                                    carried by the models
 Abstract compare against 1.3       pass, 2 outline shapes and 354 pins with
                                    408 shapes identical
+Abstract and SDC read-back         pass, 5 abstract checks, 3 modes' SDC
+Pin access trial                   352 of 352 signal pins, 0 violations
 =================================  ==========================================
 
 Before the last layout, scan_in[7] drove the first flop of chain 7 through
@@ -82,5 +84,5 @@ Not run here
 ============
 
 The DRC run with the kit's extra rules, the faults, the capture test, the
-X-check, scan shift, the live rate switch runs, the view read-back's other
-parts and the failing cases were run in the clean checkout of run 054.
+X-check, scan shift, the live rate switch runs and the failing cases were
+run in the clean checkout of run 054.
