@@ -76,9 +76,10 @@ out. Fifteen model figures of that port read 14 to 23 ps over the routed
 block. The placement stage now puts a buffer beside such a pin, and every
 figure lies within 3.9 ps.
 
-The offer path's figures by mode and corner are in the build's
-offer_path.txt, written by ``make offer-path``. At placement, before the
-spare cells, the builder's path had +2.383 ns (run 051).
+The offer path's figures by mode and corner are written by ``make
+offer-path``. At placement of the same layout, with estimates, the
+builder's path had +2.338 ns and the reader's +3.480 ns at the slow corner
+(OFFER_STAGE=place), above the 0.5 ns that the plan asks there.
 
 Not run here
 ============
