@@ -67,6 +67,10 @@ Abstract compare against 1.3       pass, 2 outline shapes and 354 pins with
                                    408 shapes identical
 Abstract and SDC read-back         pass, 5 abstract checks, 3 modes' SDC
 Pin access trial                   352 of 352 signal pins, 0 violations
+Capture test, final netlist        pass, 297 gates, 594 enable faults: 581
+                                   detected, 13 listed, 0 undetected; 66
+                                   spare clock gates set aside, 66 spare
+                                   flops in no chain (2,438 s at 2 jobs)
 =================================  ==========================================
 
 Before the last layout, scan_in[7] drove the first flop of chain 7 through
@@ -84,6 +88,6 @@ builder's path had +2.338 ns and the reader's +3.480 ns at the slow corner
 Not run here
 ============
 
-The DRC run with the kit's extra rules, the faults, the capture test, the
-X-check, scan shift, the live rate switch runs and the failing cases were
-run in the clean checkout of run 054.
+The DRC run with the kit's extra rules, the faults, the X-check, scan shift,
+the live rate switch runs and the failing cases were run in the clean
+checkout of run 054.
