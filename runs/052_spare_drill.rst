@@ -191,8 +191,12 @@ Not done
 - ``make drill-signoff``: frozen not judged, equiv and rtl judged on the
   patched netlist only.
 - A verdict of the project's proof on the base.
-- The drill on the spare plan of the release (run 051 d), which needs the
-  drill base built again and the edit list generated again.
+- The drill on the spare plan of the release. The drill base was built
+  again with it (``make drill-base``, one crowded global-route cell let
+  through), and the edit-list generator stopped on stream 3, where five nets
+  into the reader decode the builder's state and it expects frame_ready
+  alone, so the committed list stays that of the first base and ``make
+  drill`` stops at its edit-list check.
 
 The drill base itself is short of setup in the final stage's own table
 (``final/reports/clock_slack.txt``, clk_mem setup WNS -0.306 ns, 513
