@@ -622,7 +622,11 @@ and 0.88 at the fast one, and its resistance nominal. The final stage also
 writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
-The views of release 1.2 come from the final layout of run 040 (commit
-3c30830), on which sign-off run 041 ended SIGNOFF PASS with all 29 of its
-groups passing, and they were written and read back in run 042. The figures
-in these notes are of that layout.
+The views of release 1.4 come from the final layout of runs 053 and 054
+(commit 5ba3683), on which the release sign-off run ended SIGNOFF PASS with
+31 groups, and they were written and read back in run 053 (8,116 model
+figures within 3.9 ps, every pin reached). Its outline and pins are those of
+releases 1.2 and 1.3. The other figures in these notes name the run that
+made them, and those of runs 040 to 042 are of release 1.2. The figures of
+release 1.4 (power 74.20 mW, IR drop 0.14%, clock insertion and skew) are
+in runs 053 and 054.
