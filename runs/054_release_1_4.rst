@@ -46,6 +46,52 @@ The faults group planted the moved pin and the ungated offer, and each
 failed its check. The record group found every main figure equal to that
 of run 053.
 
-The steps that follow the sign-off run in ``make signoff`` (the DRC-only
-run with the kit's extra rules, the project's checks, the failing cases and
-the capture tests) had not ended when this record was written.
+The DRC-only run with the kit's extra rules followed in the same loop and
+passed (3 of 3 items, 4,291 s). The loop would have run the remaining 28
+steps one after another, which would not have ended within the session, so
+it was stopped after that step, and the same targets were run from the same
+clean checkout, with the layout held as the loop holds it, in four groups
+side by side (two capture tests, the layout and view checks, the netlist
+and RTL checks). The clock report the loop had begun was run again in its
+group. With the final stage, the views, the sign-off run and the DRC run,
+every one of the 26 steps of ``make signoff`` passed, in 155 minutes from
+the start of the loop. Each target's outcome is listed below.
+
+=============================  ======  ==============================================
+Step                           Result  Lines
+=============================  ======  ==============================================
+clock-report                   pass    CLOCKS PASS
+route-check                    pass    4 passed, 0 failed
+check-floorplan-final          pass    utilization 62.10% after the tree
+offer-path                     pass
+spare-report                   pass
+spare-report-bad               pass    the moved spare cell fails
+views-readback                 pass    abstract 5 of 5, SDC 3 modes, 8,116 model
+                                       figures within 10 ps, 352 of 352 pins
+views-readback-bad             pass
+pin-access-bad                 pass
+abstract-compare               pass    354 pins with 408 shapes identical
+abstract-compare-bad           pass    the moved pin fails, named
+xcheck-final                   pass    16 control outputs, 4 reset phases
+scan-shift-final               pass    16 chains
+switch-sim-final               pass    6 runs, narrowest pulse 4.890 ns (slow),
+                                       4.957 ns (fast)
+equivalence                    pass    proved
+mask-xor-bad                   pass    the moved inverter fails on Activ, GatPoly,
+                                       Cont, Metal1 pin and text, pSD
+directed-tests                 pass    idle offer 9 of 9, drain window 8 of 8
+directed-tests-13              pass    idle offer fails at d+1, d+2 as expected
+directed-netlist               pass    idle offer 9 of 9 on the final netlist
+directed-netlist-13            pass    fails at d+1, d+2 as expected
+capture-test                   pass    594 faults of 297 gates: 581 detected, 13
+                                       listed, 0 undetected (2,659 s)
+capture-test-bad               pass    81 ORs of test_mode put in front of the test
+                                       enables: 0 detected (2,551 s)
+=============================  ======  ==============================================
+
+Not run
+=======
+
+The loop of ``make signoff`` itself did not run to its closing line, for
+the reason above. The lock-step simulation and the drill are outside the
+release run.
