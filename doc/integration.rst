@@ -242,6 +242,7 @@ clk_mem-to-clk_cfg paths in the timing of the block.
 
 clk_hr and clk_lr are asynchronous to clk_mem and to each other. Both must
 run whenever either carrier may switch rate and while any reset is asserted.
+Otherwise a clock that no carrier runs on may stop.
 
 Since release 1.2 the block gates the clocks of 206 groups of clk_mem
 registers (6,586 flops) that hold their value in most cycles. Each gate is
@@ -399,8 +400,10 @@ Each carrier's ports follow clk_hr while its rate output is 1 and clk_lr
 while it is 0. The modulator must sample on the clock that the rate output
 names, take a word only when the strobe changes, and change its sampling clock
 within the time that the Ogallala-PBM Interface Specification, section Live
-rate switch, gives. During a switch the carrier clock stops for up to about
-125 ns, and the strobe keeps the modulator from taking a held word twice.
+rate switch, gives. During a switch the carrier clock has no edge for up to
+125 ns, and the words are held until the first new word, at most 645 ns
+after the rate output changes. The strobe keeps the modulator from taking a
+held word twice.
 
 Test
 ====

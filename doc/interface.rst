@@ -185,8 +185,10 @@ Transfers
 
 The port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data, and
 without protection signals. The write address and the write data may arrive in
-either order or together. The block serves one transfer at a time. When a read
-and a write are both pending, the order in which they are served is free.
+either order or together. The block serves one transfer at a time. Each of
+s_axil_awready, s_axil_wready and s_axil_arready stays low from its handshake
+until the response of that transfer is taken. When a read and a write are
+both pending, the order in which they are served is free.
 Address bits [1:0] are ignored. s_axil_bvalid and s_axil_rvalid stay high
 until their ready is high. A read that is answered with SLVERR returns
 s_axil_rdata = 0.
@@ -205,9 +207,13 @@ DESC_CONTROL write with vc at VC_COUNT or above          SLVERR      None
 Register of the clk_mem side while it is in reset        SLVERR      None
 =======================================================  ==========  ======================================
 
+A write with s_axil_wstrb other than 4'b1111 is answered with SLVERR at every
+address, read-only registers included.
+
 Registers at 0x0000 to 0x000C are held in clk_cfg. Every other address is
 forwarded to the clk_mem logic. Every transfer is answered within 32 clk_cfg
-cycles after it is taken.
+cycles after it is taken, not counting the cycles in which the response of
+an earlier transfer waits for its ready.
 
 Interrupt
 ---------
@@ -282,8 +288,9 @@ Bits     Name           Access  Reset  Set when
 [31:4]   reserved       RO      0
 =======  =============  ======  =====  ===============================================================
 
-Note that file_done marks the issue of the file's last request, not the
-transmission of its last frame.
+file_done is set by the write-back of the file's last request, a few cycles
+after req_valid rises for it, whether or not req_ready has taken it. It does
+not mark the transmission of the file's last frame.
 
 SCRATCH
 -------
@@ -347,17 +354,17 @@ Bits     Name      Access  Function
 =======  ========  ======  ===============================================================
 [0]      rate_a    RO      mod_a_rate
 [1]      rate_b    RO      mod_b_rate
-[2]      busy_a    RO      1 while carrier a holds its words for a rate switch, from step 1
-                           to step 4 of the switch, while RATE_SELECT differs from rate_a,
-                           and from rst_mod_n until the carrier starts its words, one
-                           carrier cycle before its first word
+[2]      busy_a    RO      1 while RATE_SELECT differs from rate_a, from step 1 of a rate
+                           switch of carrier a until one cycle of N before step 5, and from
+                           rst_mod_n until one carrier cycle before the carrier's first word
 [3]      busy_b    RO      As busy_a, for carrier b
 [31:4]   reserved  RO      0
 =======  ========  ======  ===============================================================
 
 A RATE_SELECT write during a switch is taken when that switch ends. A bit
 written back to its old value during a switch therefore causes a second switch
-back.
+back. A bit that is changed and changed back before the carrier has started a
+switch may cause a switch there and back, or none.
 
 PAUSE_LO and PAUSE_HI
 ---------------------
@@ -540,37 +547,44 @@ Live rate switch
 
 A change of RATE_SELECT for carrier x switches the carrier between clk_hr and
 clk_lr while both keep running. The old clock is called O and the new clock N.
-The steps are listed below, with the earliest time from the change of
-mod_x_rate to the first new word.
+The steps are listed below, with the time of each from the change of
+mod_x_rate. A range runs from the earliest to the latest time, which depend
+on the phase between the two clocks.
 
 ====  ======================================================================  ==========  ==========
-Step  Event at the ports                                                      Low to      High to
+Step  Event                                                                   Low to      High to
                                                                               high (ns)   low (ns)
 ====  ======================================================================  ==========  ==========
-1     The carrier stops advancing words. Data, start and strobe are held.
-2     After 2 cycles of O, mod_x_rate changes.                                0           0
-3     After 6 more cycles of O, the mux stops O and then starts N, with up    240         60
-      to about 125 ns without edges.
-4     After 8 cycles of N, the first new word is sent.                        320         380
+1     The carrier sends its last old word and then stops advancing words.     -80         -20
+      Data, start and strobe are held.
+2     mod_x_rate changes on the second edge of O after the last old word.     0           0
+3     The mux select changes 6 cycles of O after step 2. O gives 2 more       320         80
+      edges while the select passes its synchronizer, and stops after the
+      second, 8 cycles of O after step 2.
+4     After 40 to 50 ns (low to high) or 85 to 125 ns (high to low)           360 to 370  165 to 205
+      without edges, N gives its first edge.
+5     The first new word is sent on the 12th edge of N, 11 cycles of N        470 to 480  605 to 645
+      after its first.
 ====  ======================================================================  ==========  ==========
 
 The modulator must change over to sampling on N within 150 ns after it first
 samples the new value of mod_x_rate, and it may do so at any moment in that
 time.
-Data and strobe stay still from step 1 to step 4, so every sample taken
+Data and strobe stay still from step 1 to step 5, so every sample taken
 during the change-over shows the last old word and takes no new one. The
 first new word changes on an edge of N, which the modulator then samples.
-This leaves a margin of at least 130 ns, since the modulator sees the rate
-change at most one cycle of O (40 ns) after it is driven. No word is lost
-during the hold, because the rate FIFO absorbs the words that the builders
-write meanwhile.
+The modulator first samples the new rate one cycle of O after step 2, so it
+has changed over at most 40 + 150 = 190 ns (low to high) or 10 + 150 = 160 ns
+(high to low) after step 2. This leaves a margin of at least 470 - 190 =
+280 ns before the first new word. No word is lost during the hold, because
+the rate FIFO absorbs the words that the builders write meanwhile.
 
 After rst_mod_n each carrier starts on clk_hr with mod_x_rate at 1, because
 its sequencer needs a running carrier clock to load the request. While
 rst_mod_n is low each mux passes clk_hr, so that the carrier logic also takes
 its reset values on clock edges. The carrier sends no word until it has
 loaded RATE_SELECT, and its ports keep their reset values until then. When
-RATE_SELECT asks for low rate, an ordinary switch (steps 2 to 4) follows
+RATE_SELECT asks for low rate, an ordinary switch (steps 2 to 5) follows
 first, so the first word after rst_mod_n is sent at the requested rate.
 Software that needs the rate in force reads RATE_STATUS and waits until the
 rate bit equals RATE_SELECT and the busy bit is 0.
@@ -737,9 +751,11 @@ AXI4-Lite ready signals rise within 4 clk_cfg cycles after rst_cfg_n rises. An
 access presented in the first cycle after a release waits for its ready and
 then completes normally.
 
-After rst_mem_n is released, a drain window of DRAIN_CYCLES = 8,192 clk_mem
-cycles follows. During it s_axis_tready is high, every beat is discarded
-without being counted, no request is issued and STATUS.drain_active is 1.
+After rst_mem_n is released, a drain window follows, which ends
+DRAIN_CYCLES = 8,192 clk_mem cycles after s_axis_tready rises. A beat taken at
+the 8,192nd edge after that rise or later is matched, and every earlier beat
+is discarded without being counted. During the window no request is issued
+and STATUS.drain_active is 1.
 When it ends, drain_done is raised. The window is longer than the 6,064
 cycles that the memory controller may still need for its owed answers (see
 Memory controller assumptions), so a stale answer is never taken as data for
@@ -753,8 +769,8 @@ the grid. A flush of the clk_mem side alone (rst_mem_n) does not move the
 grid. rst_mod_n restarts it, and its first period starts with the carrier's
 first word after the reset. The following is also seen at the ports:
 
-* The CADU that was being sent is cut short, and the rest of its period is
-  fill.
+* The CADU that was being sent is cut short from the fourth carrier edge
+  after rst_mem_n falls at the latest, and the rest of its period is fill.
 * The frame that the builder was making is lost, and so is the block that the
   reader holds. That block returns to the free list, and the reader starts
   its next frame on a block boundary with full credit.

@@ -165,7 +165,8 @@ The service order follows the rules below.
   goes to the stream with the fewest queued blocks, full and reserved
   together. Ties go to the lower stream number.
 * Within a stream, servable descriptors are served in turn, in index order
-  from the one after the last served.
+  from the one after the last served. After rst_mem_n the turn of each
+  stream starts at descriptor 0.
 * One descriptor at a time feeds a VC. A descriptor of an owned VC waits until
   the owner is released.
 
@@ -178,17 +179,18 @@ Frame reader
 
 At each frame boundary the reader takes the oldest full block of the next
 enabled VC of its stream, in rotating order from the VC after the last one
-sent. The choice reads the ready flags of the VC tables directly, in the
-cycle in which they change. When no enabled VC holds a full block, it
-presents an idle frame. The idle header is offered to the builder only while
-no enabled VC holds a full block. In the cycle in which a block of an
-enabled VC is closed, the offer falls, the builder cannot take the idle
-header, and the reader takes the block in its place, so no idle frame is
-sent while a full block is queued. The reader presents the frame header,
-then issues one read per data word of the block, at most one every second
-cycle, because the builder writes one 32-bit FIFO word per cycle and a
-64-bit word fills two of them. Each read needs a lane credit. The block is
-freed when its last read is granted.
+sent. After rst_mem_n the rotation starts at VC 0. A flush keeps it, so the
+VC after that of the last block taken comes first. The choice reads the ready
+flags of the VC tables directly, in the cycle in which they change. When no
+enabled VC holds a full block, it presents an idle frame. The idle header is
+offered to the builder only while no enabled VC holds a full block. In the
+cycle in which a block of an enabled VC is closed, the offer falls, the
+builder cannot take the idle header, and the reader takes the block in its
+place, so no idle frame is sent while a full block is queued. The reader
+presents the frame header, then issues one read per data word of the block,
+at most one every second cycle, because the builder writes one 32-bit FIFO
+word per cycle and a 64-bit word fills two of them. Each read needs a lane
+credit. The block is freed when its last read is granted.
 
 The offer is formed as the reader's frame register and not (frame_idle and
 any_ready), where any_ready is the OR of the ready flags. The path runs from

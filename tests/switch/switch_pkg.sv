@@ -22,8 +22,8 @@ package switch_pkg;
     localparam real HR_OUTPUT_DELAY    = 4.5;
     localparam real LR_OUTPUT_DELAY    = 18.0;
     localparam real CHANGEOVER_LIMIT   = 150.0;
-    localparam real FIRST_WORD_TO_HIGH = 320.0;
-    localparam real FIRST_WORD_TO_LOW  = 380.0;
+    localparam real FIRST_WORD_TO_HIGH = 470.0;
+    localparam real FIRST_WORD_TO_LOW  = 605.0;
     localparam real PULSE_MIN          = 4.0;
 
     // ============================================================
