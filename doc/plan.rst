@@ -170,6 +170,18 @@ The service order follows the rules below.
 * One descriptor at a time feeds a VC. A descriptor of an owned VC waits until
   the owner is released.
 
+The controller reads the 64 descriptors in a pass, one each cycle from
+descriptor 0, and keeps for each stream the first descriptor that is
+servable but for a free block, both overall and after the last served. At
+the end of the pass it applies the free blocks and queued counts as they
+stand then, reads the winner again and serves it if it is still servable. A
+pass is dropped, and the next starts from descriptor 0, when the request
+channel is busy at its end or when playback_enable is cleared. The choice is
+made on the descriptors, free blocks and queued counts as they stand at most
+76 clk_mem cycles before req_valid rises, one cycle more for each bus access
+to a descriptor in that time, however long the request channel or a cleared
+playback_enable has held the request back.
+
 A block closed with fewer than 127 words, which is the last block of a file or
 a block of a short answer, is sent with one idle packet in the rest of its
 data field.
@@ -379,6 +391,15 @@ written after the flush, so the CADU grid never loses its alignment. The
 effect of each reset, its minimum length and what is seen at the ports
 afterwards are given in the Ogallala-PBM Interface Specification, section
 Resets.
+
+The descriptor SRAM keeps its contents through rst_mem_n, so each of its
+inputs comes from two registers in a row without an asynchronous clear. The
+reset clears the logic in front of the first register at different times,
+and the first may take a mix of old bits and zeros at the edge after the
+reset falls. The enable of the second takes the reset synchronously one edge
+later and drops that access, while an access already in the second register
+is done whole. A descriptor access therefore takes two cycles more than a
+bare SRAM access.
 
 Floorplan
 =========
@@ -1136,3 +1157,13 @@ form the offer, IDLE_OFFER tests any_ready ahead of frame_ready, and the
 frame_ready term leaves the choice load. Every other register keeps its name
 and function. The change is stated in eco/release_1_4.patch, which applied in
 reverse gives the RTL of release 1.3.
+
+Release 1.5 changes the RTL for two faults. The service order is decided as
+section Playback gives it, whose reason is the directed test of the service
+order, which the RTLs of 1.3 and 1.4 fail. The descriptor SRAM's inputs come
+from the two registers of section Resets, whose reason is the check that
+every input of the macro is driven by a register without an asynchronous
+clear, which the synthesis of the RTL of 1.4 fails. The controller's and the
+descriptor store's read pipelines take the two added stages. The change is
+stated in eco/release_1_5.patch, which applied in reverse gives the RTL of
+release 1.4.

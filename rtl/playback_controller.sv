@@ -88,11 +88,23 @@ module playback_controller #(
     logic        tag_valid;
     logic        tag_serve;
     logic [5:0]  tag_index;
+    logic        access_valid;
+    logic        access_serve;
+    logic [5:0]  access_index;
+    logic        read_valid;
+    logic        read_serve;
+    logic [5:0]  read_index;
     logic        return_serve;
     logic [5:0]  return_index;
     logic [63:0] writeback_data;
+    logic        eval_valid;
+    logic        reads_in_flight;
 
-    assign scan_reading = (state == SCAN) & active & (scan_issued != 7'd64);
+    // A pass starts only after the reads of a cleared pass have returned,
+    // because their results must not count in the new pass.
+    assign reads_in_flight = tag_valid | access_valid | read_valid | desc_rvalid | eval_valid;
+    assign scan_reading    = (state == SCAN) & active & (scan_issued != 7'd64)
+                           & ~((scan_issued == 7'd0) & reads_in_flight);
 
     // The first write-back cycle is the issue step, in which the
     // write-back word is still being formed, so no access is asked.
@@ -107,21 +119,32 @@ module playback_controller #(
             tag_valid    <= 1'b0;
             tag_serve    <= 1'b0;
             tag_index    <= '0;
+            access_valid <= 1'b0;
+            access_serve <= 1'b0;
+            access_index <= '0;
+            read_valid   <= 1'b0;
+            read_serve   <= 1'b0;
+            read_index   <= '0;
             return_serve <= 1'b0;
             return_index <= '0;
         end else begin
             tag_valid    <= desc_accept & ~desc_write;
             tag_serve    <= desc_hold;
             tag_index    <= desc_index;
-            return_serve <= tag_serve;
-            return_index <= tag_index;
+            access_valid <= tag_valid;
+            access_serve <= tag_serve;
+            access_index <= tag_index;
+            read_valid   <= access_valid;
+            read_serve   <= access_serve;
+            read_index   <= access_index;
+            return_serve <= read_serve;
+            return_index <= read_index;
         end
     end
 
     // ============================================================
     // Evaluation register
     // ============================================================
-    logic        eval_valid;
     logic        eval_serve;
     logic [5:0]  eval_index;
     logic        eval_enable;
@@ -138,6 +161,7 @@ module playback_controller #(
     logic        eval_vc_enabled;
     logic        eval_owned;
     logic [5:0]  eval_owner;
+    logic        eligible;
     logic        servable;
     logic [18:0] remaining_next;
     logic [11:0] middle_next;
@@ -245,8 +269,12 @@ module playback_controller #(
         end
     end
 
-    assign servable = eval_valid & eval_enable & ~eval_paused & eval_nonzero & eval_free
+    // A pass records descriptors without looking at free blocks. The
+    // free-block condition is applied at the choice and again at the serve
+    // read, so that a block freed during a pass counts for every descriptor.
+    assign eligible = eval_valid & eval_enable & ~eval_paused & eval_nonzero
                     & eval_vc_enabled & (~eval_owned | (eval_owner == eval_index));
+    assign servable = eligible & eval_free;
 
     // ============================================================
     // Scan candidates
@@ -259,6 +287,7 @@ module playback_controller #(
     logic [3:0]      first_valid;
     logic [3:0][5:0] first_index;
     logic [3:0][5:0] candidate_index;
+    logic [3:0]      contender;
     logic [3:0]      winner;
     logic [5:0]      winner_index;
     logic            scan_finished;
@@ -266,13 +295,14 @@ module playback_controller #(
 
     always_comb begin
         winner_index = '0;
+        contender    = first_valid & stream_has_free;
         for (int s = 0; s < 4; s++) begin
             candidate_index[s] = after_valid[s] ? after_index[s] : first_index[s];
-            winner[s] = first_valid[s];
+            winner[s] = contender[s];
             for (int t = 0; t < 4; t++) begin
                 if (t != s) begin
                     winner[s] = winner[s]
-                              & (~first_valid[t]
+                              & (~contender[t]
                                  | (queued_blocks[s] < queued_blocks[t])
                                  | ((queued_blocks[s] == queued_blocks[t]) && (s < t)));
                 end
@@ -281,7 +311,7 @@ module playback_controller #(
         end
     end
 
-    assign scan_finished = (scan_issued == 7'd64) & ~tag_valid & ~desc_rvalid & ~eval_valid;
+    assign scan_finished = (scan_issued == 7'd64) & ~reads_in_flight;
     assign request_free  = ~req_valid & ~record_push;
 
     // ============================================================
@@ -304,35 +334,47 @@ module playback_controller #(
             // Unused state codes hold, as no edge leads to them
             /* verilator lint_off CASEINCOMPLETE */
             case (state)
+                // A pass is dropped while playback is off, so that it
+                // starts again from descriptor 0 on what stands then.
                 SCAN: begin
-                    if (scan_reading && desc_accept) begin
-                        scan_index  <= scan_index + 6'd1;
-                        scan_issued <= scan_issued + 7'd1;
-                    end
-                    if (servable && !eval_serve) begin
-                        if (!first_valid[eval_stream]) begin
-                            first_valid[eval_stream] <= 1'b1;
-                            first_index[eval_stream] <= eval_index;
+                    if (!active) begin
+                        scan_index  <= '0;
+                        scan_issued <= '0;
+                        after_valid <= '0;
+                        first_valid <= '0;
+                    end else begin
+                        if (scan_reading && desc_accept) begin
+                            scan_index  <= scan_index + 6'd1;
+                            scan_issued <= scan_issued + 7'd1;
                         end
-                        if (!after_valid[eval_stream] && eval_index > last_served[eval_stream]) begin
-                            after_valid[eval_stream] <= 1'b1;
-                            after_index[eval_stream] <= eval_index;
+                        if (eligible && !eval_serve && scan_issued != 7'd0) begin
+                            if (!first_valid[eval_stream]) begin
+                                first_valid[eval_stream] <= 1'b1;
+                                first_index[eval_stream] <= eval_index;
+                            end
+                            if (!after_valid[eval_stream] && eval_index > last_served[eval_stream]) begin
+                                after_valid[eval_stream] <= 1'b1;
+                                after_index[eval_stream] <= eval_index;
+                            end
                         end
-                    end
-                    if (scan_finished) begin
-                        state <= CHOOSE;
+                        if (scan_finished) begin
+                            state <= CHOOSE;
+                        end
                     end
                 end
 
+                // The choice is taken only on the pass just ended. With the
+                // request channel busy a new pass starts instead of waiting.
                 CHOOSE: begin
-                    if (!active || first_valid == 4'd0) begin
+                    if (active && request_free && contender != 4'd0) begin
+                        chosen_index <= winner_index;
+                        state        <= SERVE;
+                    end else begin
+                        scan_index  <= '0;
                         scan_issued <= '0;
                         after_valid <= '0;
                         first_valid <= '0;
                         state       <= SCAN;
-                    end else if (request_free) begin
-                        chosen_index <= winner_index;
-                        state        <= SERVE;
                     end
                 end
 
@@ -348,6 +390,7 @@ module playback_controller #(
                             issue_step <= 1'b1;
                             state      <= WRITEBACK;
                         end else begin
+                            scan_index  <= '0;
                             scan_issued <= '0;
                             after_valid <= '0;
                             first_valid <= '0;
@@ -361,6 +404,7 @@ module playback_controller #(
                         last_served[eval_stream] <= eval_index;
                     end
                     if (desc_accept) begin
+                        scan_index  <= '0;
                         scan_issued <= '0;
                         after_valid <= '0;
                         first_valid <= '0;
