@@ -178,7 +178,7 @@ stand then, reads the winner again and serves it if it is still servable. A
 pass is dropped, and the next starts from descriptor 0, when the request
 channel is busy at its end or when playback_enable is cleared. The choice is
 made on the descriptors, free blocks and queued counts as they stand at most
-76 clk_mem cycles before req_valid rises, one cycle more for each bus access
+75 clk_mem cycles before req_valid rises, one cycle more for each bus access
 to a descriptor in that time, however long the request channel or a cleared
 playback_enable has held the request back.
 
@@ -393,13 +393,16 @@ afterwards are given in the Ogallala-PBM Interface Specification, section
 Resets.
 
 The descriptor SRAM keeps its contents through rst_mem_n, so each of its
-inputs comes from two registers in a row without an asynchronous clear. The
-reset clears the logic in front of the first register at different times,
-and the first may take a mix of old bits and zeros at the edge after the
-reset falls. The enable of the second takes the reset synchronously one edge
-later and drops that access, while an access already in the second register
-is done whole. A descriptor access therefore takes two cycles more than a
-bare SRAM access.
+inputs comes from a register without an asynchronous clear, and the enable
+register takes the synchronized reset at the clock edge. An access already
+in these registers when the reset falls is done whole. The registers take
+the next access from logic that the reset clears asynchronously, at the
+times at which the reset tree reaches it. Where some of that logic has
+cleared before the edge and the reset has not yet reached the enable
+register's input, that access can still write a mix of old bits and zeros.
+The window is the spread of the reset tree's arrival times, and the design
+does not close it. A descriptor access takes one cycle more than a bare SRAM
+access.
 
 Floorplan
 =========
@@ -1161,9 +1164,11 @@ reverse gives the RTL of release 1.3.
 Release 1.5 changes the RTL for two faults. The service order is decided as
 section Playback gives it, whose reason is the directed test of the service
 order, which the RTLs of 1.3 and 1.4 fail. The descriptor SRAM's inputs come
-from the two registers of section Resets, whose reason is the check that
-every input of the macro is driven by a register without an asynchronous
-clear, which the synthesis of the RTL of 1.4 fails. The controller's and the
-descriptor store's read pipelines take the two added stages. The change is
+from the registers of section Resets, whose reason is the check that every
+input of the macro is driven by a register without an asynchronous clear,
+which the synthesis of the RTL of 1.4 fails. The read pipelines of the
+controller and the descriptor store take the added stage, and the
+controller's write-back word is read from its evaluation register, which
+holds it, in place of a register of its own. The change is
 stated in eco/release_1_5.patch, which applied in reverse gives the RTL of
 release 1.4.

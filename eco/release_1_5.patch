@@ -6,25 +6,17 @@
 
 --- a/rtl/descriptor_store.sv
 +++ b/rtl/descriptor_store.sv
-@@ -208,16 +208,75 @@ module descriptor_store #(
+@@ -208,16 +208,50 @@ module descriptor_store #(
          end
      end
  
 +    // ============================================================
 +    // Macro input registers
 +    // ============================================================
-+    // Every macro input comes from two registers in a row, neither with an
-+    // asynchronous clear. The reset clears the logic in front of the first
-+    // at different times, so the first may take a mix of old bits and zeros
-+    // at the edge after the reset falls. The second stage's enable takes the
-+    // reset one edge later, when it has reached every register, and so
-+    // drops any access that the first stage may have taken mixed. An access
-+    // already in the second stage is done whole.
-+    logic        access_enable;
-+    logic        access_write;
-+    logic [5:0]  access_address;
-+    logic [63:0] access_wdata;
-+    logic        gated_access;
++    // Every macro input comes from a register without an asynchronous
++    // clear, so that a reset never changes one between clock edges, where
++    // the macro would write a mix of old bits and zeros. The enable
++    // register takes the synchronized reset at the edge.
 +    logic        macro_enable;
 +    logic        macro_write;
 +    logic [5:0]  macro_address;
@@ -33,40 +25,23 @@
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
-+            access_enable <= 1'b0;
-+            macro_enable  <= 1'b0;
++            macro_enable <= 1'b0;
 +        end else begin
-+            access_enable <= sram_enable;
-+            macro_enable  <= access_enable;
++            macro_enable <= sram_enable;
 +        end
 +    end
 +
-+    // Access stage
-+    clock_gate u_gate_access (
-+        .clk         (clk),
-+        .enable      (sram_enable),
-+        .test_enable (test_enable),
-+        .gated_clk   (gated_access)
-+    );
-+
-+    always_ff @(posedge gated_access) begin
-+        access_write   <= sram_write;
-+        access_address <= sram_address;
-+        access_wdata   <= sram_wdata;
-+    end
-+
-+    // Macro stage
 +    clock_gate u_gate_macro (
 +        .clk         (clk),
-+        .enable      (access_enable),
++        .enable      (sram_enable),
 +        .test_enable (test_enable),
 +        .gated_clk   (gated_macro)
 +    );
 +
 +    always_ff @(posedge gated_macro) begin
-+        macro_write   <= access_write;
-+        macro_address <= access_address;
-+        macro_wdata   <= access_wdata;
++        macro_write   <= sram_write;
++        macro_address <= sram_address;
++        macro_wdata   <= sram_wdata;
 +    end
 +
      // ============================================================
@@ -87,57 +62,48 @@
          .rdata   (sram_rdata)
      );
  
-@@ -233,6 +292,12 @@ module descriptor_store #(
+@@ -233,6 +267,9 @@ module descriptor_store #(
      // Read returns
      // ============================================================
      logic controller_read_q;
-+    logic controller_read_macro_q;
 +    logic controller_read_sram_q;
-+    logic bus_read_access_q;
 +    logic bus_read_macro_q;
-+    logic bus_upper_access_q;
 +    logic bus_upper_macro_q;
      logic bus_read_sram_q;
      logic bus_read_data_q;
      logic bus_upper_sram_q;
-@@ -240,8 +305,14 @@ module descriptor_store #(
+@@ -240,8 +277,11 @@ module descriptor_store #(
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
 -            controller_read_q <= 1'b0;
 -            desc_rvalid       <= 1'b0;
-+            controller_read_q       <= 1'b0;
-+            controller_read_macro_q <= 1'b0;
-+            controller_read_sram_q  <= 1'b0;
-+            desc_rvalid             <= 1'b0;
-+            bus_read_access_q  <= 1'b0;
++            controller_read_q      <= 1'b0;
++            controller_read_sram_q <= 1'b0;
++            desc_rvalid            <= 1'b0;
 +            bus_read_macro_q   <= 1'b0;
-+            bus_upper_access_q <= 1'b0;
 +            bus_upper_macro_q  <= 1'b0;
              bus_read_sram_q   <= 1'b0;
              bus_read_data_q   <= 1'b0;
              bus_upper_sram_q  <= 1'b0;
-@@ -250,13 +321,19 @@ module descriptor_store #(
+@@ -250,13 +290,16 @@ module descriptor_store #(
              bus_rdata         <= '0;
              bus_error         <= 1'b0;
          end else begin
 -            controller_read_q <= controller_access & ~desc_write;
 -            desc_rvalid       <= controller_read_q;
-+            controller_read_q       <= controller_access & ~desc_write;
-+            controller_read_macro_q <= controller_read_q;
-+            controller_read_sram_q  <= controller_read_macro_q;
-+            desc_rvalid             <= controller_read_sram_q;
++            controller_read_q      <= controller_access & ~desc_write;
++            controller_read_sram_q <= controller_read_q;
++            desc_rvalid            <= controller_read_sram_q;
  
 -            bus_read_sram_q  <= bus_read_q;
 -            bus_read_data_q  <= bus_read_sram_q;
 -            bus_upper_sram_q <= bus_upper_q;
 -            bus_upper_data_q <= bus_upper_sram_q;
-+            bus_read_access_q  <= bus_read_q;
-+            bus_read_macro_q   <= bus_read_access_q;
++            bus_read_macro_q   <= bus_read_q;
 +            bus_read_sram_q    <= bus_read_macro_q;
 +            bus_read_data_q    <= bus_read_sram_q;
-+            bus_upper_access_q <= bus_upper_q;
-+            bus_upper_macro_q  <= bus_upper_access_q;
++            bus_upper_macro_q  <= bus_upper_q;
 +            bus_upper_sram_q   <= bus_upper_macro_q;
 +            bus_upper_data_q   <= bus_upper_sram_q;
  
@@ -145,38 +111,41 @@
              bus_error <= bus_refused_q;
 --- a/rtl/playback_controller.sv
 +++ b/rtl/playback_controller.sv
-@@ -88,11 +88,23 @@ module playback_controller #(
+@@ -88,40 +88,52 @@ module playback_controller #(
      logic        tag_valid;
      logic        tag_serve;
      logic [5:0]  tag_index;
-+    logic        access_valid;
-+    logic        access_serve;
-+    logic [5:0]  access_index;
 +    logic        read_valid;
 +    logic        read_serve;
 +    logic [5:0]  read_index;
      logic        return_serve;
      logic [5:0]  return_index;
-     logic [63:0] writeback_data;
+-    logic [63:0] writeback_data;
 +    logic        eval_valid;
 +    logic        reads_in_flight;
  
 -    assign scan_reading = (state == SCAN) & active & (scan_issued != 7'd64);
 +    // A pass starts only after the reads of a cleared pass have returned,
 +    // because their results must not count in the new pass.
-+    assign reads_in_flight = tag_valid | access_valid | read_valid | desc_rvalid | eval_valid;
++    assign reads_in_flight = tag_valid | read_valid | desc_rvalid | eval_valid;
 +    assign scan_reading    = (state == SCAN) & active & (scan_issued != 7'd64)
 +                           & ~((scan_issued == 7'd0) & reads_in_flight);
  
-     // The first write-back cycle is the issue step, in which the
-     // write-back word is still being formed, so no access is asked.
-@@ -107,21 +119,32 @@ module playback_controller #(
+-    // The first write-back cycle is the issue step, in which the
+-    // write-back word is still being formed, so no access is asked.
++    // The first write-back cycle is the issue step, in which the request
++    // and the reservation are made, and no access is asked in it.
+     assign desc_request = scan_reading | (state == SERVE) | ((state == WRITEBACK) & ~issue_step);
+     assign desc_write   = (state == WRITEBACK);
+     assign desc_hold    = (state == SERVE);
+     assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
+-    assign desc_wdata   = writeback_data;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
              tag_valid    <= 1'b0;
              tag_serve    <= 1'b0;
              tag_index    <= '0;
-+            access_valid <= 1'b0;
-+            access_serve <= 1'b0;
-+            access_index <= '0;
 +            read_valid   <= 1'b0;
 +            read_serve   <= 1'b0;
 +            read_index   <= '0;
@@ -188,12 +157,9 @@
              tag_index    <= desc_index;
 -            return_serve <= tag_serve;
 -            return_index <= tag_index;
-+            access_valid <= tag_valid;
-+            access_serve <= tag_serve;
-+            access_index <= tag_index;
-+            read_valid   <= access_valid;
-+            read_serve   <= access_serve;
-+            read_index   <= access_index;
++            read_valid   <= tag_valid;
++            read_serve   <= tag_serve;
++            read_index   <= tag_index;
 +            return_serve <= read_serve;
 +            return_index <= read_index;
          end
@@ -206,7 +172,7 @@
      logic        eval_serve;
      logic [5:0]  eval_index;
      logic        eval_enable;
-@@ -138,6 +161,7 @@ module playback_controller #(
+@@ -138,6 +150,7 @@ module playback_controller #(
      logic        eval_vc_enabled;
      logic        eval_owned;
      logic [5:0]  eval_owner;
@@ -214,7 +180,7 @@
      logic        servable;
      logic [18:0] remaining_next;
      logic [11:0] middle_next;
-@@ -245,8 +269,12 @@ module playback_controller #(
+@@ -245,8 +258,12 @@ module playback_controller #(
          end
      end
  
@@ -228,7 +194,7 @@
  
      // ============================================================
      // Scan candidates
-@@ -259,6 +287,7 @@ module playback_controller #(
+@@ -259,6 +276,7 @@ module playback_controller #(
      logic [3:0]      first_valid;
      logic [3:0][5:0] first_index;
      logic [3:0][5:0] candidate_index;
@@ -236,7 +202,7 @@
      logic [3:0]      winner;
      logic [5:0]      winner_index;
      logic            scan_finished;
-@@ -266,13 +295,14 @@ module playback_controller #(
+@@ -266,13 +284,14 @@ module playback_controller #(
  
      always_comb begin
          winner_index = '0;
@@ -253,7 +219,7 @@
                                   | (queued_blocks[s] < queued_blocks[t])
                                   | ((queued_blocks[s] == queued_blocks[t]) && (s < t)));
                  end
-@@ -281,7 +311,7 @@ module playback_controller #(
+@@ -281,7 +300,7 @@ module playback_controller #(
          end
      end
  
@@ -262,7 +228,7 @@
      assign request_free  = ~req_valid & ~record_push;
  
      // ============================================================
-@@ -304,35 +334,47 @@ module playback_controller #(
+@@ -304,35 +323,47 @@ module playback_controller #(
              // Unused state codes hold, as no edge leads to them
              /* verilator lint_off CASEINCOMPLETE */
              case (state)
@@ -328,7 +294,7 @@
                      end
                  end
  
-@@ -348,6 +390,7 @@ module playback_controller #(
+@@ -348,6 +379,7 @@ module playback_controller #(
                              issue_step <= 1'b1;
                              state      <= WRITEBACK;
                          end else begin
@@ -336,7 +302,7 @@
                              scan_issued <= '0;
                              after_valid <= '0;
                              first_valid <= '0;
-@@ -361,6 +404,7 @@ module playback_controller #(
+@@ -361,6 +393,7 @@ module playback_controller #(
                          last_served[eval_stream] <= eval_index;
                      end
                      if (desc_accept) begin
@@ -344,3 +310,30 @@
                          scan_issued <= '0;
                          after_valid <= '0;
                          first_valid <= '0;
+@@ -383,6 +416,10 @@ module playback_controller #(
+     assign low_sum      = {1'b0, eval_address[6:0]} + {1'b0, eval_words};
+     assign address_next = {low_sum[7] ? {top_next, middle_next} : eval_address[31:7], low_sum[6:0]};
+ 
++    // The write-back word is read straight from the evaluation register,
++    // which holds from the serve read until the pass after the write-back.
++    assign desc_wdata = {~eval_last, eval_stream, eval_vc, eval_file_id, eval_remaining_next, address_next};
++
+     assign allocate_valid  = issue_step;
+     assign allocate_stream = eval_stream;
+     assign reserve_valid   = issue_step;
+@@ -424,15 +461,12 @@ module playback_controller #(
+             record_block   <= '0;
+             record_words   <= '0;
+             record_file_id <= '0;
+-            writeback_data <= '0;
+         end else begin
+             req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
+             record_vc      <= eval_vc;
+             record_block   <= {eval_stream, stream_free_block[eval_stream]};
+             record_words   <= eval_words;
+             record_file_id <= eval_file_id;
+-            writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
+-                               eval_remaining_next, address_next};
+         end
+     end
+ 

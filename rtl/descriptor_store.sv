@@ -211,18 +211,10 @@ module descriptor_store #(
     // ============================================================
     // Macro input registers
     // ============================================================
-    // Every macro input comes from two registers in a row, neither with an
-    // asynchronous clear. The reset clears the logic in front of the first
-    // at different times, so the first may take a mix of old bits and zeros
-    // at the edge after the reset falls. The second stage's enable takes the
-    // reset one edge later, when it has reached every register, and so
-    // drops any access that the first stage may have taken mixed. An access
-    // already in the second stage is done whole.
-    logic        access_enable;
-    logic        access_write;
-    logic [5:0]  access_address;
-    logic [63:0] access_wdata;
-    logic        gated_access;
+    // Every macro input comes from a register without an asynchronous
+    // clear, so that a reset never changes one between clock edges, where
+    // the macro would write a mix of old bits and zeros. The enable
+    // register takes the synchronized reset at the edge.
     logic        macro_enable;
     logic        macro_write;
     logic [5:0]  macro_address;
@@ -231,40 +223,23 @@ module descriptor_store #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            access_enable <= 1'b0;
-            macro_enable  <= 1'b0;
+            macro_enable <= 1'b0;
         end else begin
-            access_enable <= sram_enable;
-            macro_enable  <= access_enable;
+            macro_enable <= sram_enable;
         end
     end
 
-    // Access stage
-    clock_gate u_gate_access (
-        .clk         (clk),
-        .enable      (sram_enable),
-        .test_enable (test_enable),
-        .gated_clk   (gated_access)
-    );
-
-    always_ff @(posedge gated_access) begin
-        access_write   <= sram_write;
-        access_address <= sram_address;
-        access_wdata   <= sram_wdata;
-    end
-
-    // Macro stage
     clock_gate u_gate_macro (
         .clk         (clk),
-        .enable      (access_enable),
+        .enable      (sram_enable),
         .test_enable (test_enable),
         .gated_clk   (gated_macro)
     );
 
     always_ff @(posedge gated_macro) begin
-        macro_write   <= access_write;
-        macro_address <= access_address;
-        macro_wdata   <= access_wdata;
+        macro_write   <= sram_write;
+        macro_address <= sram_address;
+        macro_wdata   <= sram_wdata;
     end
 
     // ============================================================
@@ -292,11 +267,8 @@ module descriptor_store #(
     // Read returns
     // ============================================================
     logic controller_read_q;
-    logic controller_read_macro_q;
     logic controller_read_sram_q;
-    logic bus_read_access_q;
     logic bus_read_macro_q;
-    logic bus_upper_access_q;
     logic bus_upper_macro_q;
     logic bus_read_sram_q;
     logic bus_read_data_q;
@@ -305,13 +277,10 @@ module descriptor_store #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            controller_read_q       <= 1'b0;
-            controller_read_macro_q <= 1'b0;
-            controller_read_sram_q  <= 1'b0;
-            desc_rvalid             <= 1'b0;
-            bus_read_access_q  <= 1'b0;
+            controller_read_q      <= 1'b0;
+            controller_read_sram_q <= 1'b0;
+            desc_rvalid            <= 1'b0;
             bus_read_macro_q   <= 1'b0;
-            bus_upper_access_q <= 1'b0;
             bus_upper_macro_q  <= 1'b0;
             bus_read_sram_q   <= 1'b0;
             bus_read_data_q   <= 1'b0;
@@ -321,17 +290,14 @@ module descriptor_store #(
             bus_rdata         <= '0;
             bus_error         <= 1'b0;
         end else begin
-            controller_read_q       <= controller_access & ~desc_write;
-            controller_read_macro_q <= controller_read_q;
-            controller_read_sram_q  <= controller_read_macro_q;
-            desc_rvalid             <= controller_read_sram_q;
+            controller_read_q      <= controller_access & ~desc_write;
+            controller_read_sram_q <= controller_read_q;
+            desc_rvalid            <= controller_read_sram_q;
 
-            bus_read_access_q  <= bus_read_q;
-            bus_read_macro_q   <= bus_read_access_q;
+            bus_read_macro_q   <= bus_read_q;
             bus_read_sram_q    <= bus_read_macro_q;
             bus_read_data_q    <= bus_read_sram_q;
-            bus_upper_access_q <= bus_upper_q;
-            bus_upper_macro_q  <= bus_upper_access_q;
+            bus_upper_macro_q  <= bus_upper_q;
             bus_upper_sram_q   <= bus_upper_macro_q;
             bus_upper_data_q   <= bus_upper_sram_q;
 

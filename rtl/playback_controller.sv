@@ -88,40 +88,32 @@ module playback_controller #(
     logic        tag_valid;
     logic        tag_serve;
     logic [5:0]  tag_index;
-    logic        access_valid;
-    logic        access_serve;
-    logic [5:0]  access_index;
     logic        read_valid;
     logic        read_serve;
     logic [5:0]  read_index;
     logic        return_serve;
     logic [5:0]  return_index;
-    logic [63:0] writeback_data;
     logic        eval_valid;
     logic        reads_in_flight;
 
     // A pass starts only after the reads of a cleared pass have returned,
     // because their results must not count in the new pass.
-    assign reads_in_flight = tag_valid | access_valid | read_valid | desc_rvalid | eval_valid;
+    assign reads_in_flight = tag_valid | read_valid | desc_rvalid | eval_valid;
     assign scan_reading    = (state == SCAN) & active & (scan_issued != 7'd64)
                            & ~((scan_issued == 7'd0) & reads_in_flight);
 
-    // The first write-back cycle is the issue step, in which the
-    // write-back word is still being formed, so no access is asked.
+    // The first write-back cycle is the issue step, in which the request
+    // and the reservation are made, and no access is asked in it.
     assign desc_request = scan_reading | (state == SERVE) | ((state == WRITEBACK) & ~issue_step);
     assign desc_write   = (state == WRITEBACK);
     assign desc_hold    = (state == SERVE);
     assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
-    assign desc_wdata   = writeback_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid    <= 1'b0;
             tag_serve    <= 1'b0;
             tag_index    <= '0;
-            access_valid <= 1'b0;
-            access_serve <= 1'b0;
-            access_index <= '0;
             read_valid   <= 1'b0;
             read_serve   <= 1'b0;
             read_index   <= '0;
@@ -131,12 +123,9 @@ module playback_controller #(
             tag_valid    <= desc_accept & ~desc_write;
             tag_serve    <= desc_hold;
             tag_index    <= desc_index;
-            access_valid <= tag_valid;
-            access_serve <= tag_serve;
-            access_index <= tag_index;
-            read_valid   <= access_valid;
-            read_serve   <= access_serve;
-            read_index   <= access_index;
+            read_valid   <= tag_valid;
+            read_serve   <= tag_serve;
+            read_index   <= tag_index;
             return_serve <= read_serve;
             return_index <= read_index;
         end
@@ -427,6 +416,10 @@ module playback_controller #(
     assign low_sum      = {1'b0, eval_address[6:0]} + {1'b0, eval_words};
     assign address_next = {low_sum[7] ? {top_next, middle_next} : eval_address[31:7], low_sum[6:0]};
 
+    // The write-back word is read straight from the evaluation register,
+    // which holds from the serve read until the pass after the write-back.
+    assign desc_wdata = {~eval_last, eval_stream, eval_vc, eval_file_id, eval_remaining_next, address_next};
+
     assign allocate_valid  = issue_step;
     assign allocate_stream = eval_stream;
     assign reserve_valid   = issue_step;
@@ -468,15 +461,12 @@ module playback_controller #(
             record_block   <= '0;
             record_words   <= '0;
             record_file_id <= '0;
-            writeback_data <= '0;
         end else begin
             req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
             record_vc      <= eval_vc;
             record_block   <= {eval_stream, stream_free_block[eval_stream]};
             record_words   <= eval_words;
             record_file_id <= eval_file_id;
-            writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
-                               eval_remaining_next, address_next};
         end
     end
 
