@@ -31,7 +31,7 @@ include tools/tools.mk
 STAMP := python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all base-rtl synth synth-eco rtl-13 synth-13 offer-path floorplan place cts route eco final metal-eco clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
+.PHONY: all base-rtl synth synth-eco rtl-14 synth-14 rtl-13 synth-13 offer-path floorplan place cts route eco final metal-eco clock-report place-timing place-congestion check-floorplan picture early signoff-quick test ci clean FORCE \
         switch-sim-rtl switch-sim scan-shift xcheck netlist-sim-bad netlist-benches
 
 all: place
@@ -41,8 +41,9 @@ all: place
 # ===============================================================
 
 # The layout is built from a copy of rtl/. BASE_PATCH, where given, is
-# applied to that copy in reverse, which gives the RTL of an earlier release
-# (eco/release_1_4.patch gives that of 1.3, the spare-cell drill's base).
+# a list of patches applied to that copy in reverse, newest first, which
+# gives the RTL of an earlier release (eco/release_1_5.patch and then
+# eco/release_1_4.patch give that of 1.3, the spare-cell drill's base).
 BASE_PATCH    ?=
 ECO_PATCH_13  := eco/release_1_3.patch
 BASE_RTL_DIR  := $(BUILD)/base_rtl
@@ -54,7 +55,7 @@ $(BASE_RTL_DIR)/inputs.stamp: FORCE
 $(BASE_RTL_LIST): $(BASE_RTL_DIR)/inputs.stamp
 	rm -rf $(BASE_RTL_DIR)/rtl
 	cp -r rtl $(BASE_RTL_DIR)/rtl
-	$(if $(BASE_PATCH),patch -R -p1 -s -d $(BASE_RTL_DIR) < $(BASE_PATCH))
+	$(foreach patch,$(BASE_PATCH),patch -R -p1 -s -d $(BASE_RTL_DIR) < $(patch) &&) true
 	sed 's|^rtl/|$(BASE_RTL_DIR)/rtl/|' $(RTL_LIST) > $@
 
 base-rtl: $(BASE_RTL_LIST)
@@ -85,32 +86,41 @@ $(SYNTH_ECO_NETLIST): $(SYNTH_ECO_DIR)/inputs.stamp
 
 synth-eco: $(SYNTH_ECO_NETLIST)
 
-# The RTL of release 1.3 and its synthesis, for the checks that must see
-# the change of 1.4.
-RTL_13_DIR        := $(BUILD)/rtl_13
-RTL_13_LIST       := $(RTL_13_DIR)/files.f
-SYNTH_13_DIR      := $(BUILD)/synth_13
-SYNTH_13_NETLIST  := $(SYNTH_13_DIR)/$(DESIGN_TOP).v
-RELEASE_14_PATCH  := eco/release_1_4.patch
+# The RTL of earlier releases and their syntheses, for the checks that must
+# see a later change. Each is rtl/ with the later releases' patches applied
+# in reverse, newest first.
+RELEASE_15_PATCH := eco/release_1_5.patch
+RELEASE_14_PATCH := eco/release_1_4.patch
 
-$(RTL_13_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) $(RTL_LIST) $(RELEASE_14_PATCH)
+# $(call earlier_release,NAME,PATCHES)
+define earlier_release
+RTL_$(1)_DIR      := $$(BUILD)/rtl_$(1)
+RTL_$(1)_LIST     := $$(RTL_$(1)_DIR)/files.f
+SYNTH_$(1)_DIR    := $$(BUILD)/synth_$(1)
+SYNTH_$(1)_NETLIST := $$(SYNTH_$(1)_DIR)/$$(DESIGN_TOP).v
 
-$(RTL_13_LIST): $(RTL_13_DIR)/inputs.stamp
-	rm -rf $(RTL_13_DIR)/rtl
-	cp -r rtl $(RTL_13_DIR)/rtl
-	patch -R -p1 -s -d $(RTL_13_DIR) < $(RELEASE_14_PATCH)
-	sed 's|^rtl/|$(RTL_13_DIR)/rtl/|' $(RTL_LIST) > $@
+$$(RTL_$(1)_DIR)/inputs.stamp: FORCE
+	@$$(STAMP) $$@ --list $$(RTL_LIST) $$(RTL_LIST) $(2)
 
-$(SYNTH_13_DIR)/inputs.stamp: $(RTL_13_LIST) FORCE
-	@$(STAMP) $@ --list $(RTL_13_LIST) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SRAM_SLOW_LIBS) \
-	    --set "VC_COUNT=$(VC_COUNT)" --set "tool=$(SYNTH_VERSION)"
+$$(RTL_$(1)_LIST): $$(RTL_$(1)_DIR)/inputs.stamp
+	rm -rf $$(RTL_$(1)_DIR)/rtl
+	cp -r rtl $$(RTL_$(1)_DIR)/rtl
+	$(foreach patch,$(2),patch -R -p1 -s -d $$(RTL_$(1)_DIR) < $(patch)
+	)sed 's|^rtl/|$$(RTL_$(1)_DIR)/rtl/|' $$(RTL_LIST) > $$@
 
-$(SYNTH_13_NETLIST): $(SYNTH_13_DIR)/inputs.stamp
-	RTL_LIST=$(RTL_13_LIST) $(call run_synth,$(SYNTH_13_DIR))
+$$(SYNTH_$(1)_DIR)/inputs.stamp: $$(RTL_$(1)_LIST) FORCE
+	@$$(STAMP) $$@ --list $$(RTL_$(1)_LIST) $$(FLOW_SDC) $$(SYNTH_SCRIPT) $$(SRAM_SLOW_LIBS) \
+	    --set "VC_COUNT=$$(VC_COUNT)" --set "tool=$$(SYNTH_VERSION)"
 
-rtl-13: $(RTL_13_LIST)
-synth-13: $(SYNTH_13_NETLIST)
+$$(SYNTH_$(1)_NETLIST): $$(SYNTH_$(1)_DIR)/inputs.stamp
+	RTL_LIST=$$(RTL_$(1)_LIST) $$(call run_synth,$$(SYNTH_$(1)_DIR))
+
+rtl-$(1): $$(RTL_$(1)_LIST)
+synth-$(1): $$(SYNTH_$(1)_NETLIST)
+endef
+
+$(eval $(call earlier_release,14,$(RELEASE_15_PATCH)))
+$(eval $(call earlier_release,13,$(RELEASE_15_PATCH) $(RELEASE_14_PATCH)))
 
 # ===============================================================
 # Floorplan, pins and power grid
@@ -264,7 +274,7 @@ metal-eco: $(METAL_ECO_DIR)/$(DESIGN_TOP).odb
 # uses spare cells and pin moves alone. The drill stays out of CI.
 DRILL_BUILD   ?= $(BUILD)/drill
 DRILL_EDITS   := eco/drill_edits.txt
-DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH=$(RELEASE_14_PATCH)
+DRILL_MAKE     = $(MAKE) --no-print-directory BUILD=$(DRILL_BUILD) BASE_PATCH="$(RELEASE_15_PATCH) $(RELEASE_14_PATCH)"
 DRILL_CFG     := signoff/drill.toml
 DRILL_HELD    := -o $(DRILL_BUILD)/final/$(DESIGN_TOP).odb -o $(DRILL_BUILD)/metal_eco/$(DESIGN_TOP).odb
 
@@ -439,8 +449,9 @@ netlist-benches: $(SYNTH_NETLIST) $(HANDOFF_LAYOUT)
 # ===============================================================
 
 CI_STEPS := signoff-quick place test check-floorplan early switch-sim scan-shift xcheck netlist-sim-bad \
-            directed-tests directed-tests-13 final route-check clock-report check-floorplan-final offer-path \
-            directed-netlist directed-netlist-13 spare-report spare-report-bad equivalence
+            directed-tests directed-tests-14 directed-tests-13 macro-inputs-synth macro-inputs-14 \
+            final route-check clock-report check-floorplan-final offer-path \
+            directed-netlist directed-netlist-13 macro-inputs macro-inputs-bad spare-report spare-report-bad equivalence
 
 # Every step runs, so one failure does not hide the others.
 ci:
@@ -454,7 +465,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BASE_RTL_DIR) $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(RTL_13_DIR) $(SYNTH_13_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
+	rm -rf $(BASE_RTL_DIR) $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(RTL_14_DIR) $(SYNTH_14_DIR) $(RTL_13_DIR) $(SYNTH_13_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
 	    $(FINAL_DIR) $(METAL_ECO_DIR) $(CLOCK_DIR)
 
 FORCE:
@@ -829,17 +840,24 @@ capture-test-bad: $(HANDOFF_LAYOUT)
 # Directed tests
 # ===============================================================
 
-.PHONY: directed-tests directed-tests-13 directed-netlist directed-netlist-13
+.PHONY: directed-tests directed-tests-14 directed-tests-13 directed-netlist directed-netlist-13
 
 # Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
-# RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends.
+# RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends, and
+# the RTLs of 1.3 and 1.4 fail the service order, which 1.5 mends.
+SERVICE_ORDER_STEPS       := A_two_files,A_six_files,B_stall_2500,B_stall_4000,C_after_61,C_after_16,C_four_streams
 DIRECTED_KNOWN_FAILING    ?=
-DIRECTED_KNOWN_FAILING_13 ?= idle_offer=d+1,d+2
+DIRECTED_KNOWN_FAILING_14 ?= service_order=$(SERVICE_ORDER_STEPS)
+DIRECTED_KNOWN_FAILING_13 ?= idle_offer=d+1,d+2 service_order=$(SERVICE_ORDER_STEPS)
 DIRECTED_DIR              := $(BUILD)/directed
 
 directed-tests:
 	python3 scripts/directed_sim.py --rtl $(RTL_LIST) --out $(DIRECTED_DIR)/rtl --jobs 2 \
 	    $(foreach case,$(DIRECTED_KNOWN_FAILING),--known-failing $(case))
+
+directed-tests-14: $(RTL_14_LIST)
+	python3 scripts/directed_sim.py --rtl $(RTL_14_LIST) --out $(DIRECTED_DIR)/rtl_14 --jobs 2 \
+	    $(foreach case,$(DIRECTED_KNOWN_FAILING_14),--known-failing $(case))
 
 directed-tests-13: $(RTL_13_LIST)
 	python3 scripts/directed_sim.py --rtl $(RTL_13_LIST) --out $(DIRECTED_DIR)/rtl_13 --jobs 2 \
@@ -857,6 +875,40 @@ directed-netlist: $(HANDOFF_LAYOUT)
 directed-netlist-13: $(SYNTH_13_NETLIST)
 	python3 scripts/directed_sim.py --netlist $(SYNTH_13_NETLIST) --out $(DIRECTED_DIR)/netlist_13 \
 	    --known-failing idle_offer=d+1,d+2
+
+# ===============================================================
+# Descriptor macro inputs
+# ===============================================================
+
+.PHONY: macro-inputs macro-inputs-14 macro-inputs-bad macro-inputs-synth
+
+# Every input of the descriptor macro must come from a constant or from a
+# register without an asynchronous clear, so that a reset never reaches it
+# part-way. The synthesis of the RTL of 1.4, whose macro inputs come
+# through logic from cleared registers, and a copy of the final netlist with
+# one address pin on a gate must fail (exit 1). Exit 2 is a check that
+# could not judge.
+MACRO_INPUTS_DIR     := $(BUILD)/macro_inputs
+MACRO_INPUTS_NETLIST ?= $(HANDOFF_NETLIST)
+MACRO_INPUTS_LIBS    := $(foreach lib,$(CELL_LIBERTY) $(SRAM_SLOW_LIBS),--liberty $(lib))
+MACRO_INPUTS          = python3 scripts/macro_inputs.py $(MACRO_INPUTS_LIBS)
+
+macro-inputs: $(HANDOFF_LAYOUT)
+	mkdir -p $(MACRO_INPUTS_DIR)
+	$(MACRO_INPUTS) --netlist $(MACRO_INPUTS_NETLIST) --report $(MACRO_INPUTS_DIR)/final.txt
+
+macro-inputs-synth: $(SYNTH_NETLIST)
+	mkdir -p $(MACRO_INPUTS_DIR)
+	$(MACRO_INPUTS) --netlist $(SYNTH_NETLIST) --report $(MACRO_INPUTS_DIR)/synth.txt
+
+macro-inputs-14: $(SYNTH_14_NETLIST)
+	mkdir -p $(MACRO_INPUTS_DIR)
+	$(MACRO_INPUTS) --netlist $(SYNTH_14_NETLIST) --report $(MACRO_INPUTS_DIR)/synth_14.txt; test $$? -eq 1
+
+macro-inputs-bad: $(HANDOFF_LAYOUT)
+	mkdir -p $(MACRO_INPUTS_DIR)
+	python3 tests/macro_inputs/bad_copy.py $(MACRO_INPUTS_NETLIST) $(MACRO_INPUTS_DIR)/bad_address.v
+	$(MACRO_INPUTS) --netlist $(MACRO_INPUTS_DIR)/bad_address.v --report $(MACRO_INPUTS_DIR)/bad_address.txt; test $$? -eq 1
 
 # ===============================================================
 # Lock-step simulation against release 1.1
@@ -957,8 +1009,8 @@ SIGNOFF_CHECKS := signoff-run signoff-drc-extra clock-report route-check check-f
                   spare-report spare-report-bad \
                   views-readback views-readback-bad pin-access-bad abstract-compare abstract-compare-bad \
                   xcheck-final scan-shift-final switch-sim-final \
-                  equivalence mask-xor-bad directed-tests directed-tests-13 \
-                  directed-netlist directed-netlist-13 \
+                  equivalence mask-xor-bad directed-tests directed-tests-14 directed-tests-13 \
+                  directed-netlist directed-netlist-13 macro-inputs macro-inputs-14 macro-inputs-bad \
                   capture-test capture-test-bad
 
 # The layout is built first. The views and every check then run on it, so

@@ -150,6 +150,23 @@ patch   = "tests/faults/no_offer_gate.patch"
 command = "make directed-tests"
 says    = "idle_offer: FAIL"
 
+# A choice that takes every stream with a candidate as a winner must fail
+# the directed test of the service order. The block's testbench leaves this
+# mutant alive.
+[[fault]]
+name    = "contender_ignored"
+patch   = "tests/faults/contender_ignored.patch"
+command = "make directed-tests"
+says    = "service_order: FAIL in"
+
+# A descriptor macro address taken from the logic in front of its input
+# registers must fail the check of the macro's inputs on the synthesis.
+[[fault]]
+name    = "macro_address_unregistered"
+patch   = "tests/faults/macro_address_unregistered.patch"
+command = "make macro-inputs-synth"
+says    = "MACRO INPUTS FAIL"
+
 # ==================================================================
 # Power
 # ==================================================================
