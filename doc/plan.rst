@@ -393,16 +393,17 @@ afterwards are given in the Ogallala-PBM Interface Specification, section
 Resets.
 
 The descriptor SRAM keeps its contents through rst_mem_n, so each of its
-inputs comes from a register without an asynchronous clear, and the enable
-register takes the synchronized reset at the clock edge. An access already
-in these registers when the reset falls is done whole. The registers take
-the next access from logic that the reset clears asynchronously, at the
-times at which the reset tree reaches it. Where some of that logic has
-cleared before the edge and the reset has not yet reached the enable
-register's input, that access can still write a mix of old bits and zeros.
-The window is the spread of the reset tree's arrival times, and the design
-does not close it. A descriptor access takes one cycle more than a bare SRAM
-access.
+inputs comes from a register without an asynchronous clear. The registers
+take each access at a rising edge of clk_mem from logic that the reset
+clears asynchronously, at the times at which the reset tree reaches it, so
+the access taken at the edge after the reset falls may be a mix of old bits
+and zeros. The macro's enable is therefore taken again at the falling edge
+that follows, from the registered enable and the synchronized reset, and
+the macro acts on the next rising edge. By the falling edge the reset has
+reached that register, since its path from the reset synchronizer is timed
+within half a period, so the mixed access is dropped. An access taken
+before the reset fell is done whole. A descriptor access takes one cycle
+more than a bare SRAM access.
 
 Floorplan
 =========
@@ -1167,8 +1168,6 @@ order, which the RTLs of 1.3 and 1.4 fail. The descriptor SRAM's inputs come
 from the registers of section Resets, whose reason is the check that every
 input of the macro is driven by a register without an asynchronous clear,
 which the synthesis of the RTL of 1.4 fails. The read pipelines of the
-controller and the descriptor store take the added stage, and the
-controller's write-back word is read from its evaluation register, which
-holds it, in place of a register of its own. The change is
+controller and the descriptor store take the added stage. The change is
 stated in eco/release_1_5.patch, which applied in reverse gives the RTL of
 release 1.4.

@@ -6,7 +6,7 @@
 
 --- a/rtl/descriptor_store.sv
 +++ b/rtl/descriptor_store.sv
-@@ -208,16 +208,50 @@ module descriptor_store #(
+@@ -208,16 +208,58 @@ module descriptor_store #(
          end
      end
  
@@ -14,9 +14,13 @@
 +    // Macro input registers
 +    // ============================================================
 +    // Every macro input comes from a register without an asynchronous
-+    // clear, so that a reset never changes one between clock edges, where
-+    // the macro would write a mix of old bits and zeros. The enable
-+    // register takes the synchronized reset at the edge.
++    // clear, so that a reset never changes one between clock edges. The
++    // reset clears the logic in front of them at different times, so an
++    // access taken at the edge after the reset falls may be a mix of old
++    // bits and zeros. The macro's enable is taken again on the falling
++    // edge with the synchronized reset, which has then reached it, and
++    // drops that access. An access taken before the reset is done whole.
++    logic        access_enable;
 +    logic        macro_enable;
 +    logic        macro_write;
 +    logic [5:0]  macro_address;
@@ -25,10 +29,14 @@
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
-+            macro_enable <= 1'b0;
++            access_enable <= 1'b0;
 +        end else begin
-+            macro_enable <= sram_enable;
++            access_enable <= sram_enable;
 +        end
++    end
++
++    always_ff @(negedge clk) begin
++        macro_enable <= access_enable & rst_n;
 +    end
 +
 +    clock_gate u_gate_macro (
@@ -62,7 +70,7 @@
          .rdata   (sram_rdata)
      );
  
-@@ -233,6 +267,9 @@ module descriptor_store #(
+@@ -233,6 +275,9 @@ module descriptor_store #(
      // Read returns
      // ============================================================
      logic controller_read_q;
@@ -72,7 +80,7 @@
      logic bus_read_sram_q;
      logic bus_read_data_q;
      logic bus_upper_sram_q;
-@@ -240,8 +277,11 @@ module descriptor_store #(
+@@ -240,8 +285,11 @@ module descriptor_store #(
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -86,7 +94,7 @@
              bus_read_sram_q   <= 1'b0;
              bus_read_data_q   <= 1'b0;
              bus_upper_sram_q  <= 1'b0;
-@@ -250,13 +290,16 @@ module descriptor_store #(
+@@ -250,13 +298,16 @@ module descriptor_store #(
              bus_rdata         <= '0;
              bus_error         <= 1'b0;
          end else begin
@@ -111,7 +119,7 @@
              bus_error <= bus_refused_q;
 --- a/rtl/playback_controller.sv
 +++ b/rtl/playback_controller.sv
-@@ -88,40 +88,52 @@ module playback_controller #(
+@@ -88,40 +88,54 @@ module playback_controller #(
      logic        tag_valid;
      logic        tag_serve;
      logic [5:0]  tag_index;
@@ -120,7 +128,7 @@
 +    logic [5:0]  read_index;
      logic        return_serve;
      logic [5:0]  return_index;
--    logic [63:0] writeback_data;
+     logic [63:0] writeback_data;
 +    logic        eval_valid;
 +    logic        reads_in_flight;
  
@@ -131,15 +139,14 @@
 +    assign scan_reading    = (state == SCAN) & active & (scan_issued != 7'd64)
 +                           & ~((scan_issued == 7'd0) & reads_in_flight);
  
--    // The first write-back cycle is the issue step, in which the
--    // write-back word is still being formed, so no access is asked.
-+    // The first write-back cycle is the issue step, in which the request
-+    // and the reservation are made, and no access is asked in it.
+     // The first write-back cycle is the issue step, in which the
+     // write-back word is still being formed, so no access is asked.
      assign desc_request = scan_reading | (state == SERVE) | ((state == WRITEBACK) & ~issue_step);
      assign desc_write   = (state == WRITEBACK);
      assign desc_hold    = (state == SERVE);
-     assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
--    assign desc_wdata   = writeback_data;
+-    assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
+     assign desc_wdata   = writeback_data;
++    assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -172,7 +179,7 @@
      logic        eval_serve;
      logic [5:0]  eval_index;
      logic        eval_enable;
-@@ -138,6 +150,7 @@ module playback_controller #(
+@@ -138,6 +152,7 @@ module playback_controller #(
      logic        eval_vc_enabled;
      logic        eval_owned;
      logic [5:0]  eval_owner;
@@ -180,7 +187,7 @@
      logic        servable;
      logic [18:0] remaining_next;
      logic [11:0] middle_next;
-@@ -245,8 +258,12 @@ module playback_controller #(
+@@ -245,8 +260,12 @@ module playback_controller #(
          end
      end
  
@@ -194,7 +201,7 @@
  
      // ============================================================
      // Scan candidates
-@@ -259,6 +276,7 @@ module playback_controller #(
+@@ -259,6 +278,7 @@ module playback_controller #(
      logic [3:0]      first_valid;
      logic [3:0][5:0] first_index;
      logic [3:0][5:0] candidate_index;
@@ -202,7 +209,7 @@
      logic [3:0]      winner;
      logic [5:0]      winner_index;
      logic            scan_finished;
-@@ -266,13 +284,14 @@ module playback_controller #(
+@@ -266,13 +286,14 @@ module playback_controller #(
  
      always_comb begin
          winner_index = '0;
@@ -219,7 +226,7 @@
                                   | (queued_blocks[s] < queued_blocks[t])
                                   | ((queued_blocks[s] == queued_blocks[t]) && (s < t)));
                  end
-@@ -281,7 +300,7 @@ module playback_controller #(
+@@ -281,7 +302,7 @@ module playback_controller #(
          end
      end
  
@@ -228,7 +235,7 @@
      assign request_free  = ~req_valid & ~record_push;
  
      // ============================================================
-@@ -304,35 +323,47 @@ module playback_controller #(
+@@ -304,35 +325,47 @@ module playback_controller #(
              // Unused state codes hold, as no edge leads to them
              /* verilator lint_off CASEINCOMPLETE */
              case (state)
@@ -294,7 +301,7 @@
                      end
                  end
  
-@@ -348,6 +379,7 @@ module playback_controller #(
+@@ -348,6 +381,7 @@ module playback_controller #(
                              issue_step <= 1'b1;
                              state      <= WRITEBACK;
                          end else begin
@@ -302,7 +309,7 @@
                              scan_issued <= '0;
                              after_valid <= '0;
                              first_valid <= '0;
-@@ -361,6 +393,7 @@ module playback_controller #(
+@@ -361,6 +395,7 @@ module playback_controller #(
                          last_served[eval_stream] <= eval_index;
                      end
                      if (desc_accept) begin
@@ -310,30 +317,3 @@
                          scan_issued <= '0;
                          after_valid <= '0;
                          first_valid <= '0;
-@@ -383,6 +416,10 @@ module playback_controller #(
-     assign low_sum      = {1'b0, eval_address[6:0]} + {1'b0, eval_words};
-     assign address_next = {low_sum[7] ? {top_next, middle_next} : eval_address[31:7], low_sum[6:0]};
- 
-+    // The write-back word is read straight from the evaluation register,
-+    // which holds from the serve read until the pass after the write-back.
-+    assign desc_wdata = {~eval_last, eval_stream, eval_vc, eval_file_id, eval_remaining_next, address_next};
-+
-     assign allocate_valid  = issue_step;
-     assign allocate_stream = eval_stream;
-     assign reserve_valid   = issue_step;
-@@ -424,15 +461,12 @@ module playback_controller #(
-             record_block   <= '0;
-             record_words   <= '0;
-             record_file_id <= '0;
--            writeback_data <= '0;
-         end else begin
-             req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
-             record_vc      <= eval_vc;
-             record_block   <= {eval_stream, stream_free_block[eval_stream]};
-             record_words   <= eval_words;
-             record_file_id <= eval_file_id;
--            writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
--                               eval_remaining_next, address_next};
-         end
-     end
- 

@@ -212,9 +212,13 @@ module descriptor_store #(
     // Macro input registers
     // ============================================================
     // Every macro input comes from a register without an asynchronous
-    // clear, so that a reset never changes one between clock edges, where
-    // the macro would write a mix of old bits and zeros. The enable
-    // register takes the synchronized reset at the edge.
+    // clear, so that a reset never changes one between clock edges. The
+    // reset clears the logic in front of them at different times, so an
+    // access taken at the edge after the reset falls may be a mix of old
+    // bits and zeros. The macro's enable is taken again on the falling
+    // edge with the synchronized reset, which has then reached it, and
+    // drops that access. An access taken before the reset is done whole.
+    logic        access_enable;
     logic        macro_enable;
     logic        macro_write;
     logic [5:0]  macro_address;
@@ -223,10 +227,14 @@ module descriptor_store #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            macro_enable <= 1'b0;
+            access_enable <= 1'b0;
         end else begin
-            macro_enable <= sram_enable;
+            access_enable <= sram_enable;
         end
+    end
+
+    always_ff @(negedge clk) begin
+        macro_enable <= access_enable & rst_n;
     end
 
     clock_gate u_gate_macro (

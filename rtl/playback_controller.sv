@@ -93,6 +93,7 @@ module playback_controller #(
     logic [5:0]  read_index;
     logic        return_serve;
     logic [5:0]  return_index;
+    logic [63:0] writeback_data;
     logic        eval_valid;
     logic        reads_in_flight;
 
@@ -102,11 +103,12 @@ module playback_controller #(
     assign scan_reading    = (state == SCAN) & active & (scan_issued != 7'd64)
                            & ~((scan_issued == 7'd0) & reads_in_flight);
 
-    // The first write-back cycle is the issue step, in which the request
-    // and the reservation are made, and no access is asked in it.
+    // The first write-back cycle is the issue step, in which the
+    // write-back word is still being formed, so no access is asked.
     assign desc_request = scan_reading | (state == SERVE) | ((state == WRITEBACK) & ~issue_step);
     assign desc_write   = (state == WRITEBACK);
     assign desc_hold    = (state == SERVE);
+    assign desc_wdata   = writeback_data;
     assign desc_index   = (state == SCAN) ? scan_index : chosen_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -416,10 +418,6 @@ module playback_controller #(
     assign low_sum      = {1'b0, eval_address[6:0]} + {1'b0, eval_words};
     assign address_next = {low_sum[7] ? {top_next, middle_next} : eval_address[31:7], low_sum[6:0]};
 
-    // The write-back word is read straight from the evaluation register,
-    // which holds from the serve read until the pass after the write-back.
-    assign desc_wdata = {~eval_last, eval_stream, eval_vc, eval_file_id, eval_remaining_next, address_next};
-
     assign allocate_valid  = issue_step;
     assign allocate_stream = eval_stream;
     assign reserve_valid   = issue_step;
@@ -461,12 +459,15 @@ module playback_controller #(
             record_block   <= '0;
             record_words   <= '0;
             record_file_id <= '0;
+            writeback_data <= '0;
         end else begin
             req_data       <= {eval_file_id, 3'd0, eval_words, eval_address};
             record_vc      <= eval_vc;
             record_block   <= {eval_stream, stream_free_block[eval_stream]};
             record_words   <= eval_words;
             record_file_id <= eval_file_id;
+            writeback_data <= {~eval_last, eval_stream, eval_vc, eval_file_id,
+                               eval_remaining_next, address_next};
         end
     end
 
