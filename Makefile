@@ -844,11 +844,14 @@ capture-test-bad: $(HANDOFF_LAYOUT)
 
 # Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
 # RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends, and
-# the RTLs of 1.3 and 1.4 fail the service order, which 1.5 mends.
+# the RTLs of 1.3 and 1.4 fail the service order, which 1.5 mends. On those
+# RTLs a re-enabled pass resumes where it stopped, so the keep steps of the
+# dropped write-back bench reach no drop in their sweep.
 SERVICE_ORDER_STEPS       := A_two_files,A_six_files,B_stall_2500,B_stall_4000,C_after_61,C_after_16,C_four_streams
+DROP_STEPS_BEFORE_15      := keep_streams_0_1,keep_streams_2_3
 DIRECTED_KNOWN_FAILING    ?=
-DIRECTED_KNOWN_FAILING_14 ?= service_order=$(SERVICE_ORDER_STEPS)
-DIRECTED_KNOWN_FAILING_13 ?= idle_offer=d+1,d+2 service_order=$(SERVICE_ORDER_STEPS)
+DIRECTED_KNOWN_FAILING_14 ?= service_order=$(SERVICE_ORDER_STEPS) writeback_drop=$(DROP_STEPS_BEFORE_15)
+DIRECTED_KNOWN_FAILING_13 ?= idle_offer=d+1,d+2 service_order=$(SERVICE_ORDER_STEPS) writeback_drop=$(DROP_STEPS_BEFORE_15)
 DIRECTED_DIR              := $(BUILD)/directed
 
 directed-tests:

@@ -39,9 +39,10 @@ SRAM_FILES = ["RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bi
 
 # Test name, bench top and the prefix of its lines
 TESTS = {
-    "idle_offer":    ("idle_offer_tb", "IDLE"),
-    "drain_window":  ("drain_window_tb", "DRAIN"),
-    "service_order": ("service_order_tb", "ORDER"),
+    "idle_offer":     ("idle_offer_tb", "IDLE"),
+    "drain_window":   ("drain_window_tb", "DRAIN"),
+    "service_order":  ("service_order_tb", "ORDER"),
+    "writeback_drop": ("writeback_drop_tb", "DROP"),
 }
 
 # Netlist runs

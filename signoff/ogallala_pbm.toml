@@ -159,6 +159,15 @@ patch   = "tests/faults/contender_ignored.patch"
 command = "make directed-tests"
 says    = "service_order: FAIL in"
 
+# A dropped write-back that offers the owner release of the wrong stream
+# must fail the directed test of the dropped write-back. The block's
+# testbench leaves this mutant alive.
+[[fault]]
+name    = "broken_stream_inverted"
+patch   = "tests/faults/broken_stream_inverted.patch"
+command = "make directed-tests"
+says    = "writeback_drop: FAIL in"
+
 # A descriptor macro address taken from the logic in front of its input
 # registers must fail the check of the macro's inputs on the synthesis.
 [[fault]]
