@@ -46,8 +46,8 @@ layer from the block by itself, and its OVERLAP rectangles give the L to the
 placer. On Metal3 each signal pin is cleared of the obstruction by 0.60 um
 (the layer's spacing to a shape as wide as the block), and the opening runs
 out to the edge that the pin faces. In a test chip floorplan with a buffer
-outside each pin, the router reached all 352 signal pins of the release 1.2
-abstract along Metal3 with no violation (run 042). Access by a via from
+outside each pin, the router reached all 352 signal pins of the release 1.5
+abstract along Metal3 with no violation (run 056). Access by a via from
 Metal2 or Metal4 over a pin was not tried, and those layers stay obstructed
 there.
 
@@ -144,32 +144,32 @@ below.
 Part                                                   Share   Measured
 =====================================================  ======  ==========================================
 Chip, from its supply to the TopMetal2 crossings       1%
-Block, from the crossings to the cell and SRAM pins    2%      0.07% on VDD, 0.06% on VSS (run 041)
+Block, from the crossings to the cell and SRAM pins    2%      0.10% on VDD, 0.08% on VSS (run 056)
 Total                                                  3%
-Left for the chip, 3% less the block's measured drop           2.93% on VDD, 2.94% on VSS (run 041)
+Left for the chip, 3% less the block's measured drop           2.90% on VDD, 2.92% on VSS (run 056)
 =====================================================  ======  ==========================================
 
 The block's figure is sign-off's static analysis from the 406 (VDD) and 378
-(VSS) crossings above, on the final layout of run 040 (commit 3c30830), with
-the worst drops 0.881 mV on VDD and 0.76 mV on VSS. The chip may use what is
+(VSS) crossings above, on the final layout of run 056 (commit 761df4d), with
+the worst drops 1.17 mV on VDD and 1.00 mV on VSS. The chip may use what is
 left only while its straps keep to the assumption.
 
-The block draws 74.71 mW at the typical corner (typ_1p20V_25C) in the
+The block draws 74.22 mW at the typical corner (typ_1p20V_25C) in the
 high_rate workload of the testbench, with clk_mem at 125 MHz (sign-off run
-041). Release 1.1 drew 113.9 mW in the same workload (run 036). The parts
+056). Release 1.1 drew 113.9 mW in the same workload (run 036). The parts
 are listed below.
 
 ==========================  ==========
 Part                        Power (mW)
 ==========================  ==========
-Clock tree cells            23.94
-Sequential cells            34.33
-Combinational cells         5.11
-SRAM macros                 11.33
-Total                       74.71
+Clock tree cells            23.47
+Sequential cells            34.52
+Combinational cells         5.09
+SRAM macros                 11.14
+Total                       74.22
 ==========================  ==========
 
-The leakage is 0.022 mW of the total. The activity comes from a simulation
+The leakage is 0.023 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 Clocks
@@ -192,28 +192,28 @@ clk_scan   West   50           scan_shift            Test clock, shift only
 Insertion delay from each port to its sinks is at most 3.0 ns, measured
 through the glitch-free muxes for clk_hr and clk_lr, and skew within each
 domain is at most 0.6 ns in every mode. The insertion delays of the release
-1.2 layout are listed below, in ns, as its clock report gives them at each
+1.5 layout are listed below, in ns, as its clock report gives them at each
 corner from the extracted parasitics of that corner.
 
 ===========  =========  ==========  ==========  ==========  ==========
 Mode         Clock      Slow min    Slow max    Fast min    Fast max
 ===========  =========  ==========  ==========  ==========  ==========
-high_rate    clk_mem    2.095       2.557       0.889       1.151
-high_rate    clk_cfg    2.338       2.348       0.998       1.003
-high_rate    clk_hr     1.477       1.858       0.614       0.779
-high_rate    clk_lr     1.457       1.528       0.629       0.665
-low_rate     clk_mem    2.095       2.557       0.889       1.151
-low_rate     clk_cfg    2.338       2.348       0.998       1.003
-low_rate     clk_hr     1.477       1.548       0.614       0.649
-low_rate     clk_lr     1.457       1.877       0.629       0.784
-scan_shift   clk_scan   2.249       2.710       0.954       1.216
+high_rate    clk_mem    2.111       2.513       0.904       1.128
+high_rate    clk_cfg    2.346       2.359       0.998       1.006
+high_rate    clk_hr     1.421       1.873       0.603       0.773
+high_rate    clk_lr     1.497       1.570       0.652       0.686
+low_rate     clk_mem    2.111       2.513       0.904       1.128
+low_rate     clk_cfg    2.346       2.359       0.998       1.006
+low_rate     clk_hr     1.421       1.529       0.603       0.651
+low_rate     clk_lr     1.497       1.880       0.652       0.774
+scan_shift   clk_scan   2.264       2.777       0.968       1.239
 ===========  =========  ==========  ==========  ==========  ==========
 
-The figures are those of the clock report of run 040 on the final layout of
-commit 3c30830, at sign-off's slow and fast RC corners with the 5% late
+The figures are those of the clock report of run 056 on the final layout of
+commit 761df4d, at sign-off's slow and fast RC corners with the 5% late
 derate. In each functional mode the clock that no carrier follows reaches
 only the mux's own flops. The clk_cfg sinks at the bridge arrive within
-0.055 ns (slow) and 0.027 ns (fast) of the clk_mem sinks there.
+0.070 ns (slow) and 0.029 ns (fast) of the clk_mem sinks there.
 
 The modulator clocks, measured through the glitch-free muxes from the block
 port to the carrier sinks, are listed below in ns.
@@ -221,13 +221,13 @@ port to the carrier sinks, are listed below in ns.
 ===========  =======  =======  ==========  ==========  ==========  ==========
 Mode         Carrier  Clock    Slow min    Slow max    Slow skew   Fast max
 ===========  =======  =======  ==========  ==========  ==========  ==========
-high_rate    a        clk_hr   1.741       1.858       0.117       0.779
-high_rate    b        clk_hr   1.722       1.827       0.105       0.760
-low_rate     a        clk_lr   1.761       1.877       0.117       0.784
-low_rate     b        clk_lr   1.722       1.827       0.105       0.759
+high_rate    a        clk_hr   1.758       1.873       0.116       0.773
+high_rate    b        clk_hr   1.707       1.815       0.108       0.738
+low_rate     a        clk_lr   1.764       1.880       0.116       0.774
+low_rate     b        clk_lr   1.710       1.818       0.108       0.738
 ===========  =======  =======  ==========  ==========  ==========  ==========
 
-At the fast corner the carrier skews are 0.070 ns (a) and 0.045 ns (b) in
+At the fast corner the carrier skews are 0.055 ns (a) and 0.043 ns (b) in
 both modes.
 
 The chip must deliver clk_cfg as clk_mem divided by two, with its rising
@@ -244,17 +244,18 @@ clk_hr and clk_lr are asynchronous to clk_mem and to each other. Both must
 run whenever either carrier may switch rate and while any reset is asserted.
 Otherwise a clock that no carrier runs on may stop.
 
-Since release 1.2 the block gates the clocks of 206 groups of clk_mem
-registers (6,586 flops) that hold their value in most cycles. Each gate is
-the kit's integrated clock gate sg13g2_slgcp_1 inside the clk_mem tree, and
-the layout holds 324 of them, because the tree stage copies a gate whose
-registers spread over more than 400 um (run 040). The gating changes nothing
+The block gates the clocks of 207 groups of clk_mem registers (6,657 flops)
+that hold their value in most cycles. Each gate is the kit's integrated
+clock gate sg13g2_slgcp_1 inside the clk_mem tree, and the layout of release
+1.5 holds 329 of them, because the tree stage copies a gate whose registers
+spread over more than 400 um (run 056). The gating changes nothing
 at the ports. The port list, the clocks, the constraints and the port
 budgets are those of release 1.1, and no enable reaches the chip. The test
 enable of every gate is scan_en (test_mode or scan_en in release 1.2), so
-every gate passes every clk_mem edge while scan_en is high. Every enable also
-holds its gate
-open while the unit's synchronized reset is asserted. The clk_cfg registers,
+every gate passes every clk_mem edge while scan_en is high. Every enable of a
+group with a reset also holds its gate open while the unit's synchronized
+reset is asserted. The descriptor SRAM's input registers have no reset, and
+their gate opens for an access only. The clk_cfg registers,
 the carrier registers and every synchronizer stage are not gated. The gates'
 clock pins are not among the sinks of the insertion and skew figures above,
 because sign-off times each enable against its gate by a clock gating check
@@ -429,12 +430,23 @@ at 1, except those listed with their reason in the project's capture test
 Errata
 ======
 
-Release 1.4 has no known deviation from the Ogallala-PBM Block
-Specification. Release 1.3 kept one, in section Frame reader: when a block
-of an enabled VC was closed one or two clk_mem cycles before the frame
-builder took an idle header, that idle CADU (VC 63) was still sent, and the
-full block went out in the next frame. No data was lost or reordered.
-Release 1.4 mends it in the RTL (run 050).
+Release 1.5 has no known deviation from the Ogallala-PBM Block
+Specification and Interface Specification. Release 1.4 kept two. Its
+service order could rest on stale state: a block freed during a pass of the
+descriptors counted only for the descriptors read after it, a request held
+back by req_ready went out on the queued counts of before the stall, and a
+pass stopped by a cleared playback_enable kept its results, so files of one
+stream could be served out of turn and streams out of order. And a
+rst_mem_n asserted just before a clk_mem edge at which a descriptor was
+written could leave that descriptor, or another, a mix of old bits and
+zeros, although the descriptor SRAM keeps its contents through the reset.
+Release 1.5 mends both in the RTL (run 055).
+
+Release 1.3 kept one deviation, in section Frame reader: when a block of an
+enabled VC was closed one or two clk_mem cycles before the frame builder
+took an idle header, that idle CADU (VC 63) was still sent, and the full
+block went out in the next frame. No data was lost or reordered. Release
+1.4 mends it in the RTL (run 050).
 
 Release 1.2 counted a beat taken in the last cycle of the drain window after
 rst_mem_n in DROPPED_BEATS and set IRQ_STATUS.beat_dropped. Release 1.3
@@ -449,17 +461,17 @@ layers, for changes of a few gates in metal alone. Each cluster has one
 NAND2, NOR2, AND2, inverter, buf_4, AOI21, OAI21, MUX2 and XOR2, one reset
 flop, one clock gate, two antenna diodes and their ties, as the Ogallala-PBM
 Block Specification, section Spare cells, gives them. Every row position of
-the block lies within 200 um (width plus height) of a cluster (193.8 um at
-most, run 051). The cells are named spare_CC_function_n, with CC the
+the block lies within 200 um (width plus height) of a cluster (193.6 um at
+most in release 1.5, run 056). The cells are named spare_CC_function_n, with CC the
 cluster, in the netlist and the DEF that are handed over, so an ECO finds
 them by name. Their outputs are open, their inputs are tied, each on a Via1
 of its own, and each flop's clock pin is on a leaf of a clk_mem tree, most often a
 gated one. They are fixed
 in place and are not in the scan chains.
 
-The spare cells change nothing at the block's pins. The abstract of release
-1.4 has the outline and every pin shape of release 1.3, which the project's
-abstract compare holds it to (runs 051 and 053).
+The spare cells change nothing at the block's pins. The abstracts of
+releases 1.4 and 1.5 have the outline and every pin shape of release 1.3,
+which the project's abstract compare holds them to (runs 053 and 056).
 
 Metal fill
 ==========
@@ -539,31 +551,31 @@ must keep the offset between the edges at the two ports within the slack of
 the block's register paths between them. Those slacks and the offset that
 they allow are listed below, in ns, at the mode's own uncertainty. They are
 the same in high_rate and low_rate, were measured on the routed block by
-make views in run 042, and also stand in each functional model's comment.
+make views in run 056, and also stand in each functional model's comment.
 A negative offset means that the clk_cfg edge comes first.
 
 ======  ==================  =====  =====  ============================
 Corner  Paths               Setup  Hold   clk_cfg edge after clk_mem
 ======  ==================  =====  =====  ============================
-Slow    clk_mem to clk_cfg  6.277  0.479  -0.558 to 0.479
-Slow    clk_cfg to clk_mem  6.369  0.558
-Fast    clk_mem to clk_cfg  7.016  0.156  -0.170 to 0.156
-Fast    clk_cfg to clk_mem  7.223  0.170
+Slow    clk_mem to clk_cfg  6.236  0.532  -0.515 to 0.532
+Slow    clk_cfg to clk_mem  6.419  0.515
+Fast    clk_mem to clk_cfg  6.993  0.176  -0.168 to 0.176
+Fast    clk_cfg to clk_mem  7.228  0.168
 ======  ==================  =====  =====  ============================
 
 Some port paths have no form in Liberty, and the models list them in a
 comment with their figures. They are listed below, with the time from the
-port in ns at zero port transition (slow and fast corner, run 042).
+port in ns at zero port transition (slow and fast corner, run 056).
 
 ==================  =====================  =========================================  ============  ============
 Ports               Modes                  Constraint                                 Slow          Fast
 ==================  =====================  =========================================  ============  ============
-rst_mem_n           All                    set_max_delay 8.0 ns to its synchronizers  0.950         0.391
-rst_cfg_n           All                    set_max_delay 8.0 ns to its synchronizers  0.128         0.058
-rst_mod_n           All                    set_max_delay 8.0 ns to its synchronizers  0.714         0.305
-scan_in[1]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.438         0.233
+rst_mem_n           All                    set_max_delay 8.0 ns to its synchronizers  1.728         0.689
+rst_cfg_n           All                    set_max_delay 8.0 ns to its synchronizers  0.123         0.057
+rst_mod_n           All                    set_max_delay 8.0 ns to its synchronizers  0.758         0.314
+scan_in[1]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.695         0.335
                                            the carrier clock
-scan_in[2]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.464         0.245
+scan_in[2]          high_rate, low_rate    set_max_delay 8.0 ns from clk_mem into     0.419         0.214
                                            the carrier clock
 ==================  =====================  =========================================  ============  ============
 
@@ -578,13 +590,13 @@ their clock tree paths, which the timer then does not report as latency. The
 chip's driver sees each input as one lumped capacitance, while the routed
 port net is a wire, so a chip driver's delay into the model differs slightly
 from its delay into the block. At the sign-off port drivers the models' hold
-times were from 3.7 ps below to 2.3 ps above the routed block's, and their
-setup times from 2.0 ps below to 5.3 ps above.
+times were from 2.3 ps below to 2.1 ps above the routed block's, and their
+setup times from 1.8 ps below to 2.8 ps above (run 056).
 
 make views-readback compares every arc of the six models with the routed
 block at the same mode and corner, at the sign-off port drivers and loads,
-with the models timed as stated above. In run 042 it compared 8,116 figures
-(setup, hold, clock to output and insertion), all within 5.3 ps, and listed
+with the models timed as stated above. In run 056 it compared 8,116 figures
+(setup, hold, clock to output and insertion), all within 2.8 ps, and listed
 the 54 figures of the ports above as not carried.
 
 The hand-off SDC of each mode holds the mode's case analysis, clocks, port
@@ -625,11 +637,12 @@ and 0.88 at the fast one, and its resistance nominal. The final stage also
 writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
-The views of release 1.4 come from the final layout of runs 053 and 054
-(commit 5ba3683), on which the release sign-off run ended SIGNOFF PASS with
-31 groups, and they were written and read back in run 053 (8,116 model
-figures within 3.9 ps, every pin reached). Its outline and pins are those of
-releases 1.2 and 1.3. The other figures in these notes name the run that
-made them, and those of runs 040 to 042 are of release 1.2. The figures of
-release 1.4 (power 74.20 mW, IR drop 0.14%, clock insertion and skew) are
-in runs 053 and 054.
+The views of release 1.5 come from the final layout of run 056 (commit
+761df4d), on which the sign-off run passed every group but the mutant
+check, which stays open (SIGNOFF OPEN), and they were written and read back
+in run 056 (8,116 model figures within 2.8 ps, every pin reached). Its
+outline and pins are those of releases 1.2 to 1.4. The supply, power and
+clock figures, the model figures and the pin access trial in these notes
+are those of run 056. The other figures name the run that made them, and
+those of runs 040 to 042 are of release 1.2, whose outline, pins, grid and
+port budgets release 1.5 keeps.
