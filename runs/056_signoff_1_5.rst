@@ -127,7 +127,9 @@ are listed below.
    ci: 26 passed, 0 failed
 
 The commits after 74316c1 change no file that CI reads but the records, the
-README, the documents and the picture.
+README, the documents and the picture. On a clean clone of commit d49b774,
+which holds them, ``.ci/run`` again ended "ci: 26 passed, 0 failed" in 30.2
+minutes with the same final DEF.
 
 Release run
 ===========
