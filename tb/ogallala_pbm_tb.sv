@@ -2525,6 +2525,287 @@ module ogallala_pbm_tb;
     check_no_underrun();
     report_ports();
     note($sformatf("dropped beats expected %0d", expected_drops));
+    service_order_phase();
+    writeback_phase();
+    report_ports();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Service order and dropped write-back
+  // ---------------------------------------------------------------
+
+  // Cycles without a request while one is due, more than ten passes of
+  // the 64 descriptors
+  localparam int REQUEST_BOUND = 1000;
+
+  // Slot of the next request taken, or -1 when none comes within
+  // REQUEST_BOUND cycles
+  task automatic next_request(output int index);
+    longint start;
+    int     taken;
+    taken = requests_taken;
+    start = mem_cycle;
+    while (requests_taken == taken && mem_cycle - start < REQUEST_BOUND && !run_finished)
+      @(posedge bench_clk_mem);
+    index = (requests_taken != taken) ? slot(taken) : -1;
+  endtask
+
+  // Every answer is held at its last beat, so no block closes and the
+  // queued blocks of a stream are its requests of the phase. An OR of two
+  // or more of the four descriptor indices names no live descriptor, so a
+  // choice that merges two streams issues nothing.
+  localparam int ORDER_VC = 9;
+
+  task automatic service_order_phase();
+    int index  [STREAMS];
+    int words  [STREAMS];
+    int queued [STREAMS];
+    int left   [STREAMS];
+    int expected;
+    int request;
+    int served;
+    latency_min           = 16;
+    latency_max           = 60;
+    valid_percent         = 100;
+    request_ready_percent = 85;
+    fault_percent         = 0;
+    index                 = '{1, 18, 36, 56};
+    words                 = '{421, 90, 187, 354};
+    note("service order: four streams, answers held at their last beat");
+    check_register(REG_FREE_BLOCKS, FREE_BLOCKS_ALL, 32'hFFFF_FFFF, "service order: FREE_BLOCKS at the start");
+    for (int descriptor = 0; descriptor < DESCRIPTORS; descriptor++)
+      if (desc_expected[descriptor].enable && desc_expected[descriptor].remaining != 0)
+        fail($sformatf("service order: descriptor %0d is live at the start", descriptor));
+
+    set_control(0, replay_value);
+    last_beat_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    last_beat_held  = 1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      set_vc(stream, ORDER_VC, 1, default_vcid(stream, ORDER_VC));
+      program_descriptor(index[stream], 1, stream, ORDER_VC, 6'(48 + stream),
+                         32'h0900_0000 + 32'(stream * 32'h10_0000), words[stream]);
+      queued[stream] = 0;
+      left[stream]   = (words[stream] + BLOCK_WORDS - 1) / BLOCK_WORDS;
+    end
+    set_control(1, replay_value);
+
+    // Fewest queued blocks among the streams with a live descriptor and a
+    // free block, ties to the lower stream
+    served = 0;
+    forever begin
+      expected = -1;
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (left[stream] > 0 && queued[stream] < BLOCKS_PER_STREAM
+            && (expected < 0 || queued[stream] < queued[expected]))
+          expected = stream;
+      if (expected < 0 || run_finished)
+        break;
+      next_request(request);
+      if (request < 0) begin
+        fail($sformatf("service order: no request within %0d cycles after request %0d, expected stream %0d with queued blocks %0d/%0d/%0d/%0d",
+                       REQUEST_BOUND, served, expected, queued[0], queued[1], queued[2], queued[3]));
+        break;
+      end
+      if (request_stream[request] != expected) begin
+        fail($sformatf("service order: request %0d (file %0d) went to stream %0d, expected stream %0d with queued blocks %0d/%0d/%0d/%0d",
+                       served, request_file[request], request_stream[request], expected, queued[0], queued[1],
+                       queued[2], queued[3]));
+        break;
+      end
+      queued[expected]++;
+      left[expected]--;
+      served++;
+    end
+    last_beat_held = 0;
+    while (requests_answered != requests_taken && !run_finished)
+      @(posedge bench_clk_mem);
+    note($sformatf("service order: %0d requests", served));
+  endtask
+
+  // Holder and waiter of the dropped write-back trials
+  localparam int HOLDER      = 44;
+  localparam int WAITER      = 45;
+  localparam int KEEP_VC     = 12;
+  localparam int MOVE_VC     = 13;
+
+  localparam int COMMIT_BEFORE  = 0;
+  localparam int COMMIT_DROPPED = 1;
+  localparam int COMMIT_AFTER   = 2;
+
+  // One trial. The holder has one 5-word request, served after playback
+  // is enabled with req_ready held low, and its DESC_CONTROL is rewritten
+  // from start_cycles after the enabling write starts. The bus word keeps
+  // the VC (a 3-word file on the same VC) or moves the holder to the same
+  // VC of stream s XOR 2, which is disabled, so that it is never served
+  // there. A waiter on the holder's VC is written once the request waits.
+  task automatic writeback_trial(input int stream, input bit move, input int start_cycles, input int trial,
+                                 output int outcome);
+    logic [5:0]  old_file;
+    logic [5:0]  new_file;
+    logic [5:0]  waiter_file;
+    logic [31:0] bus_word;
+    logic [31:0] value;
+    int          vc;
+    int          new_stream;
+    int          request;
+    string       label;
+    bit          waiter_seen;
+    bit          new_seen;
+    longint      start;
+    old_file    = 6'd20;
+    new_file    = 6'd21;
+    waiter_file = 6'd22;
+    vc          = move ? MOVE_VC : KEEP_VC;
+    new_stream  = move ? stream ^ 2 : stream;
+    bus_word    = desc_control_word(1, new_stream, vc, new_file, 3);
+
+    // At least four free blocks on the stream
+    start = mem_cycle;
+    forever begin
+      read_register(REG_FREE_BLOCKS, value);
+      if (value[4 * stream +: 4] >= 4 || run_finished)
+        break;
+      if (mem_cycle - start > 10000) begin
+        fail($sformatf("write-back sweep: stream %0d has %0d free blocks after 10000 cycles", stream,
+                       value[4 * stream +: 4]));
+        break;
+      end
+      wait_mem_cycles(50);
+    end
+
+    request_hold = -1;
+    bus_quick    = 1;
+    program_descriptor(HOLDER, 1, stream, vc, old_file, 32'h0A00_0000 + 32'(trial * 32'h1000), 5);
+    write_descriptor_address(32'h0B00_0000 + 32'(trial * 32'h1000));
+    write_register(REG_IRQ_STATUS, IRQ_FILE_DONE);
+    start = mem_cycle;
+    set_control(1, replay_value);
+    while (mem_cycle - start < start_cycles)
+      @(posedge bench_clk_mem);
+    write_descriptor_control(HOLDER, bus_word);
+    bus_quick = 0;
+
+    // Where the commit fell: the old request without file_done is a drop
+    start = mem_cycle;
+    while (req_valid !== 1'b1 && mem_cycle - start < 300)
+      @(posedge bench_clk_mem);
+    outcome = COMMIT_BEFORE;
+    if (req_valid === 1'b1 && req_data[47:42] == old_file) begin
+      wait_mem_cycles(30);
+      read_register(REG_IRQ_STATUS, value);
+      outcome = value[0] ? COMMIT_AFTER : COMMIT_DROPPED;
+    end
+    label = outcome == COMMIT_DROPPED ? "dropped write-back" : "write-back sweep";
+    if (outcome != COMMIT_BEFORE)
+      check_register(desc_control_address(HOLDER), bus_word, 32'hFFFF_FFFF,
+                     $sformatf("%s: DESC_CONTROL of descriptor %0d, written over its update", label, HOLDER));
+
+    // Owner while the request waits
+    read_register(vc_status_address(stream, vc), value);
+    if (!move && outcome == COMMIT_DROPPED && !(value[16] && value[22:17] == 6'(HOLDER)))
+      fail($sformatf("%s: VC %0d of stream %0d reads VC_STATUS 0x%08h, expected owned by descriptor %0d, whose new word keeps it",
+                     label, vc, stream, value, HOLDER));
+    if ((move || outcome != COMMIT_DROPPED) && value[16])
+      fail($sformatf("%s: VC %0d of stream %0d reads VC_STATUS 0x%08h, expected no owner after descriptor %0d %s",
+                     label, vc, stream, value, HOLDER, move ? "moved to another stream" : "ended a file"));
+
+    // The waiter follows the holder's new file when that keeps the VC,
+    // and is served within the bound when the VC was released
+    program_descriptor(WAITER, 1, stream, vc, waiter_file, 32'h0C00_0000 + 32'(trial * 32'h1000), 4);
+    request_hold = -2;
+    waiter_seen  = 0;
+    new_seen     = move;
+    while (!(waiter_seen && new_seen) && !run_finished) begin
+      next_request(request);
+      if (request < 0) begin
+        fail($sformatf("%s: %s on VC %0d of stream %0d not requested within %0d cycles", label,
+                       waiter_seen ? "holder's new file" : $sformatf("waiter descriptor %0d", WAITER), vc, stream,
+                       REQUEST_BOUND));
+        break;
+      end
+      if (request_file[request] == waiter_file) begin
+        waiter_seen = 1;
+        if (!new_seen && outcome == COMMIT_DROPPED)
+          fail($sformatf("%s: waiter descriptor %0d served on VC %0d of stream %0d before the holder's new file, which keeps the VC",
+                         label, WAITER, vc, stream));
+      end
+      if (request_file[request] == new_file)
+        new_seen = 1;
+    end
+
+    request_hold = -1;
+    set_control(0, replay_value);
+    if (move)
+      write_descriptor_control(HOLDER, desc_control_word(0, new_stream, vc, new_file, 0));
+    start = mem_cycle;
+    while (requests_answered != requests_taken && mem_cycle - start < 5000 && !run_finished)
+      @(posedge bench_clk_mem);
+  endtask
+
+  task automatic writeback_phase();
+    int     outcome;
+    int     request_cycles;
+    int     write_cycles;
+    longint start;
+    int     drops;
+    int     trials;
+    string  outcomes;
+    trials                = 0;
+    latency_min           = 16;
+    latency_max           = 60;
+    valid_percent         = 100;
+    request_ready_percent = 85;
+    fault_percent         = 0;
+    note("dropped write-back: DESC_CONTROL written over the holder's update");
+    set_control(0, replay_value);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      set_vc(stream, KEEP_VC, 1, default_vcid(stream, KEEP_VC));
+      set_vc(stream, MOVE_VC, stream < 2, default_vcid(stream, MOVE_VC));
+    end
+
+    // Calibration: enabling write to req_valid, and one DESC_CONTROL write
+    request_hold = -1;
+    bus_quick    = 1;
+    write_descriptor_address(32'h0A00_0000);
+    start = mem_cycle;
+    write_descriptor_control(HOLDER, desc_control_word(1, 0, KEEP_VC, 6'd20, 5));
+    write_cycles = int'(mem_cycle - start);
+    start = mem_cycle;
+    set_control(1, replay_value);
+    while (req_valid !== 1'b1 && mem_cycle - start < 1000)
+      @(posedge bench_clk_mem);
+    request_cycles = int'(mem_cycle - start);
+    if (req_valid !== 1'b1)
+      fail("dropped write-back: no request within 1000 cycles after playback_enable was set");
+    bus_quick    = 0;
+    request_hold = -2;
+    while (requests_answered != requests_taken || req_valid === 1'b1)
+      @(posedge bench_clk_mem);
+    set_control(0, replay_value);
+    note($sformatf("dropped write-back: req_valid %0d cycles after the enabling write, DESC_CONTROL write %0d cycles",
+                   request_cycles, write_cycles));
+
+    // The write's answer swept from 2 cycles before to 10 cycles after
+    // the expected req_valid, in clk_cfg steps. The keep sweep turns over
+    // the four streams, the move sweep over streams 0 and 1.
+    for (int move = 0; move < 2 && !run_finished; move++) begin
+      drops    = 0;
+      outcomes = "";
+      for (int offset = -2; offset <= 10 && !run_finished; offset += 2) begin
+        writeback_trial(move ? (offset / 2) & 1 : (offset / 2) & 3, move, request_cycles - write_cycles + offset,
+                        trials, outcome);
+        trials++;
+        if (outcome == COMMIT_DROPPED)
+          drops++;
+        outcomes = {outcomes, outcome == COMMIT_BEFORE ? " before" : outcome == COMMIT_DROPPED ? " drop" : " after"};
+      end
+      note($sformatf("dropped write-back: %s sweep, commits%s", move ? "move" : "keep", outcomes));
+      if (drops == 0)
+        fail($sformatf("dropped write-back: no commit of the %s sweep fell inside the holder's update",
+                       move ? "move" : "keep"));
+    end
+    request_hold = -2;
+    wait_queue_drained(60000.0);
   endtask
 
   // rst_mem_n alone with answers owed; file 5 restarts elsewhere after it
