@@ -840,7 +840,7 @@ capture-test-bad: $(HANDOFF_LAYOUT)
 # Directed tests
 # ===============================================================
 
-.PHONY: directed-tests directed-tests-14 directed-tests-13 directed-netlist directed-netlist-13
+.PHONY: directed-tests directed-tests-14 directed-tests-13 directed-netlist directed-netlist-13 bench-runs
 
 # Known failing cases, as TEST=STEP,STEP with the steps that must fail. The
 # RTL of release 1.3 fails the idle offer (erratum E1), which 1.4 mends, and
@@ -857,6 +857,15 @@ DIRECTED_DIR              := $(BUILD)/directed
 directed-tests:
 	python3 scripts/directed_sim.py --rtl $(RTL_LIST) --out $(DIRECTED_DIR)/rtl --jobs 2 \
 	    $(foreach case,$(DIRECTED_KNOWN_FAILING),--known-failing $(case))
+
+# Named runs of the top-level testbench in the simulator, for the planted
+# faults whose failure the testbench must report.
+BENCH_RUNS ?= mixed
+BENCH_RUN_DIR := $(BUILD)/bench_run
+BENCH_COMMA   := ,
+
+bench-runs:
+	python3 scripts/bench_run.py --rtl $(RTL_LIST) --out $(BENCH_RUN_DIR) $(foreach run,$(subst $(BENCH_COMMA), ,$(BENCH_RUNS)),--run $(run))
 
 directed-tests-14: $(RTL_14_LIST)
 	python3 scripts/directed_sim.py --rtl $(RTL_14_LIST) --out $(DIRECTED_DIR)/rtl_14 --jobs 2 \

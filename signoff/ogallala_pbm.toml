@@ -151,8 +151,7 @@ command = "make directed-tests"
 says    = "idle_offer: FAIL"
 
 # A choice that takes every stream with a candidate as a winner must fail
-# the directed test of the service order. The block's testbench leaves this
-# mutant alive.
+# the directed test of the service order.
 [[fault]]
 name    = "contender_ignored"
 patch   = "tests/faults/contender_ignored.patch"
@@ -160,13 +159,28 @@ command = "make directed-tests"
 says    = "service_order: FAIL in"
 
 # A dropped write-back that offers the owner release of the wrong stream
-# must fail the directed test of the dropped write-back. The block's
-# testbench leaves this mutant alive.
+# must fail the directed test of the dropped write-back.
 [[fault]]
 name    = "broken_stream_inverted"
 patch   = "tests/faults/broken_stream_inverted.patch"
 command = "make directed-tests"
 says    = "writeback_drop: FAIL in"
+
+# The same two faults must fail the testbench's own checks in its errors
+# run: a stream 0 that wins over a contending stream 3 with fewer queued
+# blocks fails the service order, and the wrong owner release fails the
+# dropped write-back.
+[[fault]]
+name    = "contender_term_bench"
+patch   = "tests/faults/contender_term_0_3.patch"
+command = "make bench-runs BENCH_RUNS=errors"
+says    = "service order:"
+
+[[fault]]
+name    = "broken_stream_bench"
+patch   = "tests/faults/broken_stream_inverted.patch"
+command = "make bench-runs BENCH_RUNS=errors"
+says    = "dropped write-back: VC"
 
 # A descriptor macro address taken from the logic in front of its input
 # registers must fail the check of the macro's inputs on the synthesis.
