@@ -638,9 +638,10 @@ writes the constraints of the layout stages as ogallala_pbm.sdc, which is not
 a hand-off constraint.
 
 The views of release 1.5 come from the final layout of run 056 (commit
-761df4d), on which the release sign-off run passed every group but the
-mutant check (SIGNOFF FAIL, run 056), and they were written and read back
-in run 056 (8,116 model figures within 2.8 ps, every pin reached). Its
+761df4d), which the release sign-off run on a clean checkout of commit
+733ac4a rebuilt byte for byte and signed off (SIGNOFF PASS, run 057), and
+they were written and read back in run 056 (8,116 model figures within 2.8
+ps, every pin reached). Its
 outline and pins are those of releases 1.2 to 1.4. The supply, power and
 clock figures, the model figures and the pin access trial in these notes
 are those of run 056. The other figures name the run that made them, and

@@ -79,3 +79,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2
 054_release_1_4,ed0ad0c,signoff,0.671,0.000,0.045,2,0,1.371
 055_rtl_1_5,761df4d,final,-0.334,-137.922,0.076,1,0,1.379
 056_signoff_1_5,761df4d,signoff,0.520,0.000,0.049,1,0,1.379
+057_bench_mutants,733ac4a,signoff,0.520,0.000,0.049,1,0,1.379
