@@ -133,6 +133,27 @@ bench's twelve runs took 33.1 s of CPU together in this run, beside the
 command's other groups. The seven faults each failed their check, the two
 new ones with "service order:" and "dropped write-back: VC".
 
+The 28 steps of ``make signoff`` that follow the sign-off step then ran on
+the same build and passed, and the loop ended "signoff: 30 passed, 0
+failed" after 3 hours 3 minutes. Lines from them are listed below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4530 s
+   pin_access: 352 of 352 signal pins reached without a violation, 0 router violations, 0 open nets, ...
+   switch_sim: slow_seed1: SWITCH carrier clocks: narrowest high 5.105 ns, low 4.892 ns, longest low 120.7 / 120.3 ns
+   switch_sim: fast_seed1: SWITCH carrier clocks: narrowest high 5.040 ns, low 4.958 ns, longest low 117.8 / 120.1 ns
+   equivalence: build/final/ogallala_pbm.v against the RTL in 37.60 s
+   capture: run time 1495 s
+   capture: PASS
+   capture: PASS, no fault detected as expected
+   signoff: 30 passed, 0 failed
+
+The first line is the DRC-only run with the kit's extra rules, which the
+release bars leave out. The model read-back compared 8,116 figures within
+2.8 ps, and the capture test detected 653 of 666 enable faults with the 13
+listed ones undetected, as in run 056.
+
 ``.ci/run`` on another clean clone of commit 733ac4a with an empty HOME
 ran the 26 steps of ``make ci`` and ended "ci: 26 passed, 0 failed" in 32.3
 minutes, with the same final DEF. Its quick sign-off caught the same
