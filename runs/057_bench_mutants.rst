@@ -158,7 +158,9 @@ listed ones undetected, as in run 056.
 ran the 26 steps of ``make ci`` and ended "ci: 26 passed, 0 failed" in 32.3
 minutes, with the same final DEF. Its quick sign-off caught the same
 mutants (mutants 2 of 2 items passed, 436 s) with ``signoff/pending``
-empty.
+empty. The commits after 733ac4a change only the records and the README,
+and on a clean clone of commit b8fcfc6, which holds them, ``.ci/run`` again
+ended "ci: 26 passed, 0 failed" (26.9 minutes) with the same final DEF.
 
 Not run and weaknesses
 ======================
